@@ -1176,6 +1176,11 @@ shifted at 20 MHz on ``scan_clk``. The rules are as follows:
   ``clock_mux``. The chain is stitched by location after a first placement,
   in three segments (host, ADC and core flops), with a lockup latch at each
   join because the three trees have different insertion delays.
+* ``scan_in`` enters the chain through an input latch that is open while the
+  first flop's clock is high. ``scan_in`` may change from a rising edge on,
+  and the first flop takes the bit that the latch held from the falling edge
+  before, so hold at the chain's input is met by half a shift cycle rather
+  than by delay cells behind the pad. The latch adds no shift cycle.
 * Every clock gate has its test enable on ``scan_en``, so it is transparent
   during shift.
 * In ``test_mode`` each ``reset_sync`` drives its domain reset straight from

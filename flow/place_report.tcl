@@ -146,7 +146,7 @@ proc chain_loads {net end_pad} {
             set pin    [[$iterm getMTerm] getName]
             if {($inst eq $end_pad && $pin eq "c2p") || \
                 ([string match "sg13g2_sdf*" $master] && $pin eq "SCD") || \
-                ([string match "sg13g2_dllrq*" $master] && $pin eq "D")} {
+                ([regexp {^sg13g2_dl(lrq|hq)_} $master] && $pin eq "D")} {
                 lappend found $inst
             } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $pin eq "A"} {
                 set output [$inst findITerm [expr {[string match "*buf*" $master] ? "X" : "Y"}]]
@@ -174,7 +174,7 @@ while {1} {
         set reached 1
         break
     }
-    if {[string match "sg13g2_dllrq*" [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_dl(lrq|hq)_} [[$inst getMaster] getName]]} {
         incr latches
     } else {
         incr walked

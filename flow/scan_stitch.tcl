@@ -170,11 +170,26 @@ set chain_net [[[pad_of_port scan_in] findITerm p2c] getNet]
 set previous  NULL
 set count     0
 set lockups   0
+
+# Input latch, open while the first flop's clock is high. scan_in may change
+# from the rising edge on, and the first flop then takes the bit that the
+# latch held from the falling edge before. Hold at the chain's input is met
+# by half a shift cycle instead of a string of delay cells after the pad.
+set input_master [$db findMaster sg13g2_dlhq_1]
+set first_flop   [lindex [lindex $segments 1] 0]
+set input_latch  [odb::dbInst_create $block $input_master scan_lockup_input]
+lassign [$first_flop getLocation] x y
+$input_latch setLocation $x $y
+$input_latch setPlacementStatus PLACED
+[$input_latch findITerm D]    connect $chain_net
+[$input_latch findITerm GATE] connect [[$first_flop findITerm CLK] getNet]
+set chain_net [output_net $input_latch Q]
+incr lockups
 foreach {port order} $segments {
     if {$previous ne "NULL"} {
         # Lockup latch, open while the previous domain's clock is low, so
         # that the next domain samples data held for half a cycle.
-        set name  "scan_lockup_$lockups"
+        set name  "scan_lockup_[expr {$lockups - 1}]"
         set latch [odb::dbInst_create $block $lockup_master $name]
         set tie   [odb::dbInst_create $block $tie_master "${name}_tie"]
         lassign [$previous getLocation] x y
@@ -221,6 +236,7 @@ foreach {port order} $segments {
         [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 puts $report [format "%-16s %8d" "lockup latches" $lockups]
+puts $report [format "%-16s %8s" "input latch" [$input_latch getName]]
 puts $report [format "%-16s %8d" "chain length" $count]
 close $report
-puts "scan_stitch: one chain of $count flip-flops with $lockups lockup latches"
+puts "scan_stitch: one chain of $count flip-flops with $lockups lockup latches, the input latch included"

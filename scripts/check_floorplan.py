@@ -395,7 +395,7 @@ def check_chain(design, masters):
             seen.add(current)
             for inst, pin in sinks.get(current, []):
                 master = design["components"][inst]["master"]
-                if inst in scan_flops and pin == "SCD" or master.startswith("sg13g2_dllrq") and pin == "D":
+                if inst in scan_flops and pin == "SCD" or master.startswith(("sg13g2_dllrq", "sg13g2_dlhq")) and pin == "D":
                     found.append(inst)
                 elif master.startswith("sg13g2_IOPadOut") and pin == "c2p":
                     if outputs.get(inst, {}).get("pad") == end:

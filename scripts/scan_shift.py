@@ -32,10 +32,11 @@ if not simulator:
 # ----------------------------------------------------------------------------
 
 # Every scan flip-flop adds one shift cycle. A lockup latch opens while its
-# launching clock is low, so it adds none.
+# launching clock is low, and the input latch while the first flop's clock is
+# high, so neither adds one.
 text = Path(args.netlist).read_text()
 flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", text, re.M))
-latches = len(re.findall(r"^\s*sg13g2_dl\w+\s+scan_lockup_\d+\s", text, re.M))
+latches = len(re.findall(r"^\s*sg13g2_dl\w+\s+scan_lockup_\w+\s", text, re.M))
 print(f"netlist: {flops} scan flip-flops, {latches} lockup latches")
 if flops == 0:
     sys.exit("scan_shift: FAIL, no scan flip-flops in the netlist")

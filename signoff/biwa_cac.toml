@@ -98,7 +98,7 @@ scan_out is tied low there."""
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches where the scan chain passes from one clock domain to the next"
+reason = "lockup latches where the scan chain passes from one clock domain to the next, and the latch at the chain's input"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -113,10 +113,10 @@ reason = "the pad reset is asserted asynchronously and released by a reset synch
 
 [[crossing]]
 scheme = "reset"
-from   = ["*u_config_regs*soft_core_q*", "*u_config_regs*soft_adc_q*", "*u_config_regs*soft_host_q*",
+from   = ["*u_config_regs*soft_adc_q*", "*u_config_regs*soft_host_q*",
           "*u_config_regs*soft_link_q*", "*u_config_regs*soft_sample_q*"]
 modes  = ["func"]
-reason = "soft resets are core flops held for 16 core cycles, released by the reset synchronizer of each domain that they clear"
+reason = "soft resets are core flops held for 16 core cycles, released by the reset synchronizer of each other domain that they clear; the core's own soft reset does not cross"
 
 # Sample, command and response FIFOs
 [[crossing]]
@@ -128,8 +128,7 @@ reason = "Gray-coded FIFO pointers, which change one bit per word"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["*u_sample_fifo*memory*", "*u_cmd_fifo*memory*", "*u_resp_fifo*memory*",
-          "*u_sample_fifo*g_entry*word_q*", "*u_cmd_fifo*g_entry*word_q*", "*u_resp_fifo*g_entry*word_q*"]
+from   = ["*u_sample_fifo*g_entry*word_q*", "*u_cmd_fifo*g_entry*word_q*", "*u_resp_fifo*g_entry*word_q*"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
 # Setpoint and readback handovers

@@ -77,11 +77,17 @@ module scan_shift_tb;
         for (int i = 0; i < chain_length; i++) stream.push_back(i % 4 >= 2);
         $display("shifting %0d bits through a chain of %0d flip-flops", stream.size(), chain_length);
 
-        // Each bit is set up at the falling edge. scan_out is read just
-        // before the rising edge, when the bit that entered chain_length
-        // edges earlier must be on it.
+        // Each bit is driven a tenth of a period after a rising edge of
+        // scan_clk, inside the input window of the shift mode's timing, and
+        // enters the chain at the next rising edge. scan_out is read just
+        // before each rising edge, when the bit that was driven chain_length
+        // cycles earlier must be on it.
         for (int cycle = 0; cycle < stream.size(); cycle++) begin
+            scan_clk = 1'b1;
+            #(PERIOD / 10.0);
             scan_in = stream[cycle];
+            #(PERIOD / 2.0 - PERIOD / 10.0);
+            scan_clk = 1'b0;
             #(PERIOD / 2.0);
             if (cycle >= chain_length) begin
                 checked++;
@@ -93,9 +99,6 @@ module scan_shift_tb;
                                  cycle < 2 * chain_length ? "flush" : "random");
                 end
             end
-            scan_clk = 1'b1;
-            #(PERIOD / 2.0);
-            scan_clk = 1'b0;
         end
 
         if (errors == 0 && checked == 2 * chain_length) begin
