@@ -239,9 +239,24 @@ clock_tree_synthesis -clk_nets [lmap net $gated {$net getName}] \
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $dac_leaf] $host_nets [list $adc_root]] {$net getName}] \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 
-# Forwarded host clock from the leaf of the transmit registers
+# Forwarded host clock from a twin of the transmit registers' leaf buffer,
+# fed from the same net and placed at the mux. The leaf itself is full at
+# the fanout limit, and the twin gives the mux the registers' latency.
 set tx_register [pad_register {host_tx_data[0]}]
-[$tx_mux findITerm A0] connect [[$tx_register findITerm CLK] getNet]
+set tx_leaf     [[[$tx_register findITerm CLK] getNet] getFirstOutput]
+if {$tx_leaf eq "NULL"} {
+    utl::error FLW 970 "the transmit registers' clock has no driver"
+}
+set tx_leaf     [$tx_leaf getInst]
+set tx_twin     [odb::dbInst_create $block [$tx_leaf getMaster] clock_host_tx_forward]
+lassign [$tx_mux getLocation] x y
+$tx_twin setLocation $x $y
+$tx_twin setPlacementStatus PLACED
+[$tx_twin findITerm A] connect [[$tx_leaf findITerm A] getNet]
+set tx_forward  [odb::dbNet_create $block clock_host_tx_forward_net]
+$tx_forward setSigType CLOCK
+[$tx_twin findITerm X] connect $tx_forward
+[$tx_mux findITerm A0] connect $tx_forward
 
 # ----------------------------------------------------------------------------
 # Tap balance

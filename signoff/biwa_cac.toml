@@ -118,6 +118,13 @@ from   = ["*u_config_regs*soft_adc_q*", "*u_config_regs*soft_host_q*",
 modes  = ["func"]
 reason = "soft resets are core flops held for 16 core cycles, released by the reset synchronizer of each other domain that they clear; the core's own soft reset does not cross"
 
+# Scan input
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_in is idle in operation, and the input latch that takes it feeds only the first flop's scan input, which scan_en = 0 deselects"
+
 # Sample, command and response FIFOs
 [[crossing]]
 scheme = "synchroniser"
