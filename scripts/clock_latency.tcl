@@ -47,12 +47,19 @@ if {[llength $others] != [llength $sinks]} {
         or falling-edge registers, which this check does not measure"
 }
 
+# A two-port SRAM counts as a core_clk register through one port, and the
+# query then returns its other port's clock pin too, which the host clock
+# drives. Only pins that core_clk reaches are kept.
 set groups [dict create registers {} srams {}]
 foreach pin $sinks {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+        continue
+    }
     set group [expr {[string match "RM_IHPSG13_*" [get_property [get_cells -of_objects $pin] ref_name]] \
                      ? "srams" : "registers"}]
     dict lappend groups $group $pin
 }
+dict set groups all [concat [dict get $groups registers] [dict get $groups srams]]
 
 # ----------------------------------------------------------------------------
 # Tree
