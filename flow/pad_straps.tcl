@@ -14,8 +14,13 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
-set strap [expr {round(40.0 * $dbu)}]
 set space [expr {round(2.0 * $dbu)}]
+
+# Each strap is two 18 um fingers 4 um apart, since top metal wider than
+# 30 um would need slits
+set finger [expr {round(18.0 * $dbu)}]
+set gap    [expr {round(4.0 * $dbu)}]
+set strap  [expr {2 * $finger + $gap}]
 
 proc pin_box {inst pin layer} {
     set found {}
@@ -148,13 +153,15 @@ foreach master_name {sg13g2_IOPadVdd sg13g2_IOPadVss} net_name {VDD VSS} other_n
             utl::error FLW 973 "no room for a strap at [$inst getName]"
         }
         set swire [odb::dbSWire_create $net ROUTED]
-        odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 [expr {$x1 + $strap}] $y2 STRIPE
-        if {$layer ne "TopMetal2"} {
-            set overlap [odb::Rect]
-            $overlap init $x1 [$ring yMin] [expr {$x1 + $strap}] [$ring yMax]
-            set via [join_via "pad_join_[$inst getName]" $overlap]
-            odb::dbSBox_create $swire $via [expr {$x1 + $strap / 2}] \
-                [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+        foreach left [list $x1 [expr {$x1 + $finger + $gap}]] {
+            odb::dbSBox_create $swire [$tech findLayer $layer] $left $y1 [expr {$left + $finger}] $y2 STRIPE
+            if {$layer ne "TopMetal2"} {
+                set overlap [odb::Rect]
+                $overlap init $left [$ring yMin] [expr {$left + $finger}] [$ring yMax]
+                set via [join_via "pad_join_[$inst getName]_$left" $overlap]
+                odb::dbSBox_create $swire $via [expr {$left + $finger / 2}] \
+                    [expr {([$ring yMin] + [$ring yMax]) / 2}] STRIPE
+            }
         }
         incr joined
     }
