@@ -279,7 +279,7 @@ def check_settings(settings):
     report("settings/halo", halo > 0, f"MACRO_HALO is {halo} um")
 
 
-def check_utilization(design, masters, core):
+def check_utilization(design, masters, core, routed=False):
     units = design["units"]
     area = 0.0
     for component in design["components"].values():
@@ -289,6 +289,12 @@ def check_utilization(design, masters, core):
             area += master["width"] * master["height"]
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / units / units
     utilization = area / core_area
+    if routed:
+        # The tree, repair, antenna diodes and hold buffers add to the
+        # placed figure, and the starting target no longer applies.
+        print(f"NOTE utilization: {100 * utilization:.1f}% of a {core_area / 1e6:.3f} mm2 core, "
+              f"cells and macros without fill cells")
+        return
     report("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
            f"{100 * utilization:.1f}% of a {core_area / 1e6:.3f} mm2 core, target {100 * UTILIZATION_TARGET:.0f}% "
            f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
@@ -460,6 +466,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow settings to the floorplan and scan targets.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed DEF: utilization is reported, not held to the starting target")
     arguments = parser.parse_args()
 
     masters = read_masters(kit_lefs())
@@ -473,7 +481,7 @@ def main():
         sys.exit(f"{arguments.def_file} has no die area or no rows")
 
     check_settings(settings)
-    check_utilization(design, masters, core)
+    check_utilization(design, masters, core, arguments.routed)
     check_macros(design, masters, settings, core)
     check_sides(design, masters)
     check_chain(design, masters)

@@ -30,11 +30,18 @@ libs_fast       = $(FAST_LIBS)
 OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$(FLOW_SDC) \
                   RC_FILE=$(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: check-scan check-clock check-power checks
+.PHONY: check-scan check-clock check-power check-layout checks
 .PHONY: check-scan-fault check-clock-fault check-power-fault check-faults
 
-checks:       check-scan check-clock check-power
+checks:       check-layout check-scan check-clock check-power
 check-faults: check-scan-fault check-clock-fault check-power-fault
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan and layer targets, and utilization, of the routed layout
+# ----------------------------------------------------------------------------
+
+check-layout:
+	$(FLOOR_CHECK) --routed --settings flow/config.mk $(CHECK_DEF)
 
 # ----------------------------------------------------------------------------
 # Scan shift
