@@ -63,7 +63,7 @@ CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl modes.tcl stage_report.tc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)
 ROUTE_FILES := $(addprefix flow/,route_repair.tcl route_report.tcl)
 FINAL_FILES := $(addprefix flow/,final.tcl def_to_odb.tcl stage_report.tcl)
-GDS_FILES   := $(addprefix flow/,gds_fill.py gds_report.py)
+GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
 
 SYNTH_KEY   := $(call key_of,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),\
                $(DESIGN) $(MAC_LANES) $(SEED) $(RTL_FILES) $(MAKEOVERRIDES) $(TOOL_VERSIONS))
@@ -77,7 +77,7 @@ GDS_KEY     := $(call key_of,$(GDS_FILES),$(FINAL_KEY))
 EQ_KEY      := $(call key_of,$(EQUIV_TOOL_FILES) flow/equivalence_netlist.tcl,$(PLACE_KEY))
 PIC_KEY     := $(call key_of,flow/picture.tcl,$(PLACE_KEY))
 
-.PHONY: synth floorplan place cts groute route finish gds picture equivalence early function check-reset ci clean FORCE
+.PHONY: synth floorplan place cts groute route finish gds picture equivalence early function check-reset ci signoff clean FORCE
 FORCE:
 
 synth:       $(SYNTH_DIR)/key
@@ -209,8 +209,9 @@ $(FINAL_DIR)/key: $(call stale,$(FINAL_KEY),$(FINAL_DIR)/key) | $(ROUTE_DIR)/key
 # DEF is streamed from the flow's results folder. The kit's seal ring and
 # metal fill scripts run in KLayout with the kit's technology loaded. The
 # seal ring cell takes its width along y, so the die's height is given as
-# its width. The kit's Activ and GatPoly fill is slow on large dies, so that
-# fill is the project's own, laid in tiles before the kit's metal fill.
+# its width. The kit's Activ and GatPoly fill is slow on large dies, and its
+# metal fill leaves the core short of the local density, so both are the
+# project's own. The kit's script fills only the top metals.
 KLAYOUT_KIT   := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
                  QT_QPA_PLATFORM=offscreen klayout -n sg13g2 -zz
 KIT_SCRIPTS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -230,9 +231,12 @@ $(GDS_DIR)/key: $(call stale,$(GDS_KEY),$(GDS_DIR)/key) | $(FINAL_DIR)/key
 	env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds_fill.py -rd input=$(GDS_DIR)/sealed.gds \
 	    -rd output=$(GDS_DIR)/feol_fill.gds > $(GDS_DIR)/feol_fill.log 2>&1 \
 	    || { tail -20 $(GDS_DIR)/feol_fill.log; exit 1; }
-	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FINAL_GDS) \
-	    $(GDS_DIR)/feol_fill.gds > $(GDS_DIR)/metal_fill.log 2>&1 \
+	env QT_QPA_PLATFORM=offscreen klayout -zz -r flow/metal_fill.py -rd input=$(GDS_DIR)/feol_fill.gds \
+	    -rd output=$(GDS_DIR)/metal_fill.gds > $(GDS_DIR)/metal_fill.log 2>&1 \
 	    || { tail -20 $(GDS_DIR)/metal_fill.log; exit 1; }
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FINAL_GDS) \
+	    $(GDS_DIR)/metal_fill.gds > $(GDS_DIR)/top_fill.log 2>&1 \
+	    || { tail -20 $(GDS_DIR)/top_fill.log; exit 1; }
 	$(KLAYOUT_KIT) -r flow/gds_report.py -rd input=$(FINAL_GDS) -rd picture=$(LAYOUT_PNG) \
 	    -rd report=$(GDS_DIR)/density.rpt > $(GDS_DIR)/report.log 2>&1 \
 	    || { tail -20 $(GDS_DIR)/report.log; exit 1; }
@@ -282,6 +286,19 @@ check-reset:
 
 ci: function check-reset synth place equivalence early
 	$(FLOOR_CHECK) --settings flow/config.mk $(PLACE_DIR)/$(DESIGN).def
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole flow to GDS, the project's own checks of the layout, and then
+# every check of the sign-off command, whose figures are added to
+# runs/signoff.csv. The command's verdict is the last line.
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
+SIGNOFF_CORES ?= 8
+
+signoff: gds check-reset checks
+	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
 
 clean:
 	rm -rf $(BUILD)
