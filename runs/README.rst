@@ -15,7 +15,21 @@ R02   2026-12-22   c28ec39     synthesis        n/a       n/a        n/a        
 R03   2026-12-22   c28ec39     global place     -0.600    -4.084     -0.269     n/a       n/a    53.3% of core    ``r03_placement.rst``
 R04   2026-12-22   c28ec39     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r04_function.rst``
 R05   2026-12-22   4c4afa5     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r05_mutants.rst``
+R06   2026-12-22   7abf637     global place     -0.460    -2.716     -0.269     n/a       n/a    53.4% of core    ``r06_placement.rst``
+R07   2026-12-22   older RTL   full sign-off    +0.581    0.000      +0.090     0         n/a    n/a              ``r07_first_full_pass.rst``
+R08   2026-12-22   397652d     full sign-off    -0.646    -0.646     +0.136     0         27     56.7% of core    ``r08_rebuild.rst``
+R09   2026-12-22   3f34bb6     sign-off, lvs    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r09_signoff.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04 and R05 ran the testbench,
-coverage and mutant groups of the sign-off command on the RTL.
+coverage and mutant groups of the sign-off command on the RTL. From R08 on
+the slack is the flow's report on the extracted layout, and the DRC count
+leaves out the bond pad markers that the sign-off command notes and does
+not count. R07's slack is the sign-off command's. Its DRC did not finish.
+
+RTL freeze is declared on the RTL of commit edd10c7, from which R08 and R09
+were built. A later RTL change needs a reason from a report, a review
+finding or a failing test, stated in its commit.
+
+``signoff.csv`` holds the figures that the sign-off command recorded from
+``make signoff`` (R09 on).
