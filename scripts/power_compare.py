@@ -46,8 +46,97 @@ files += [str(ROOT / name) for name in design["bench"]["files"]]
 
 
 # ----------------------------------------------------------------------------
+# Loop window of a dump
+# ----------------------------------------------------------------------------
+
+# The runs configure the tables before the loop starts, and that phase is
+# alike in both. The loop window runs from the first rise of dac_frame at
+# the chip's pins to its last change, and the dump is cut to it so that the
+# loop alone is compared too.
+def frame_window(vcd, scope):
+    path = []
+    code = None
+    first = last = None
+    time = 0
+    with open(vcd) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "$scope":
+                path.append(words[2])
+            elif words[0] == "$upscope":
+                path.pop()
+            elif words[0] == "$var" and path == scope and words[4] == "dac_frame":
+                code = words[3]
+            elif words[0][0] == "#":
+                time = int(words[0][1:])
+            elif code is not None and words[0][1:] == code and words[0][0] in "01":
+                if first is None and words[0][0] == "1":
+                    first = time
+                if first is not None:
+                    last = time
+    return first, last
+
+
+def cut(vcd, out_path, start, end):
+    values = {}
+    time = 0
+    with open(vcd) as stream, open(out_path, "w") as out:
+        for line in stream:
+            out.write(line)
+            if line.startswith("$enddefinitions"):
+                break
+        opened = False
+        for line in stream:
+            if line[0] == "#":
+                time = int(line[1:])
+                if time > end:
+                    out.write(f"#{end}\n")
+                    break
+                if time >= start and not opened:
+                    out.write(f"#{start}\n$dumpvars\n")
+                    out.writelines(values.values())
+                    out.write("$end\n")
+                    opened = True
+                    if time == start:
+                        continue
+            if not opened:
+                if line[0] in "01xz":
+                    values[line[1:].strip()] = line
+                elif line[0] == "b":
+                    values[line.split()[1]] = line
+                continue
+            out.write(line)
+
+
+# ----------------------------------------------------------------------------
 # Simulation with a dump and power of one run
 # ----------------------------------------------------------------------------
+
+
+def power_of(stem, vcd):
+    power_log = work / f"{stem}.power.log"
+    environment = dict(os.environ, DEF_FILE=str(Path(args.def_file).resolve()), VCD_FILE=str(vcd),
+                       VCD_SCOPE=f"{design['bench']['top']}/dut", SPEF_FILE=args.spef,
+                       REPORT_FILE=str(work / f"{stem}.power.rpt"))
+    with open(power_log, "w") as out:
+        status = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit",
+                                 str(ROOT / "scripts/power_report.tcl")],
+                                stdout=out, stderr=subprocess.STDOUT, env=environment).returncode
+    text = power_log.read_text()
+    total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
+    pad = re.search(r"^Pad\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
+    annotated = re.search(r"Annotated (\d+) pin activities", text)
+    pins = re.search(r"^pins (\d+)", text, re.M)
+    if status != 0 or not (total and pad and annotated and pins):
+        return f"no power figure for {stem}, see {power_log}"
+    if int(annotated.group(1)) < 0.95 * int(pins.group(1)):
+        return f"{stem}: the dump gives activity to {annotated.group(1)} of {pins.group(1)} pins"
+    parasitics = re.search(r"^parasitics: (.*)$", text, re.M).group(1)
+    return {"total": float(total.group(1)) * 1e3, "pad": float(pad.group(1)) * 1e3,
+            "parasitics": parasitics}
+
 
 def measure(position, test):
     stem = f"{position}_{test}"
@@ -74,27 +163,20 @@ def measure(position, test):
         return f"the dump of {test} could not be filtered"
     vcd = dump
 
-    power_log = work / f"{stem}.power.log"
-    environment = dict(os.environ, DEF_FILE=str(Path(args.def_file).resolve()), VCD_FILE=str(vcd),
-                       VCD_SCOPE=f"{design['bench']['top']}/dut", SPEF_FILE=args.spef,
-                       REPORT_FILE=str(work / f"{stem}.power.rpt"))
-    with open(power_log, "w") as out:
-        status = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit",
-                                 str(ROOT / "scripts/power_report.tcl")],
-                                stdout=out, stderr=subprocess.STDOUT, env=environment).returncode
-    text = power_log.read_text()
-    total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
-    pad = re.search(r"^Pad\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
-    annotated = re.search(r"Annotated (\d+) pin activities", text)
-    pins = re.search(r"^pins (\d+)", text, re.M)
-    if status != 0 or not (total and pad and annotated and pins):
-        return f"no power figure for {test}, see {power_log}"
-    if int(annotated.group(1)) < 0.95 * int(pins.group(1)):
-        return f"{test}: the dump gives activity to {annotated.group(1)} of {pins.group(1)} pins"
+    first, last = frame_window(vcd, [design["bench"]["top"], "dut"])
+    if first is None or last <= first:
+        return f"{test}: no heater frame at the pins in the dump"
+    window = work / f"{stem}.loop.vcd"
+    cut(vcd, window, first, last)
+
+    whole = power_of(f"{stem}_whole", vcd)
+    loop = power_of(f"{stem}_loop", window)
+    if isinstance(whole, str) or isinstance(loop, str):
+        return whole if isinstance(whole, str) else loop
     vcd.unlink()
-    parasitics = re.search(r"^parasitics: (.*)$", text, re.M).group(1)
-    return {"total": float(total.group(1)) * 1e3, "pad": float(pad.group(1)) * 1e3,
-            "parasitics": parasitics}
+    window.unlink()
+    loop["window"] = (first, last)
+    return {"whole": whole, "loop": loop}
 
 
 runs = [args.higher, args.lower]
@@ -109,13 +191,23 @@ faults = [result for result in results if isinstance(result, str)]
 if faults:
     sys.exit("power_compare: FAIL, " + "; ".join(faults))
 
-print(f"typical corner, parasitics {results[0]['parasitics']}, whole runs")
-print(f"{'run':<14} {'total mW':>10} {'pads mW':>10} {'core mW':>10}")
+print(f"typical corner, parasitics {results[0]['whole']['parasitics']}")
+print(f"{'run':<14} {'part':<12} {'total mW':>10} {'pads mW':>10} {'core mW':>10}")
 for test, figures in zip(runs, results):
-    print(f"{test:<14} {figures['total']:>10.2f} {figures['pad']:>10.2f} "
-          f"{figures['total'] - figures['pad']:>10.2f}")
-ratio = results[0]["total"] / results[1]["total"]
-print(f"ratio {args.higher} / {args.lower}: {ratio:.3f}")
-if ratio <= 1.0:
-    sys.exit(f"power_compare: FAIL, {args.higher} does not exceed {args.lower}")
+    for part in ("whole", "loop"):
+        power = figures[part]
+        label = "whole run" if part == "whole" else "loop window"
+        print(f"{test:<14} {label:<12} {power['total']:>10.2f} {power['pad']:>10.2f} "
+              f"{power['total'] - power['pad']:>10.2f}")
+for test, figures in zip(runs, results):
+    first, last = figures["loop"]["window"]
+    print(f"loop window of {test}: dump times {first} to {last}")
+faults = []
+for part, label in (("whole", "whole runs"), ("loop", "loop windows")):
+    ratio = results[0][part]["total"] / results[1][part]["total"]
+    print(f"ratio {args.higher} / {args.lower}, {label}: {ratio:.3f}")
+    if ratio <= 1.0:
+        faults.append(label)
+if faults:
+    sys.exit(f"power_compare: FAIL, {args.higher} does not exceed {args.lower} over the " + " and ".join(faults))
 print("power_compare: PASS")
