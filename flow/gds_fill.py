@@ -12,12 +12,14 @@ import pya
 # Each 5 um tile holds the kit's Activ filler square with two GatPoly filler
 # bars across it. The cells bring 31% Activ and 9% GatPoly, so the bars are
 # denser than the kit's own pattern to reach 15% in the room that is left.
+# The bars are 0.8 um apart, the least GatPoly filler spacing, and overhang
+# the square by 0.3 um on every side, over the least end cap of 0.18 um.
 # Tiles go only where no cell stands (cell outlines are the keep-out, so no
 # device, well or implant of a cell is near), inside the seal ring.
 UM = 1000
 TILE = 5.0
 ACTIV_BOXES = [(0.8, 0.8, 4.2, 4.2)]
-GATPOLY_BOXES = [(0.4, 0.9, 4.6, 2.3), (0.4, 2.7, 4.6, 4.1)]
+GATPOLY_BOXES = [(0.5, 0.5, 4.5, 2.1), (0.5, 2.9, 4.5, 4.5)]
 CELL_KEEP_OUT = 1.2
 SEAL_KEEP_OUT = 3.0
 
