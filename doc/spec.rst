@@ -1164,6 +1164,12 @@ work adds straps on the top metals only. IR maps from before and after that
 work are kept with the run records, and the figures above are replaced by
 sign-off's results on the routed layout.
 
+Sign-off's static analysis of the routed layout of run R11, with 51.7 mW in
+the core cells and macros during ``power_virus`` and the twelve pads as the
+only sources, gives a worst drop of 8.39 mV (0.70%) on VDD and 10.14 mV
+(0.84%) on VSS, against the 19.2 mV limit. The drop is highest in the
+middle of the logic band, between the two rows of pads.
+
 10 Scan
 =======
 
