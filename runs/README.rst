@@ -19,17 +19,22 @@ R06   2026-12-22   7abf637     global place     -0.460    -2.716     -0.269     
 R07   2026-12-22   older RTL   full sign-off    +0.581    0.000      +0.090     0         n/a    n/a              ``r07_first_full_pass.rst``
 R08   2026-12-22   397652d     full sign-off    -0.646    -0.646     +0.136     0         27     56.7% of core    ``r08_rebuild.rst``
 R09   2026-12-22   3f34bb6     sign-off, lvs    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r09_signoff.rst``
+R10   2026-12-22   44b33fc     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r10_signoff.rst``
+R11   2026-12-22   583615c     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r11_signoff.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04 and R05 ran the testbench,
 coverage and mutant groups of the sign-off command on the RTL. From R08 on
 the slack is the flow's report on the extracted layout, and the DRC count
 leaves out the bond pad markers that the sign-off command notes and does
-not count. R07's slack is the sign-off command's. Its DRC did not finish.
+not count. R07's slack is the sign-off command's. The DRC of R07, R10 and
+R11 had not finished its extra rules when the records were written, so no
+count is given for them (see each record).
 
-RTL freeze is declared on the RTL of commit edd10c7, from which R08 and R09
+RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R11
 were built. A later RTL change needs a reason from a report, a review
 finding or a failing test, stated in its commit.
 
-``signoff.csv`` holds the figures that the sign-off command recorded from
-``make signoff`` (R09 on).
+``make signoff`` asks the sign-off command to record its figures in
+``signoff.csv`` when a run ends. No run has ended yet, R09 having been
+stopped and R10 and R11 still in their DRC, so the file does not exist yet.
