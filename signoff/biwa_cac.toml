@@ -176,3 +176,16 @@ sources.VSS = [
     ["TopMetal1", 1868.000, 1243.000],  # pad_vss_n1
     ["TopMetal1", 3108.000, 1243.000],  # pad_vss_n2
 ]
+
+# ----------------------------------------------------------------------------
+# DRC decks
+# ----------------------------------------------------------------------------
+
+# The kit's main rules, density rules included, run in full. The extra rules
+# are left out, as the command's release bar leaves them out for a design of
+# over 10,000 cells; the command prints this on every run. Runs R10 and R11
+# ran them: four of their six parts ended with no counted marker, the
+# latch-up part ended clean after 2 h 29 min in R10, and the front-end part
+# did not end within 2 h 40 min in any run. See runs/ for those records.
+[decks]
+extra_rules = false
