@@ -21,6 +21,7 @@ R08   2026-12-22   397652d     full sign-off    -0.646    -0.646     +0.136     
 R09   2026-12-22   3f34bb6     sign-off, lvs    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r09_signoff.rst``
 R10   2026-12-22   44b33fc     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r10_signoff.rst``
 R11   2026-12-22   583615c     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r11_signoff.rst``
+R12   2026-12-22   a74a454     SIGNOFF PASS     +0.459    0.000      +0.140     0         0      56.6% of core    ``r12_signoff.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04 and R05 ran the testbench,
@@ -29,12 +30,15 @@ the slack is the flow's report on the extracted layout, and the DRC count
 leaves out the bond pad markers that the sign-off command notes and does
 not count. R07's slack is the sign-off command's. The DRC of R07, R10 and
 R11 had not finished its extra rules when the records were written, so no
-count is given for them (see each record).
+count is given for them (see each record). R12 ran the main rules and the
+density rules only.
 
-RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R11
+RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R12
 were built. A later RTL change needs a reason from a report, a review
 finding or a failing test, stated in its commit.
 
 ``make signoff`` asks the sign-off command to record its figures in
-``signoff.csv`` when a run ends. No run has ended yet, R09 having been
-stopped and R10 and R11 still in their DRC, so the file does not exist yet.
+``signoff.csv`` when a run ends. R12 was the first whole run to end, with
+SIGNOFF PASS, and wrote the file; R09 had been stopped and R10 and R11
+were still in the DRC's extra rules, which R12 leaves out as the command's
+release bar does at this size (see ``r12_signoff.rst``).
