@@ -160,9 +160,23 @@ Scan overwrites the SRAM contents. After any use of ``test_mode``, assert
 7 Sign-off status
 =================
 
-.. note::
+biwa-cac is signed off: run R12 rebuilt it from a clean checkout and the
+sign-off command gave SIGNOFF PASS in both modes, with the project's own
+checks passed. The figures below are measured on the routed, extracted
+layout of R12 (see the README's table and the run records for the rest).
 
-   This section is kept up to date from the sign-off runs. Until it says
-   otherwise, biwa-cac is not signed off, and the figures that the
-   specification marks as estimates (cell area, die size, power, IR drop and
-   clock insertion delay) are not measured.
+=====================================  =====================================
+Figure                                 R12
+=====================================  =====================================
+Die area                               6.046 mm2
+Core area                              2.513 mm2
+Standard cell area, SRAM area          0.627 mm2, 0.796 mm2
+Power, power_virus, typical corner     97.14 mW, 45.42 mW of it in the pads
+Static IR drop, power_virus            8.39 mV on VDD, 10.14 mV on VSS
+Core clock insertion delay             2.063 ns at the slow corner
+Core clock skew                        0.411 ns at the slow corner
+=====================================  =====================================
+
+The DRC ran the kit's main rules and density rules; the kit's extra rules
+were left out, as the sign-off command's release bar leaves them out for a
+design of this size. What that leaves unchecked is listed in the README.
