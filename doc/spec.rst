@@ -29,7 +29,9 @@ design behind it.
 ----------------
 
 The main figures of the design are listed below. Figures marked as estimates
-will be replaced by the results of synthesis, layout and sign-off.
+were made before synthesis; the measured figures of the signed-off layout
+(run R12) are in the README's table and in the integration notes, section 7
+(Sign-off status).
 
 ==================================  ==========================================
 Figure                              Value
