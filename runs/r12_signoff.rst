@@ -89,3 +89,19 @@ What this run did not check
 * The mutants check passed with the seven survivors that R05 lists and
   explains; the rtl check rests 292 of 16,711 compare points on 20,000
   random cycles instead of a proof, as it notes.
+
+Release bar
+===========
+
+On the same build, ``signoff run signoff/biwa_cac.toml --release`` was run
+once more with its own output folder. It ended with::
+
+    PASS  drc          3 of 3 items passed, 899 s
+            note: the kit's extra rules were not run: this is a release of
+                  over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS biwa_cac: 30 passed; not applicable: frozen, rebuilt,
+          levels, faults
+
+Its record check compared the figures with the ``signoff.csv`` that the
+first run of R12 had written.
