@@ -73,8 +73,8 @@ worst setup slack is in the slack check's items, as above.
 What this run did not check
 ===========================
 
-* The kit's extra DRC rules were not run in R12. Earlier runs ran them on
-  the same layout but for the fill: in R10 the latch-up part ended clean
+* The kit's extra DRC rules were not run in R12. R10 and R11 ran them on
+  the same routed layout (R11 on the same GDS, R10 with the earlier fill): in R10 the latch-up part ended clean
   after 2 h 29 min, and four of the other parts ended with no counted
   marker in R10 and R11. The front-end part (well, Activ, GatPoly and their
   filler rules) has not ended in any run.
@@ -85,10 +85,37 @@ What this run did not check
   The GatPoly filler spacing fix of R11 is therefore checked against GFil.c
   and GFil.j only by a probe of the GDS (no two GatPoly filler shapes
   closer than 0.8 um, every Activ filler square enclosed by at least
-  0.18 um), not by the kit's deck.
+  0.18 um), and by the kit's full deck on two windows of the GDS only, not
+  on the whole die (below).
 * The mutants check passed with the seven survivors that R05 lists and
   explains; the rtl check rests 292 of 16,711 compare points on 20,000
   random cycles instead of a proof, as it notes.
+
+A probe of two windows
+======================
+
+The kit's full rule deck (every rule of the extra rules but the latch-up
+ones, recommended rules on, flat) was run by hand on two windows clipped
+from R12's GDS, outside the sign-off command:
+
+=====================  ===========================  ==========  ==========
+Window (um)            Content                      GatPoly     Activ
+                                                    filler      filler
+=====================  ===========================  ==========  ==========
+1500-2100 x 400-800    middle of the core           40          20
+1000-1600 x 0-420      south pads, ring and fill    4,058       2,029
+=====================  ===========================  ==========  ==========
+
+Clipping cuts shapes at a window's edge, so markers there mean nothing.
+In the core window no marker lay farther than 10 um inside the edges, and
+between 3 and 10 um only TopMetal1 filler width markers (TM1Fil.a, 49, fill
+squares cut by the edge). In the pad window the only markers farther than
+10 um inside were recommended pad rules where the kit's bond pad meets the
+kit's I/O cell: Pad.kR (TopVia2 under the pad, 912, inside the pad cells),
+Pad.aR (2, inside them) and Pad.d1R (14, the bond pad's edge 8.1 um from
+the I/O cells' own Activ). No GFil or AFil marker lay farther than 3 um
+inside either window. The windows cover 0.5 of the die's 6.0 mm2, so the
+probe is not a DRC of the die.
 
 Release bar
 ===========
