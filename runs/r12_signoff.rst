@@ -85,37 +85,45 @@ What this run did not check
   The GatPoly filler spacing fix of R11 is therefore checked against GFil.c
   and GFil.j only by a probe of the GDS (no two GatPoly filler shapes
   closer than 0.8 um, every Activ filler square enclosed by at least
-  0.18 um), and by the kit's full deck on two windows of the GDS only, not
-  on the whole die (below).
+  0.18 um), and by the kit's full deck run by hand on windows of the GDS
+  (below), not by the sign-off command.
 * The mutants check passed with the seven survivors that R05 lists and
   explains; the rtl check rests 292 of 16,711 compare points on 20,000
   random cycles instead of a proof, as it notes.
 
-A probe of two windows
-======================
+A probe of the kit's full deck in windows
+=========================================
 
-The kit's full rule deck (every rule of the extra rules but the latch-up
-ones, recommended rules on, flat) was run by hand on two windows clipped
-from R12's GDS, outside the sign-off command:
+The kit's full rule deck (sg13g2_maximal, every rule of the extra rules but
+the latch-up ones, recommended rules on, flat, one thread) was run by hand,
+outside the sign-off command, on windows clipped from R12's GDS. Run on
+the whole die it had not ended after 1 h 30 min, so the die was cut into 28
+windows of 600 x 420 um at steps of 560 x 380 um, which overlap by 40 um.
+Each window took 2 to 12 minutes, ten at a time, 20 minutes in all,
+and every one ended.
 
-=====================  ===========================  ==========  ==========
-Window (um)            Content                      GatPoly     Activ
-                                                    filler      filler
-=====================  ===========================  ==========  ==========
-1500-2100 x 400-800    middle of the core           40          20
-1000-1600 x 0-420      south pads, ring and fill    4,058       2,029
-=====================  ===========================  ==========  ==========
+Clipping cuts shapes at a window's edge, so a marker within 10 um of a cut
+edge was dropped, and markers found by two windows were counted once. Of
+72,062 markers read, 13,406 distinct ones remain, all of them recommended
+pad rules in the pad bands:
 
-Clipping cuts shapes at a window's edge, so markers there mean nothing.
-In the core window no marker lay farther than 10 um inside the edges, and
-between 3 and 10 um only TopMetal1 filler width markers (TM1Fil.a, 49, fill
-squares cut by the edge). In the pad window the only markers farther than
-10 um inside were recommended pad rules where the kit's bond pad meets the
-kit's I/O cell: Pad.kR (TopVia2 under the pad, 912, inside the pad cells),
-Pad.aR (2, inside them) and Pad.d1R (14, the bond pad's edge 8.1 um from
-the I/O cells' own Activ). No GFil or AFil marker lay farther than 3 um
-inside either window. The windows cover 0.5 of the die's 6.0 mm2, so the
-probe is not a DRC of the die.
+==========  ======  ========================================================
+Rule        Count   Where
+==========  ======  ========================================================
+Pad.kR      13,248  TopVia2 under the passivation opening, inside the kit's
+                    bond pad cells
+Pad.d1R     158     the bond pad's inner edge 7.4 to 8.1 um from the Activ
+                    of its own I/O cell, against a recommended 11.2 um
+==========  ======  ========================================================
+
+No Activ or GatPoly filler rule (AFil, GFil), no well, Activ, GatPoly,
+contact or metal rule and no filler rule of any metal gave a marker away
+from the cut edges. Both pad findings lie in the kit's bond pad and I/O
+cells as the platform places them, like the Pad.fR markers that sign-off
+notes and does not count; they are recommended rules and are left as they
+are. The probe would miss a marker that straddles a window seam and is
+more than 20 um across, and it left out the latch-up rules, which ended
+clean in R10; it is no substitute for the command's DRC.
 
 Release bar
 ===========
