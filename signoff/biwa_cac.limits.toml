@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; this is the ceiling at twice that
-cells = 64000
+# size: twice the estimate, since synthesis settings alone move the count by
+# half. The estimate was corrected after first synthesis with MAC_LANES at 4
+# to about 26,500 cells (first estimate 32,000).
+cells = 53000
 
 [limits]
 # 2% of 1.2 V per rail at 1.25 x power-virus power, so 1.6% at the workload's own power
@@ -148,3 +150,9 @@ max = 24
 [[goal]]
 figure = "bench_max_last_word_cycles"
 max = 540
+
+# outline at RTL freeze: core sized for 52% starting utilization at 4:1 from the
+# synthesized cell, scan and SRAM area, inside the 92-pad ring (3916 x 1544 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6050000
