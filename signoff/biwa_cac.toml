@@ -160,6 +160,10 @@ reason = "the readback bank is taken in the host domain when the synchronized to
 # wire of the grid reaches.
 [power]
 workload = "test=power_virus"
+# the loop window that the run prints: from the first rise of dac_frame to
+# its last change, leaving out the configuration phase before the loop
+from_ns  = "loop_start_ns"
+to_ns    = "loop_end_ns"
 sources.VDD = [
     ["TopMetal2", 807.000, 282.500],  # pad_vdd_s0
     ["TopMetal2", 1869.000, 282.500],  # pad_vdd_s1

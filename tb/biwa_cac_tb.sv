@@ -897,6 +897,17 @@ module biwa_cac_tb;
         if (dac_on && rst_n) dac_edge({dac_frame, dac_data});
     end
 
+    // Loop window at the pins: from the first rise of dac_frame to its last
+    // change, the span over which the power comparison and the static IR
+    // drop take the workload's activity
+    real         loop_start_ns = -1.0;
+    real         loop_end_ns = -1.0;
+
+    always @(dac_frame) begin
+        if (dac_frame === 1'b1 && loop_start_ns < 0.0) loop_start_ns = $realtime;
+        if (loop_start_ns >= 0.0 && (dac_frame === 1'b0 || dac_frame === 1'b1)) loop_end_ns = $realtime;
+    end
+
     function automatic void dac_edge(logic [16:0] value);
         logic [15:0] word;
         bit frame;
@@ -1432,6 +1443,9 @@ module biwa_cac_tb;
             window_traffic(virus ? SIGNAL_VIRUS : SIGNAL_PLANT, 1'b1, virus, STATE_DISCARD);
             drain();
             print_figures();
+            if (loop_start_ns < 0.0 || loop_end_ns <= loop_start_ns) fail("no loop window at dac_frame");
+            $display("FIGURE loop_start_ns %0d", $rtoi($floor(loop_start_ns)));
+            $display("FIGURE loop_end_ns %0d", $rtoi($ceil(loop_end_ns)));
             if (model.discards != 0) fail("a window was discarded at the specified clock rates");
         endtask
 
