@@ -89,12 +89,34 @@ A frame error discards the window in progress and unlocks the capture. The
 pair of the failing cycle is not used. The next window starts at the next
 cycle in which both frames are high, as after reset.
 
-A window is also discarded when any of its pairs is lost: by an ADC reset, by
-a core reset, or by a full sample FIFO, which can only happen while the core
-clock runs slower than specified. A discarded window changes
-no integrator, produces no heater frame and no readback frame, and sets
-``STATUS.discard``. The I and Q accumulators of a discarded window are not
-made readable. Accumulation starts again at the next round 0, index 0.
+The pairs reach the core through a sample FIFO of eight pairs. A pair that
+arrives while the FIFO is full is lost, and the pairs already in it are kept.
+This can only happen while the core clock runs slower than specified.
+
+A window is also discarded when any of its pairs is lost: by a full sample
+FIFO, by an ADC reset or by a core reset. A discarded window changes no
+integrator, produces no heater frame and no readback frame, and its I and Q
+accumulators are not made readable. Accumulation starts again at the next
+round 0, index 0.
+
+The core sets ``STATUS.discard`` when it receives a pair out of place or a
+pair marked as following a loss, so the flag is set as soon as the stream
+has brought that pair to the core. The pair that sets it is listed below for
+each cause.
+
+==============================  ==============================================
+Cause                           Pair that sets ``STATUS.discard``
+==============================  ==============================================
+Frame error                     the pair of the failing cycle
+Pair lost by a full FIFO        the next pair that enters the FIFO
+ADC reset in a window           the first pair captured after the reset
+Core reset                      the first pair that reaches the core after
+                                the reset, unless it is round 0, index 0
+==============================  ==============================================
+
+A core reset whose first pair is round 0, index 0 discards the window that it
+cut without setting the flag. This happens only when the reset ends just
+before a window starts (section 8.1).
 
 3 Signal processing
 ===================
@@ -346,10 +368,20 @@ the loop uses.
 -----------------------
 
 Row *c* (0 to 127) returns the I sum of cantilever *c* in bits 31 to 0 and
-the Q sum in bits 63 to 32, from the last window that was accumulated in full
-without a discard. Address bit 7 is ignored. Before the first such window the
-data are undefined. A new window is accumulated into the other bank, and a
-window that is discarded leaves the readable bank as it was.
+the Q sum in bits 63 to 32. Address bit 7 is ignored.
+
+The readout has two banks. A window is accumulated into one bank while READs
+are served from the other, and READs move to the window's bank once it has
+been accumulated in full without a discard. Its last rows are written at
+most 600 ns after its last pair is sampled. A discarded window leaves READs on
+the bank in use, and the next window is accumulated over it.
+
+``rst_n`` and a core reset serve READs from bank 1 and accumulate the first
+window after them into bank 0. Until that window completes, a READ returns
+what bank 1 held when the reset took effect: undefined data after power-up,
+and otherwise the last window accumulated into bank 1, only in part if the
+reset cut that window or came within 600 ns of its last pair. The window
+being accumulated never changes what a READ returns.
 
 6.5 Access outcomes
 -------------------
@@ -393,7 +425,8 @@ Address  Name          Access  Content
 
 ``loop_enable`` is cleared by ``rst_n`` only. The soft reset bits are
 self-clearing and read as 0. STATUS bits are sticky: they are set by the
-event and cleared by writing 1, or by ``rst_n``. ``WINDOWS`` counts committed
+event and cleared by writing 1, or by ``rst_n``. Section 2 gives the pair that
+sets ``discard``. ``WINDOWS`` counts committed
 windows whether or not the loop ran, and is cleared by ``rst_n`` and by a
 core reset. ``integ_valid`` is set at the first commit of a window for which
 the loop ran. ``setpoint_valid`` is set when the loop has taken a setpoint
@@ -413,8 +446,8 @@ Reset       Clears                                 Keeps
 Core        sample position, accumulation,         registers, tables, host
             loop, heater port (``dac_clk`` low),   receiver and transmitter,
             integrator and setpoint validity,      ADC capture
-            ``WINDOWS``, setpoint and readback
-            handover
+            readout bank, ``WINDOWS``, setpoint
+            and readback handover
 ADC         capture lock, sample FIFO              everything else
 Host link   receiver, transmitter, command and     loop, heater frames, setpoint
             response buffers, setpoint and         bank in use, registers, tables
@@ -429,21 +462,84 @@ doesn't stop the loop: heater frames continue with the setpoint bank in use,
 and readback frames start again with the first window committed after the
 reset has ended. A setpoint frame in progress at a host link reset is lost.
 
-8.1 When a reset ends
----------------------
+8.1 Reset timing
+----------------
 
-After ``rst_n`` rises, the host link accepts a packet whose first byte is
-sampled on the fourth rising edge of ``host_rx_clk`` or later, and the ADC
-capture locks on the first frame sampled on the fourth rising edge of
-``adc_clk`` or later. Each domain leaves reset through a two-stage
-synchronizer, and ``rst_n`` may rise so close to the first edge that the
-synchronizer takes it one edge later, so one edge of margin is included. The
-core takes the first round 0 that begins after both have happened.
+Every reset is asserted at once and released in each clock domain that it
+clears through a two-stage synchronizer on that domain's clock. Edges below
+are rising edges of the clock of the domain or port concerned.
 
-A soft reset takes effect when its WRITE is executed, at most 400 ns after
-the WRITE's last byte, and ends at most 400 ns after that. The host can start
-a new packet, and the ADC stream can present round 0 of a window to be
-captured, from 800 ns after the last byte of the WRITE that caused the reset.
+A change that crosses from one clock to another, such as the end of a reset
+or a command entering the core, is taken by the first edge of the receiving
+clock after it. When that edge comes less than one core period (7.3 ns)
+after the change, the change may be taken by the next edge instead, because
+the constraints bound each path between clocks only to one core period. Each
+crossing on the way to a boundary can therefore move the boundary one edge
+later. Counted from the earliest edge that can take the change, the last
+refused edge below is always refused, and counted from the latest, the first
+accepted edge is always accepted.
+
+``rst_n`` is asserted in every domain as soon as it falls. Edge 1 of each
+domain is the edge of its clock that takes the rise.
+
+A soft reset is caused by the WRITE to ``CONTROL`` that sets its bit. Edge
+*H* of ``host_rx_clk`` samples the WRITE's last byte, and the command enters
+the command buffer on edge *H* + 2. ``core_clk`` edge *C* takes it into the
+core. The soft reset is asserted just after core edge *S* = *C* + 3 in every
+domain that it clears, and held for 16 core cycles, up to core edge *S* + 16.
+A WRITE that sets a soft reset bit while one is held joins it, and the 16
+cycles start again. Edge 1 of the core domain is core edge *S* + 17, and
+edge 1 of the ADC and host domains is the edge of their clock that takes the
+end of the reset at core edge *S* + 16.
+
+Each domain is held in reset up to and including its edge 2, and runs from
+edge 3. At the ports this gives the boundaries listed below. A transfer
+between the two edges given may be refused or accepted.
+
+============  ===========  ============================  ============================
+Port          Reset        Last edge refused             First edge accepted
+============  ===========  ============================  ============================
+ADC input     ``rst_n``,   a frame on ``adc_clk`` edge   a frame on edge 3 locks the
+              ADC          2 is ignored                  capture
+ADC input     core         the pair sampled on the edge  the pair sampled on edge 1
+                           before edge 1 is lost         reaches the core
+Host receive  ``rst_n``,   a packet whose first byte     a packet whose first byte
+              host link    is sampled on                 is sampled on edge 3 is
+                           ``host_rx_clk`` edge 2 is     taken
+                           ignored
+Host receive  core         a setpoint frame whose first  a setpoint frame whose first
+                           byte is sampled on edge 1     byte is sampled on edge 2
+                           is ignored                    is taken
+Host          ``rst_n``,   ``host_tx_data`` is 0x00 up   a packet byte can be
+transmit      host link    to the byte launched on       launched on edge 3
+                           ``host_tx_clk`` edge 2
+Heater DAC    ``rst_n``,   ``dac_clk`` is low up to      ``dac_clk`` first rises on
+              core         core edge 3                   core edge 4
+============  ===========  ============================  ============================
+
+WRITE and READ packets are taken all through a core reset, because the
+receiver keeps running and only its setpoint side is reset. The setpoint
+side decodes a byte one edge after the receiver has sampled it, so a core
+reset refuses setpoint frames one edge less than a host link reset does.
+
+From the assertion on, a domain in reset drops what it holds. A host link
+reset cuts the packet being received and the packet being sent, of which the
+byte launched on the last edge before the assertion may already read 0x00,
+and loses the commands and responses in the buffers. A core or ADC reset
+loses the pairs in the sample FIFO. A core reset also cuts a heater frame in
+progress.
+
+After ``rst_n`` the first window is the one whose round 0 locks the capture.
+After an ADC reset the capture locks on the first frame from edge 3 on, which
+the stream may present without a gap. After a core reset the capture keeps
+its lock, and the core takes the next round 0, index 0 that reaches it.
+
+At the specified clock rates the latest soft reset boundary, edge 3 of the
+host or ADC domain, comes at most 211 ns after edge *H*: 20 ns into the
+command buffer, up to 14.6 ns for the crossing into the core, 21.9 ns to
+*S*, 116.8 ns of reset, up to 17.3 ns for the crossing out and 20 ns to edge
+3. After ``rst_n`` edge 3 of the host and ADC domains comes at most 37.3 ns
+after the rise, and core edge 4 at most 36.5 ns after it.
 
 9 Scan
 ======

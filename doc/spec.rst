@@ -1228,19 +1228,24 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
    * - ``power_virus``
      - the power workload of section 11.2, checked like ``sustained``
    * - ``reset_core``
-     - core soft reset in mid-window and during a readback frame, then an ADC
-       round 0 and a host packet at the first moment allowed after it
+     - core soft reset in mid-window and during a readback frame, with the
+       ADC stream and READs running through it. A setpoint frame on the last
+       host edge that the reset refuses, and round 0 of a window on the last
+       ADC edge refused and on the first accepted. ``dac_clk`` rises on the
+       edge given, and the readout does not change in the first window
    * - ``reset_adc``
-     - ADC soft reset in mid-window, then a new window at the first moment
-       allowed
+     - ADC soft reset in mid-window with the stream running on, and a frame
+       on the last ADC edge that the capture ignores and on the first on which
+       it locks
    * - ``reset_host``
      - host link soft reset during a setpoint frame. Heater frames continue
-       through it, and a packet starting at the first moment allowed after it
-       is taken
+       through it, a READ on the last host edge refused gets no response, and
+       one on the first edge accepted is answered
    * - ``reset_chip``
-     - ``rst_n`` in mid-traffic. No heater frame leaves before
-       ``loop_enable`` is set, tables are kept, integrators and setpoints
-       read as zero
+     - ``rst_n`` in mid-traffic with the ADC stream running on, a frame and a
+       packet on the last edges refused and on the first accepted. No heater
+       frame leaves before ``loop_enable`` is set, tables are kept,
+       integrators and setpoints read as zero
    * - ``frame_error``
      - each kind of frame error, among them a mismatched frame at round 15,
        index 40. Integrators, heater frames and readback frames follow the
