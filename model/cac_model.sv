@@ -187,6 +187,74 @@ package cac_model;
     endfunction
 
     // ========================================================================
+    // Reset timing
+    // ========================================================================
+
+    localparam int  SOFT_RESET_CYCLES  = 16;
+    localparam int  COMMAND_HOST_EDGES = 2;
+    localparam int  COMMAND_CORE_EDGES = 3;
+    localparam real CROSSING_NS        = 7.3;
+    localparam real ROWS_WRITTEN_NS    = 600.0;
+
+    // Port boundaries, in edges of the port's clock after the reset ends
+    localparam int  CAPTURE_FIRST_EDGE = 3;
+    localparam int  RECEIVE_FIRST_EDGE = 3;
+    localparam int  LINK_FIRST_EDGE    = 2;
+    localparam int  PAIR_FIRST_EDGE    = 1;
+    localparam int  DAC_FIRST_EDGE     = 4;
+
+    // Edges of a clock lie at offset + k * period. Times closer than 10 ps
+    // count as one instant.
+    function automatic real edge_at_or_after(real t, real offset, real period);
+        real k;
+        k = $ceil((t - offset) / period - 1.0e-5);
+        if (k < 0.0) k = 0.0;
+        return offset + period * k;
+    endfunction
+
+    // A change that crosses into a clock is taken by the first edge after it,
+    // or by the first that comes at least CROSSING_NS after it. An edge at
+    // the same instant may already take it.
+    function automatic real taking_edge(real t, real offset, real period, bit late);
+        if (late) return edge_at_or_after(t + CROSSING_NS, offset, period);
+        return edge_at_or_after(t - 0.01, offset, period);
+    endfunction
+
+    // Core edge S, after which a soft reset is asserted, from the host edge
+    // that samples the last byte of its WRITE
+    function automatic real soft_reset_start(real last_byte, real host_period,
+                                             real core_offset, real core_period, bit late);
+        real entered;
+        entered = last_byte + real'(COMMAND_HOST_EDGES) * host_period;
+        return taking_edge(entered, core_offset, core_period, late) + real'(COMMAND_CORE_EDGES) * core_period;
+    endfunction
+
+    function automatic real soft_reset_end(real last_byte, real host_period,
+                                           real core_offset, real core_period, bit late);
+        return soft_reset_start(last_byte, host_period, core_offset, core_period, late)
+             + real'(SOFT_RESET_CYCLES) * core_period;
+    endfunction
+
+    // Edge n of a domain after its reset ends at t. A soft reset ends on a
+    // core edge, so in the core domain edge 1 is simply the next one.
+    function automatic real domain_edge(real t, int n, real offset, real period, bit same_clock, bit late);
+        real first;
+        if (same_clock) first = edge_at_or_after(t + 0.01, offset, period);
+        else first = taking_edge(t, offset, period, late);
+        return first + real'(n - 1) * period;
+    endfunction
+
+    // Last edge at which a transfer is surely refused, and first at which it
+    // is surely taken
+    function automatic real last_refused(real t, int first_edge, real offset, real period, bit same_clock);
+        return domain_edge(t, first_edge - 1, offset, period, same_clock, 1'b0);
+    endfunction
+
+    function automatic real first_taken(real t, int first_edge, real offset, real period, bit same_clock);
+        return domain_edge(t, first_edge, offset, period, same_clock, 1'b1);
+    endfunction
+
+    // ========================================================================
     // Expected outputs
     // ========================================================================
 
@@ -228,10 +296,22 @@ package cac_model;
         longint      acc_q [CANTILEVERS];
         int          serial;
 
-        // accumulator readout
-        longint      last_i [CANTILEVERS];
-        longint      last_q [CANTILEVERS];
-        bit          iq_valid;
+        // accumulator readout banks, and values read from a bank of unknown
+        // content, which must not change until the bank is written again
+        longint      bank_i [2][CANTILEVERS];
+        longint      bank_q [2][CANTILEVERS];
+        bit          bank_known [2];
+        logic [63:0] bank_seen [2][CANTILEVERS];
+        bit          bank_seen_valid [2][CANTILEVERS];
+        int          read_bank;
+        int          write_bank;
+
+        // discard reporting: the core waits for its first pair after a reset,
+        // and an ADC reset is reported with the first pair after it
+        bit          core_fresh;
+        bit          core_blocked;
+        bit          discard_pending;
+        bit          discard_known;
 
         // loop state
         int          integ [CANTILEVERS];
@@ -298,10 +378,11 @@ package cac_model;
                 deflection[c] = 0;
                 raw_drive[c] = 0;
                 corrected[c] = 0;
-                last_i[c] = 0;
-                last_q[c] = 0;
             end
-            iq_valid = 1'b0;
+            for (int b = 0; b < 2; b++) begin
+                bank_known[b] = 1'b0;
+                for (int c = 0; c < CANTILEVERS; c++) bank_seen_valid[b][c] = 1'b0;
+            end
             power_on_reset();
         endfunction
 
@@ -369,7 +450,10 @@ package cac_model;
             sequence_number = 0;
             flag_setpoint_drop = 1'b0;
             flag_command_drop = 1'b0;
-            iq_valid = 1'b0;
+            core_blocked = 1'b0;
+            discard_pending = 1'b0;
+            discard_known = 1'b1;
+            readout_reset();
             for (int c = 0; c < CANTILEVERS; c++) begin
                 integ[c] = 0;
                 drive[c] = 0;
@@ -380,11 +464,27 @@ package cac_model;
             end
         endfunction
 
+        // A reset within ROWS_WRITTEN_NS of a window's last pair can cut the
+        // writes of its last rows
+        function void readout_cut();
+            bank_known[read_bank] = 1'b0;
+            for (int c = 0; c < CANTILEVERS; c++) bank_seen_valid[read_bank][c] = 1'b0;
+        endfunction
+
+        // READs go to bank 1 and the next window to bank 0
+        function void readout_reset();
+            read_bank = 1;
+            write_bank = 0;
+            core_fresh = 1'b1;
+        endfunction
+
         // The window in progress and an offered setpoint frame are lost, the
-        // capture keeps its lock
+        // capture keeps its lock. The loss is reported by the first pair after
+        // the reset, unless that pair is round 0, index 0.
         function void core_reset();
-            discard_window();
-            iq_valid = 1'b0;
+            in_window = 1'b0;
+            discard_pending = 1'b0;
+            readout_reset();
             offered = 1'b0;
             integ_valid = 1'b0;
             integ_bank_known = 1'b0;
@@ -395,7 +495,8 @@ package cac_model;
         endfunction
 
         function void adc_reset();
-            discard_window();
+            discard_pending = in_window;
+            in_window = 1'b0;
             locked = 1'b0;
         endfunction
 
@@ -410,9 +511,13 @@ package cac_model;
         function void discard_window();
             if (in_window) begin
                 in_window = 1'b0;
-                status_discard = 1'b1;
-                discards++;
+                flag_discard();
             end
+        endfunction
+
+        function void flag_discard();
+            status_discard = 1'b1;
+            discards++;
         endfunction
 
         // --------------------------------------------------------------------
@@ -437,6 +542,12 @@ package cac_model;
                      || (!frame0 && !frame1 && capture_index == 0);
                 if (error) begin
                     locked = 1'b0;
+                    if (core_blocked) return 0;
+                    if (core_fresh) begin
+                        core_fresh = 1'b0;
+                        flag_discard();
+                        return EVENT_DISCARD;
+                    end
                     if (in_window) begin
                         discard_window();
                         return EVENT_DISCARD;
@@ -444,15 +555,31 @@ package cac_model;
                     return 0;
                 end
             end
+            if (core_blocked) return 0;
             return core_pair(capture_round, capture_index, sample0, sample1);
         endfunction
 
         function int core_pair(int round, int index, int sample0, int sample1);
             int events;
             events = 0;
+            if (discard_pending) begin
+                discard_pending = 1'b0;
+                flag_discard();
+                events |= EVENT_DISCARD;
+            end
+            if (core_fresh) begin
+                core_fresh = 1'b0;
+                if (round != 0 || index != 0) begin
+                    flag_discard();
+                    events |= EVENT_DISCARD;
+                end
+            end
             if (round == 0 && index == 0) begin
                 if (in_window) discard_window();
                 in_window = 1'b1;
+                write_bank = read_bank ^ 1;
+                bank_known[write_bank] = 1'b0;
+                for (int c = 0; c < CANTILEVERS; c++) bank_seen_valid[write_bank][c] = 1'b0;
                 loop_runs = 1'b0;
                 window_dirty = 1'b0;
                 serial++;
@@ -502,9 +629,10 @@ package cac_model;
             in_window = 1'b0;
             windows = (windows + 1) & 16'hFFFF;
             commits++;
-            last_i = acc_i;
-            last_q = acc_q;
-            iq_valid = !window_dirty;
+            bank_i[write_bank] = acc_i;
+            bank_q[write_bank] = acc_q;
+            bank_known[write_bank] = !window_dirty;
+            read_bank = write_bank;
             if (!loop_runs) return;
 
             integ_write_bank = integ_read_bank;
@@ -625,13 +753,24 @@ package cac_model;
                         return int'(data[3:1]);
                     end
                     if (address == REG_STATUS) begin
-                        if (data[0]) status_discard = 1'b0;
+                        if (data[0]) begin
+                        status_discard = 1'b0;
+                        discard_known = 1'b1;
+                    end
                         if (data[1]) status_underrun = 1'b0;
                     end
                 end
                 default: ;
             endcase
             return 0;
+        endfunction
+
+        // The first READ of a row of unknown content sets what later READs of
+        // it must return, until the bank is written again
+        function void learn_accum(int bank, int address, logic [63:0] data);
+            if (bank_known[bank] || bank_seen_valid[bank][address % 128]) return;
+            bank_seen[bank][address % 128] = data;
+            bank_seen_valid[bank][address % 128] = 1'b1;
         endfunction
 
         // A READ of the integrator table while the loop of the last commit
@@ -686,12 +825,18 @@ package cac_model;
                     end
                 end
                 TARGET_ACCUM: begin
-                    data = {32'(last_q[address % 128]), 32'(last_i[address % 128])};
-                    if (!iq_valid) mask = '0;
+                    int c;
+                    c = address % 128;
+                    data = {32'(bank_q[read_bank][c]), 32'(bank_i[read_bank][c])};
+                    if (!bank_known[read_bank]) begin
+                        data = bank_seen[read_bank][c];
+                        if (!bank_seen_valid[read_bank][c]) mask = '0;
+                    end
                 end
                 TARGET_REGISTERS: begin
                     data = 64'(register_value(address));
                     if (address == REG_LOOP_STATE && !integ_bank_known) mask[0] = 1'b0;
+                    if (address == REG_STATUS && !discard_known) mask[0] = 1'b0;
                 end
                 default: mask = '0;
             endcase

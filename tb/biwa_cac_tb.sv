@@ -67,7 +67,8 @@ module biwa_cac_tb;
     localparam real WINDOW_NS     = 10240.0;
     localparam real ROUND15_NS    = 9600.0;
     localparam real LAST_PAIR_NS  = 10230.0;
-    localparam real SOFT_RESET_NS = 800.0;
+    localparam real CORE_OFFSET   = 0.2;
+    localparam real ROUND_NS      = 640.0;
 
     // Heater latency is held to the design budget, not to the looser limit
     localparam int  FIRST_WORD_LIMIT = 15;
@@ -124,7 +125,7 @@ module biwa_cac_tb;
     real core_low  = 3.650;
 
     initial begin
-        #0.2;
+        #(CORE_OFFSET);
         forever begin
             core_high = $floor(core_period * 500.0) / 1000.0;
             core_low  = core_period - core_high;
@@ -359,6 +360,9 @@ module biwa_cac_tb;
 
     bit          gen_on = 1'b0;
     bit          gen_restart = 1'b0;
+    real         gen_realign_at = -1.0;
+    bit          pin_frame = 1'b0;
+    bit          pin_start = 1'b0;
     real         gen_hold_until = 0.0;
     int          gen_round = 0;
     int          gen_index = 0;
@@ -437,12 +441,22 @@ module biwa_cac_tb;
             gen_index = 0;
             gen_after_error = 1'b0;
         end
+        // The capture relocks after a reset on whichever frame it meets
+        // first, so the window count follows it
+        if (gen_on && gen_realign_at > 0.0 && t > gen_realign_at - 0.01) begin
+            if (gen_index != 0 || t > gen_realign_at + 0.01) schedule_error("ADC window realigned off a frame");
+            gen_round = 0;
+            gen_realign_at = -1.0;
+        end
+        pin_frame = 1'b0;
+        pin_start = 1'b0;
         if (!gen_on) begin
             adc0_frame = 1'b0;
             adc1_frame = 1'b0;
             adc0_data = 14'($urandom);
             adc1_data = 14'($urandom);
         end else begin
+            pin_start = (gen_round == 0 && gen_index == 0);
             if (gen_round == 0 && gen_index == 0) begin
                 gen_window++;
                 gen_window_start = t;
@@ -469,6 +483,7 @@ module biwa_cac_tb;
             end
             adc0_frame = f0;
             adc1_frame = f1;
+            pin_frame = f0 & f1;
             adc0_data = 14'(x0);
             adc1_data = 14'(x1);
             gen_index++;
@@ -487,8 +502,18 @@ module biwa_cac_tb;
     // Reference model, fed with the sampled ADC pins
     // ========================================================================
 
-    int          adc_edges = 0;
     real         dirty_until = 0.0;
+    real         last_commit_time = -1.0e9;
+
+    // Reset boundaries on the ADC pins. Edges strictly between a band's
+    // limits may go either way, so no frame, or no round 0, index 0 after a
+    // core reset, is put on them.
+    real         adc_feed_from = 1.0e12;
+    real         frame_band_from = -1.0;
+    real         frame_band_until = -1.0;
+    real         core_open_at = -1.0;
+    real         pair_band_from = -1.0;
+    real         pair_band_until = -1.0;
 
     heater_frame   heater_q [$];
     real           heater_end [$];
@@ -499,19 +524,32 @@ module biwa_cac_tb;
         return int'($signed(v));
     endfunction
 
+    function automatic bit in_band(real t, real low, real high);
+        return t > low + 0.01 && t < high - 0.01;
+    endfunction
+
     always @(posedge adc_clk) begin
         int events;
-        if (!rst_n) begin
-            adc_edges = 0;
-        end else begin
-            adc_edges++;
-            if (adc_edges >= 4) begin
+        if (in_band($realtime, frame_band_from, frame_band_until) && pin_frame) begin
+            schedule_error("ADC frame on an edge that the reset leaves open");
+        end
+        if (in_band($realtime, pair_band_from, pair_band_until) && pin_start) begin
+            schedule_error("round 0, index 0 on an edge that the core reset leaves open");
+        end
+        if (rst_n) begin
+            if (model.core_blocked && $realtime > core_open_at - 0.01) begin
+                // Pairs on the open edges may already have reported the cut window
+                model.core_blocked = 1'b0;
+                if (pin_start) model.discard_known = 1'b0;
+            end
+            if ($realtime > adc_feed_from - 0.01) begin
                 events = model.adc_cycle(adc0_frame, adc1_frame, signed14(adc0_data), signed14(adc1_data));
                 if ((events & EVENT_WINDOW_START) != 0 && $realtime < dirty_until) model.window_dirty = 1'b1;
                 if (verbose && (events & (EVENT_WINDOW_START | EVENT_COMMIT | EVENT_DISCARD)) != 0) begin
                     $display("[%0.3f ns] window %0d events %b", $realtime, model.serial, 5'(events));
                 end
                 if ((events & EVENT_COMMIT) != 0) begin
+                    last_commit_time = $realtime;
                     if (model.loop_runs && model.window_dirty) schedule_error("loop ran on a window with a phase write");
                 end
                 while (model.heater_queue.size() > 0) begin
@@ -587,6 +625,7 @@ module biwa_cac_tb;
         bit          accepted;
         bit          sent;
         bit          void_hooks;
+        real         first_edge;
         function new();
             kind = PACKET_RAW;
             not_before = 0.0;
@@ -598,6 +637,7 @@ module biwa_cac_tb;
             accepted = 1'b0;
             sent = 1'b0;
             void_hooks = 1'b0;
+            first_edge = -1.0;
         endfunction
     endclass
 
@@ -609,6 +649,7 @@ module biwa_cac_tb;
         logic [63:0] mask;
         bit          optional;
         bit          learn_bank;
+        int          learn_accum;
         int          loop_commits;
         real         deadline;
     endclass
@@ -624,6 +665,14 @@ module biwa_cac_tb;
     int             outstanding_reads = 0;
     int             optional_received = 0;
     int             optional_dropped = 0;
+
+    // Host receive boundaries of the last reset: packets that start after
+    // the reset's cause and before link_take_from are lost
+    real            reset_write_edge = -1.0;
+    real            expected_write_edge = -1.0;
+    real            link_refuse_until = -1.0;
+    real            link_take_from = -1.0;
+    bit             link_setpoint_only = 1'b0;
 
     always @(negedge host_rx_clk) begin
         real t;
@@ -649,6 +698,7 @@ module biwa_cac_tb;
 
     always @(posedge host_rx_clk) begin
         if (host_first_pending != null) begin
+            host_first_pending.first_edge = $realtime;
             packet_start(host_first_pending);
             host_first_pending = null;
         end
@@ -659,6 +709,10 @@ module biwa_cac_tb;
     end
 
     function automatic void packet_start(host_packet p);
+        if (p.kind != PACKET_RAW && !p.void_hooks && in_band($realtime, reset_write_edge, link_take_from)
+                && (p.kind == PACKET_SETPOINT || !link_setpoint_only)) begin
+            schedule_error("packet starts before the host link takes packets again");
+        end
         if (p.void_hooks || p.kind != PACKET_SETPOINT) return;
         if (near_round15($realtime, 200.0, 600.0)) schedule_error("setpoint frame starts next to round 15");
         p.accepted = model.setpoint_start();
@@ -700,6 +754,7 @@ module biwa_cac_tb;
         r.address = p.address;
         r.optional = p.optional;
         r.learn_bank = 1'b0;
+        r.learn_accum = -1;
         r.loop_commits = model.loop_commits;
         r.deadline = $realtime + 10000.0;
         if (p.in_loop) begin
@@ -716,6 +771,7 @@ module biwa_cac_tb;
                                                            p.target, p.address, window_time($realtime)));
         end
         if (p.target == TARGET_ACCUM && near_window_end($realtime, 100.0, 600.0)) schedule_error("accumulator read next to a window end");
+        if (p.target == TARGET_ACCUM && !model.bank_known[model.read_bank]) r.learn_accum = model.read_bank;
         if (p.target == TARGET_REGISTERS && p.address == REG_LOOP_STATE && !model.integ_bank_known) r.learn_bank = 1'b1;
         response_q.push_back(r);
         outstanding_reads++;
@@ -726,7 +782,9 @@ module biwa_cac_tb;
     // ========================================================================
 
     bit          tx_on = 1'b0;
-    real         tx_resync_until = 0.0;
+    real         tx_cut_from = -1.0;
+    real         tx_idle_from = -1.0;
+    real         tx_idle_until = -1.0;
     real         tx_last_rise = -1.0;
     bit          tx_in_packet = 1'b0;
     int          tx_length = 0;
@@ -747,8 +805,13 @@ module biwa_cac_tb;
     // Data is launched on the rising edge, so it is taken at the falling edge
     always @(negedge host_tx_clk) tx_byte(host_tx_data, tx_last_rise);
 
+    // t is the launch edge. A byte launched just before the reset takes
+    // effect may be cut, and the transmitter sends idle bytes until edge 3.
     function automatic void tx_byte(logic [7:0] b, real t);
-        if (!tx_on || !rst_n || t < tx_resync_until) begin
+        if (tx_on && rst_n && in_band(t, tx_idle_from, tx_idle_until) && b != 8'h00) begin
+            fail($sformatf("host_tx_data 0x%02h launched at %0.1f ns, in the host link reset", b, t));
+        end
+        if (!tx_on || !rst_n || in_band(t, tx_cut_from, tx_idle_until)) begin
             if (tx_in_packet) torn_packets++;
             tx_in_packet = 1'b0;
             return;
@@ -853,6 +916,14 @@ module biwa_cac_tb;
                 model.integ_bank_known = 1'b1;
             end
         end
+        if (r.learn_accum >= 0) begin
+            if (r.mask == '0 && model.bank_seen_valid[r.learn_accum][address % 128]) begin
+                r.data = model.bank_seen[r.learn_accum][address % 128];
+                r.other = r.data;
+                r.mask = '1;
+            end
+            model.learn_accum(r.learn_accum, address, data);
+        end
         if ((data & r.mask) != (r.data & r.mask) && (data & r.mask) != (r.other & r.mask)) begin
             if (r.other != r.data) begin
                 fail($sformatf("READ target %0d row %0d expected 0x%016h or 0x%016h got 0x%016h (mask 0x%016h)",
@@ -893,7 +964,20 @@ module biwa_cac_tb;
         return int'($ceil((t - start) / core_period - 1.0e-6));
     endfunction
 
+    // After a reset of the core, dac_clk first rises on core edge 4
+    bit          dac_watch = 1'b0;
+    real         dac_low_from = 0.0;
+    real         dac_rise_from = 0.0;
+    real         dac_rise_by = 0.0;
+
     always @(posedge dac_clk) begin
+        if (dac_on && dac_watch && $realtime > dac_low_from + 0.01) begin
+            if ($realtime < dac_rise_from - 0.01 || $realtime > dac_rise_by + 0.01) begin
+                fail($sformatf("dac_clk first rose at %0.3f ns after the reset, expected %0.3f to %0.3f ns",
+                               $realtime, dac_rise_from, dac_rise_by));
+            end
+            dac_watch = 1'b0;
+        end
         if (dac_on && rst_n) dac_edge({dac_frame, dac_data});
     end
 
@@ -997,6 +1081,10 @@ module biwa_cac_tb;
     end
 
     function automatic void check_deadlines();
+        if (dac_on && dac_watch && $realtime > dac_rise_by + 1.0) begin
+            fail($sformatf("dac_clk did not rise by %0.3f ns after the reset", dac_rise_by));
+            dac_watch = 1'b0;
+        end
         if (heater_q.size() > 0 && !dac_in_frame && $realtime > heater_end[0] + 60.0 * core_period) begin
             fail($sformatf("no heater frame for window %0d", heater_q[0].serial));
             void'(heater_q.pop_front());
@@ -1028,7 +1116,8 @@ module biwa_cac_tb;
     // ========================================================================
 
     real         rst_rise_time = 0.0;
-    real         soft_reset_time = -1.0e9;
+    real         soft_end_early = 0.0;
+    real         soft_end_late = 0.0;
 
     function automatic void abort_monitors();
         if (dac_in_frame) begin
@@ -1037,44 +1126,101 @@ module biwa_cac_tb;
         dac_in_frame = 1'b0;
     endfunction
 
-    // Soft resets act within 400 ns and end within another 400 ns
+    // Boundaries of the host link after a reset that ends at t, early or late
+    // by the synchronizers
+    // A core reset leaves the receiver running and resets only the setpoint
+    // side, which decodes the first byte one edge after the receiver has
+    // sampled it
+    function automatic void link_boundaries(real early, real late, bit setpoint_only);
+        int first;
+        first = setpoint_only ? LINK_FIRST_EDGE : RECEIVE_FIRST_EDGE;
+        link_refuse_until = last_refused(early, first, HOST_OFFSET, HOST_PERIOD, 1'b0);
+        link_take_from = first_taken(late, first, HOST_OFFSET, HOST_PERIOD, 1'b0);
+        link_setpoint_only = setpoint_only;
+    endfunction
+
+    function automatic void dac_boundaries(real start, real early, real late, bit same_clock);
+        dac_low_from = start;
+        dac_rise_from = domain_edge(early, DAC_FIRST_EDGE, CORE_OFFSET, core_period, same_clock, 1'b0);
+        dac_rise_by = domain_edge(late, DAC_FIRST_EDGE, CORE_OFFSET, core_period, same_clock, 1'b1);
+        dac_exempt_until = dac_rise_by + core_period;
+        dac_watch = 1'b1;
+    endfunction
+
+    // t is the host edge that samples the WRITE's last byte
     function automatic void soft_reset(int bits, real t);
-        soft_reset_time = t;
+        real start_early, start_late;
+        start_early = soft_reset_start(t, HOST_PERIOD, CORE_OFFSET, core_period, 1'b0);
+        start_late = soft_reset_start(t, HOST_PERIOD, CORE_OFFSET, core_period, 1'b1);
+        soft_end_early = start_early + real'(SOFT_RESET_CYCLES) * core_period;
+        soft_end_late = start_late + real'(SOFT_RESET_CYCLES) * core_period;
+        reset_write_edge = t;
+        if (expected_write_edge > 0.0 && (t < expected_write_edge - 0.01 || t > expected_write_edge + 0.01)) begin
+            schedule_error($sformatf("reset WRITE ended at %0.1f ns, planned for %0.1f ns", t, expected_write_edge));
+        end
+        expected_write_edge = -1.0;
+        if (verbose) $display("[%0.3f ns] soft reset %b from %0.3f/%0.3f to %0.3f/%0.3f ns", t, 3'(bits),
+                              start_early, start_late, soft_end_early, soft_end_late);
         if (bits[0]) begin
             if (heater_q.size() > 0 || dac_in_frame) schedule_error("core reset with a heater frame pending");
             if (window_time(t) < 4500.0) schedule_error("core reset before the readback handover");
-            if (gen_window_start + WINDOW_NS - t < SOFT_RESET_NS) schedule_error("core reset within 800 ns of a window start");
+            if (start_late - last_commit_time < ROWS_WRITTEN_NS) model.readout_cut();
             model.core_reset();
-            dac_exempt_until = t + SOFT_RESET_NS + 50.0;
+            model.core_blocked = 1'b1;
+            core_open_at = first_taken(soft_end_late, PAIR_FIRST_EDGE, ADC_OFFSET, ADC_PERIOD, 1'b0);
+            pair_band_from = last_refused(soft_end_early, PAIR_FIRST_EDGE, ADC_OFFSET, ADC_PERIOD, 1'b0);
+            pair_band_until = core_open_at;
+            dac_boundaries(start_late, soft_end_early, soft_end_late, 1'b1);
+            link_boundaries(soft_end_early, soft_end_late, 1'b1);
         end
         if (bits[1]) begin
             if (window_time(t) < 200.0 || window_time(t) > 9400.0) schedule_error("ADC reset outside a window");
             model.adc_reset();
-            adc_gap(t + SOFT_RESET_NS);
+            adc_feed_from = first_taken(soft_end_late, CAPTURE_FIRST_EDGE, ADC_OFFSET, ADC_PERIOD, 1'b0);
+            frame_band_from = last_refused(soft_end_early, CAPTURE_FIRST_EDGE, ADC_OFFSET, ADC_PERIOD, 1'b0);
+            frame_band_until = adc_feed_from;
         end
         if (bits[2]) begin
             if (response_q.size() > 0) schedule_error("host reset with READs outstanding");
             if (near_window_end(t, 200.0, 1000.0)) schedule_error("host reset next to a window end");
             model.host_reset();
-            tx_resync_until = t + SOFT_RESET_NS;
-            if (tx_in_packet) torn_packets++;
-            tx_in_packet = 1'b0;
+            link_boundaries(soft_end_early, soft_end_late, 1'b0);
+            tx_cut_from = start_early - HOST_PERIOD;
+            tx_idle_from = start_late;
+            tx_idle_until = domain_edge(soft_end_early, RECEIVE_FIRST_EDGE, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
             readback_q.delete();
             readback_deadline.delete();
         end
     endfunction
 
-    function automatic real fourth_adc_edge();
-        return next_edge(rst_rise_time + 0.001, ADC_OFFSET, ADC_PERIOD) + 3.0 * ADC_PERIOD;
+    // rst_n rose at t
+    function automatic void rst_n_released(real t);
+        rst_rise_time = t;
+        adc_feed_from = first_taken(t, CAPTURE_FIRST_EDGE, ADC_OFFSET, ADC_PERIOD, 1'b0);
+        frame_band_from = last_refused(t, CAPTURE_FIRST_EDGE, ADC_OFFSET, ADC_PERIOD, 1'b0);
+        frame_band_until = adc_feed_from;
+        link_boundaries(t, t, 1'b0);
+        tx_cut_from = t;
+        tx_idle_from = t;
+        tx_idle_until = domain_edge(t, RECEIVE_FIRST_EDGE, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
+        dac_boundaries(t, t, t, 1'b0);
     endfunction
 
-    function automatic real fourth_host_edge();
-        return next_edge(rst_rise_time + 0.001, HOST_OFFSET, HOST_PERIOD) + 3.0 * HOST_PERIOD;
-    endfunction
-
-    // First host edge at least 800 ns after a soft reset WRITE
-    function automatic real host_after_soft_reset();
-        return next_edge(soft_reset_time + SOFT_RESET_NS, HOST_OFFSET, HOST_PERIOD);
+    // Host edge that samples the last byte of a soft reset WRITE whose
+    // boundary on the ADC pins falls on the target edge, or a negative time.
+    // The late boundary is the first edge that surely takes, the early one
+    // the last that surely refuses.
+    function automatic real write_edge_for(real target, int first_edge, bit late);
+        real h, r, b;
+        h = next_edge(target - 400.0, HOST_OFFSET, HOST_PERIOD);
+        while (h < target - 60.0) begin
+            r = soft_reset_end(h, HOST_PERIOD, CORE_OFFSET, core_period, late);
+            if (late) b = first_taken(r, first_edge, ADC_OFFSET, ADC_PERIOD, 1'b0);
+            else b = last_refused(r, first_edge, ADC_OFFSET, ADC_PERIOD, 1'b0);
+            if (b > target - 0.01 && b < target + 0.01) return h;
+            h += HOST_PERIOD;
+        end
+        return -1.0;
     endfunction
 
     // ========================================================================
@@ -1172,6 +1318,14 @@ module biwa_cac_tb;
             send(p);
         endtask
 
+        // A packet whose first byte must come exactly on a boundary edge
+        task automatic send_on_edge(host_packet p, real t);
+            send_at(p, t);
+            if (p.first_edge < t - 0.01 || p.first_edge > t + 0.01) begin
+                schedule_error($sformatf("packet planned for the edge at %0.1f ns started at %0.1f ns", t, p.first_edge));
+            end
+        endtask
+
         task automatic write_row(int target, int address, logic [63:0] data);
             send(make_write(target, address, data));
         endtask
@@ -1181,16 +1335,25 @@ module biwa_cac_tb;
             send(make_read(target, address));
         endtask
 
-        // rst_n leaves just after an ADC edge, so the fourth host edge comes first
-        task automatic pulse_rst_n(real low_ns, real after_edge = 0.5);
+        // rst_n falls just after an ADC edge and rises at rise_at, or just
+        // after the ADC edge that follows low_ns. The ADC stream can run on
+        // through the reset.
+        task automatic pulse_rst_n(real low_ns, real after_edge = 0.5, real rise_at = -1.0, bit keep_stream = 1'b0);
             real t;
             t = next_edge($realtime + 0.001, ADC_OFFSET, ADC_PERIOD) + after_edge;
             #(t - $realtime);
             rst_n = 1'b0;
+            reset_write_edge = $realtime;
+            link_take_from = 1.0e12;
+            link_setpoint_only = 1'b0;
             abort_monitors();
+            if ($realtime - last_commit_time < ROWS_WRITTEN_NS) model.readout_cut();
             model.power_on_reset();
-            gen_on = 1'b0;
-            gen_restart = 1'b0;
+            adc_feed_from = 1.0e12;
+            if (!keep_stream) begin
+                gen_on = 1'b0;
+                gen_restart = 1'b0;
+            end
             if (host_current != null) host_current.void_hooks = 1'b1;
             host_current = null;
             host_queue.delete();
@@ -1202,12 +1365,45 @@ module biwa_cac_tb;
             readback_deadline.delete();
             if (tx_in_packet) torn_packets++;
             tx_in_packet = 1'b0;
-            t = next_edge($realtime + low_ns, ADC_OFFSET, ADC_PERIOD) + 0.5;
+            t = (rise_at > 0.0) ? rise_at : next_edge($realtime + low_ns, ADC_OFFSET, ADC_PERIOD) + 0.5;
             #(t - $realtime);
             rst_n = 1'b1;
-            rst_rise_time = $realtime;
+            rst_n_released($realtime);
             dac_on = 1'b1;
             tx_on = 1'b1;
+        endtask
+
+        // Sends a soft reset WRITE whose boundary on the ADC pins falls on a
+        // frame edge no earlier than the given time, trying one frame in
+        // every step. Bit 0 of bits is loop_enable.
+        task automatic reset_on_boundary(logic [3:0] bits, int first_edge, bit late, real earliest,
+                                         real step, output real boundary);
+            real h;
+            boundary = gen_window_start;
+            while (boundary < earliest) boundary += step;
+            h = write_edge_for(boundary, first_edge, late);
+            while (h < 0.0) begin
+                boundary += step;
+                h = write_edge_for(boundary, first_edge, late);
+            end
+            expected_write_edge = h;
+            send_at(make_write(TARGET_REGISTERS, REG_CONTROL, 64'(bits)), h - 13.0 * HOST_PERIOD);
+            if (late) $display("[%0.3f ns] soft reset %b, first taking edge on the ADC frame at %0.1f ns", $realtime, bits[3:1], boundary);
+            else $display("[%0.3f ns] soft reset %b, last refusing edge on the ADC frame at %0.1f ns", $realtime, bits[3:1], boundary);
+        endtask
+
+        // Two READs of the same rows in the first window after a reset. That
+        // window is accumulated into the other bank, so both must agree.
+        task automatic read_rows_twice();
+            int rows [2];
+            rows[0] = rand_range(0, 127);
+            rows[1] = rand_range(0, 127);
+            wait_window_time(700.0);
+            read_accum(rows[0]);
+            read_accum(rows[1]);
+            at_window_time(8200.0);
+            read_accum(rows[0]);
+            read_accum(rows[1]);
         endtask
 
         // ====================================================================
@@ -1246,7 +1442,7 @@ module biwa_cac_tb;
             #200.0;
             pulse_rst_n(0.0);
             adc_gap(rst_rise_time + 400.0);
-            wait_until(fourth_host_edge() + 50.0);
+            wait_until(link_take_from + 50.0);
         endtask
 
         // Phase rows first, so that the demodulation settles early
@@ -1457,54 +1653,76 @@ module biwa_cac_tb;
         endtask
 
         task automatic run_reset_core();
-            real start, last;
+            real boundary;
             plan_sustained();
             pack_tables(1'b0);
             power_on();
             start_loop();
 
-            // alone at round 7, index 37, with a readback frame on the link and
-            // a setpoint frame that the reset loses
+            // alone at round 7, index 37, with a readback frame on the link.
+            // READs are taken all through a core reset, and a setpoint frame
+            // on the last host edge that the reset refuses is lost.
             wait_window_time(7.0 * 640.0 + 370.0 - 140.0);
             set_control(4'b0011);
-            setpoints_random();
-            send(make_raw(setpoint_packet(setpoint_plan)));
             read_row(TARGET_REGISTERS, REG_WINDOWS);
             read_row(TARGET_REGISTERS, REG_LOOP_STATE);
+            setpoints_random();
+            send_on_edge(make_raw(setpoint_packet(setpoint_plan)), link_refuse_until);
             read_row(TARGET_INTEG, model.integ_bank * 128 + rand_range(0, 127));
             read_row(TARGET_INTEG, (model.integ_bank ^ 1) * 128 + rand_range(0, 127));
+            wait_next_window();
+            read_rows_twice();
             window_traffic(SIGNAL_PLANT, 1'b0, 1'b0, STATE_DISCARD);
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
 
-            // again, with a setpoint frame offered and the next window in the
-            // first cycle allowed
-            start = gen_window_start + WINDOW_NS;
-            last = next_edge(start - SOFT_RESET_NS - HOST_PERIOD + 0.001, HOST_OFFSET, HOST_PERIOD);
-            if (last > start - SOFT_RESET_NS) last -= HOST_PERIOD;
-            send_at(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h3), last - 13.0 * HOST_PERIOD);
-            $display("[%0.3f ns] core reset WRITE ends %0.1f ns before the window start", $realtime, start - last);
-            send_at(make_read(TARGET_REGISTERS, REG_CONTROL), host_after_soft_reset());
+            // the next window's round 0, index 0 on the last ADC edge that the
+            // reset refuses, so that window is lost, and a setpoint frame on
+            // the first host edge that takes it
+            wait_window_time(8000.0);
+            reset_on_boundary(4'b0011, PAIR_FIRST_EDGE, 1'b0, gen_window_start + WINDOW_NS, WINDOW_NS, boundary);
+            setpoints_sustained();
+            send_on_edge(make_setpoints(1'b0), link_take_from);
             read_state();
-            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
+            window_traffic(SIGNAL_PLANT, 1'b0, 1'b0, STATE_DISCARD);
+
+            // again with round 0, index 0 on the first ADC edge that the core
+            // surely takes, so that window is committed
+            wait_window_time(8000.0);
+            reset_on_boundary(4'b0011, PAIR_FIRST_EDGE, 1'b1, gen_window_start + WINDOW_NS, WINDOW_NS, boundary);
+            send_on_edge(make_read(TARGET_REGISTERS, REG_CONTROL), link_take_from);
+            wait_until(boundary + 1.0);
+            read_rows_twice();
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0, STATE_DISCARD);
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
         endtask
 
         task automatic run_reset_adc();
-            int window;
+            real boundary;
             plan_sustained();
             pack_tables(1'b0);
             power_on();
             start_loop();
 
-            // alone at round 5, index 37, then round 0 in the first cycle allowed
-            wait_window_time(5.0 * 640.0 + 370.0 - 140.0);
-            window = gen_window;
-            set_control(4'b0101);
-            send_at(make_read(TARGET_REGISTERS, REG_CONTROL), host_after_soft_reset());
-            while (gen_window == window) @(posedge adc_clk);
-            $display("[%0.3f ns] window restarted %0.1f ns after the ADC reset WRITE", $realtime, gen_window_start - soft_reset_time);
+            // The ADC stream runs on through the reset, with READs on the
+            // link. A frame on the last ADC edge that the capture must ignore,
+            // so it locks on the next frame.
+            wait_window_time(1000.0);
+            read_row(TARGET_REGISTERS, REG_ID);
+            reset_on_boundary(4'b0101, CAPTURE_FIRST_EDGE, 1'b0, gen_window_start + 3.0 * ROUND_NS, ROUND_NS, boundary);
+            gen_realign_at = boundary + ROUND_NS;
+            read_row(TARGET_REGISTERS, REG_CONTROL);
+            read_row(TARGET_REGISTERS, REG_ID);
+            wait_until(boundary + ROUND_NS + 1.0);
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0, STATE_DISCARD);
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
+
+            // again with the frame on the first ADC edge that must lock it
+            wait_window_time(1000.0);
+            reset_on_boundary(4'b0101, CAPTURE_FIRST_EDGE, 1'b1, gen_window_start + 3.0 * ROUND_NS, ROUND_NS, boundary);
+            gen_realign_at = boundary;
+            read_row(TARGET_REGISTERS, REG_CONTROL);
+            wait_until(boundary + 1.0);
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0, STATE_DISCARD);
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
         endtask
 
@@ -1515,25 +1733,29 @@ module biwa_cac_tb;
             power_on();
             start_loop();
 
-            // a whole setpoint frame right behind the reset must be ignored
+            // a setpoint frame cut by the reset, then a READ on the last host
+            // edge that the reset refuses, which gets no response
             wait_window_time(5000.0);
             wait_reads();
             set_control(4'b1001);
             setpoints_random();
             cut = setpoint_packet(setpoint_plan);
+            while (real'(cut.size()) > (link_refuse_until - $realtime) / HOST_PERIOD - 2.0) void'(cut.pop_back());
             send(make_raw(cut));
+            send_on_edge(make_raw(read_packet(TARGET_REGISTERS, REG_ID)), link_refuse_until);
             wait_next_window();
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
 
-            // a packet cut by the reset, then the first cycle allowed
-            wait_window_time(5500.0);
+            // a packet cut by the reset, then a READ on the first host edge
+            // that the reset surely takes
+            wait_window_time(4600.0);
             wait_reads();
             set_control(4'b1001);
             setpoints_random();
             cut = setpoint_packet(setpoint_plan);
-            while (cut.size() > 60) void'(cut.pop_back());
+            while (cut.size() > 12) void'(cut.pop_back());
             send(make_raw(cut));
-            send_at(make_read(TARGET_REGISTERS, REG_CONTROL), host_after_soft_reset());
+            send_on_edge(make_read(TARGET_REGISTERS, REG_CONTROL), link_take_from);
             read_row(TARGET_REGISTERS, REG_LOOP_STATE);
             setpoints_sustained();
             send(make_setpoints(1'b0));
@@ -1543,35 +1765,48 @@ module biwa_cac_tb;
         endtask
 
         task automatic run_reset_chip();
+            real frame;
             plan_sustained();
             pack_tables(1'b0);
             power_on();
             start_loop();
 
-            // during a heater frame, a readback frame and a setpoint frame
+            // during a heater frame, a readback frame and a setpoint frame,
+            // with the ADC stream running on. A frame on the last ADC edge and
+            // a READ on the last host edge that the reset refuses, so the
+            // capture locks on the next frame.
             wait_window_time(300.0);
             setpoints_sustained();
             host_queue.push_back(make_setpoints(1'b0));
             wait_window_time(600.0);
-            pulse_rst_n(100.0);
-            restart_after_rst_n();
+            frame = gen_window_start + 3.0 * ROUND_NS;
+            pulse_rst_n(0.0, 0.5, frame - 2.0 * ADC_PERIOD + 0.5, 1'b1);
+            gen_realign_at = frame + ROUND_NS;
+            send_on_edge(make_raw(read_packet(TARGET_REGISTERS, REG_ID)), link_refuse_until);
+            restart_after_rst_n(frame + ROUND_NS, 1'b0);
 
             // again just after the word of round 0, index 0 has been written
             // to the sample FIFO, before the core can have taken it, so that
-            // the reset has to clear it
+            // the reset has to clear it. The next frame comes on the first
+            // ADC edge that must lock, and the WRITE that sets loop_enable on
+            // the first host edge that takes it.
             wait_next_window();
             wait_until(gen_window_start + real'(SAMPLE_WRITE_EDGE) * ADC_PERIOD - 1.0);
-            pulse_rst_n(100.0, RST_AFTER_WRITE);
-            restart_after_rst_n();
+            frame = gen_window_start + ROUND_NS;
+            pulse_rst_n(0.0, RST_AFTER_WRITE, frame - 3.0 * ADC_PERIOD + 0.5, 1'b1);
+            gen_realign_at = frame;
+            restart_after_rst_n(frame, 1'b1);
         endtask
 
-        task automatic restart_after_rst_n();
-            adc_gap(fourth_adc_edge());
-            $display("[%0.3f ns] rst_n high, fourth host edge %0.1f ns, fourth ADC edge %0.1f ns",
-                     $realtime, fourth_host_edge(), fourth_adc_edge());
-            send_at(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h1), fourth_host_edge());
+        task automatic restart_after_rst_n(real lock, bit on_edge);
+            $display("[%0.3f ns] rst_n high, host link from %0.1f ns, ADC capture from %0.1f ns",
+                     $realtime, link_take_from, adc_feed_from);
+            if (on_edge) send_on_edge(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h1), link_take_from);
+            else send_at(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h1), link_take_from);
             read_row(TARGET_REGISTERS, REG_ID);
             read_row(TARGET_REGISTERS, REG_CONTROL);
+            wait_until(lock + 1.0);
+            read_rows_twice();
             wait_window_time(4500.0);
             read_row(TARGET_REGISTERS, REG_STATUS);
             read_row(TARGET_REGISTERS, REG_WINDOWS);
