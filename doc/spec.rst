@@ -1252,7 +1252,9 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
        model
    * - ``overflow``
      - a core clock below its rate until the sample FIFO overflows, and a
-       full command buffer. The next complete window is correct
+       full command buffer. The next complete window is correct. The core
+       clock is then stopped across a window start, so that round 0 arrives
+       at a full FIFO and that window is lost
    * - ``tables``
      - every table and register written and read back, writes to read-only
        targets, and table writes while the loop runs

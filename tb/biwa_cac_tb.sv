@@ -1856,7 +1856,7 @@ module biwa_cac_tb;
         endtask
 
         task automatic run_overflow();
-            real normal;
+            real normal, stop;
             plan_sustained();
             pack_tables(1'b0);
             power_on();
@@ -1869,6 +1869,25 @@ module biwa_cac_tb;
             model.discard_window();
             $display("[%0.3f ns] core clock slowed to %0.1f ns", $realtime, core_period);
             #1500.0;
+            core_period = normal;
+            wait_next_window();
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0, STATE_DISCARD);
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
+
+            // Core clock stopped from 200 ns before a window start to 30 ns
+            // after it. The sample FIFO is full long before round 0, index 0
+            // arrives, so that pair is lost and its window with it. The
+            // window before loses its last pairs and is discarded as well.
+            wait_window_time(8000.0);
+            stop = gen_window_start + WINDOW_NS;
+            wait_until(stop - 200.0);
+            @(posedge core_clk);
+            core_period = 230.0;
+            model.discard_window();
+            model.core_blocked = 1'b1;
+            core_open_at = stop + 5.0;
+            @(posedge core_clk);
+            #1.0;
             core_period = normal;
             wait_next_window();
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0, STATE_DISCARD);
