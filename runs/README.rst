@@ -22,9 +22,10 @@ R09   2026-12-22   3f34bb6     sign-off, lvs    +0.459    0.000      +0.140     
 R10   2026-12-22   44b33fc     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r10_signoff.rst``
 R11   2026-12-22   583615c     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r11_signoff.rst``
 R12   2026-12-22   a74a454     SIGNOFF PASS     +0.459    0.000      +0.140     0         0      56.6% of core    ``r12_signoff.rst``
+R13   2026-12-22   2772a9a     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r13_mutants.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
-Runs R01 and R02 were synthesis only. R04 and R05 ran the testbench,
+Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
 coverage and mutant groups of the sign-off command on the RTL. From R08 on
 the slack is the flow's report on the extracted layout, and the DRC count
 leaves out the bond pad markers that the sign-off command notes and does
