@@ -494,7 +494,8 @@ end of the reset at core edge *S* + 16.
 
 Each domain is held in reset up to and including its edge 2, and runs from
 edge 3. At the ports this gives the boundaries listed below. A transfer
-between the two edges given may be refused or accepted.
+between the two edges given may be refused or accepted, and a port keeps
+running through a reset that the table does not list for it.
 
 ============  ===========  ============================  ============================
 Port          Reset        Last edge refused             First edge accepted
@@ -511,8 +512,8 @@ Host receive  core         a setpoint frame whose first  a setpoint frame whose 
                            byte is sampled on edge 1     byte is sampled on edge 2
                            is ignored                    is taken
 Host          ``rst_n``,   ``host_tx_data`` is 0x00 up   a packet byte can be
-transmit      host link    to the byte launched on       launched on edge 3
-                           ``host_tx_clk`` edge 2
+transmit      host link    to the byte launched on edge  launched on edge 3
+                           2
 Heater DAC    ``rst_n``,   ``dac_clk`` is low up to      ``dac_clk`` first rises on
               core         core edge 3                   core edge 4
 ============  ===========  ============================  ============================
@@ -535,10 +536,22 @@ the stream may present without a gap. After a core reset the capture keeps
 its lock, and the core takes the next round 0, index 0 that reaches it.
 
 At the specified clock rates the latest soft reset boundary, edge 3 of the
-host or ADC domain, comes at most 211 ns after edge *H*: 20 ns into the
-command buffer, up to 14.6 ns for the crossing into the core, 21.9 ns to
-*S*, 116.8 ns of reset, up to 17.3 ns for the crossing out and 20 ns to edge
-3. After ``rst_n`` edge 3 of the host and ADC domains comes at most 37.3 ns
+host or ADC domain, comes at most 211 ns after edge *H*. The table derives
+it.
+
+=====================================  ==========
+Step                                   Time (ns)
+=====================================  ==========
+*H* to edge *H* + 2                    20.0
+crossing into the core, at most        14.6
+*C* to *S*, three core cycles          21.9
+reset held, 16 core cycles             116.8
+crossing out, at most                  17.3
+edge 1 to edge 3                       20.0
+total                                  210.6
+=====================================  ==========
+
+After ``rst_n`` edge 3 of the host and ADC domains comes at most 37.3 ns
 after the rise, and core edge 4 at most 36.5 ns after it.
 
 9 Scan
