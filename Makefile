@@ -288,6 +288,44 @@ ci: function check-reset synth place equivalence early
 	$(FLOOR_CHECK) --settings flow/config.mk $(PLACE_DIR)/$(DESIGN).def
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty, netlists, SPEF and SDC of the signed-off layout, each
+# read back by the open timer. The views read the final database and GDS and
+# change neither.
+VIEWS_DIR     := $(BUILD)/views
+VIEW_MODES    := func shift
+VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+corner_libs    = $(libs_$(firstword $(subst _, ,$(1))))
+
+include tools/views.mk scripts/views.mk
+
+VIEWS_FILES   := $(VIEWS_TOOL_FILES) $(VIEWS_CHECK_FILES) flow/views_layout.tcl flow/views_timing.tcl \
+                 flow/spef_logical.py constraints/func.sdc constraints/shift.sdc
+VIEWS_KEY     := $(call key_of,$(VIEWS_FILES),$(GDS_KEY))
+
+.PHONY: views
+views: $(VIEWS_DIR)/key
+signoff: views
+
+# The SPEF names the pins of bond pads and antenna diodes, which the timing
+# netlist leaves out, so they become internal nodes that keep their wire.
+$(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(addprefix $(VIEWS_DIR)/,gds lef lib netlist spef sdc scratch)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/gds/
+	cp $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(VIEWS_DIR)/sdc/
+	$(foreach mode,$(VIEW_MODES),grep -v '^set_driving_cell' constraints/$(mode).sdc \
+	    > $(VIEWS_DIR)/scratch/$(mode)_model.sdc;)
+	flow/spef_logical.py $(FINAL_DIR)/timing/$(DESIGN).spef $(VIEWS_DIR)/spef/$(DESIGN).spef \
+	    bondpad_70x70 sg13g2_antennanp
+	$(run_views)
+	$(check_views)
+	cd $(VIEWS_DIR) && sha256sum gds/* lef/* lib/* netlist/* spef/* sdc/* > SHA256SUMS
+	echo $(VIEWS_KEY) > $@
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
