@@ -49,7 +49,7 @@ check-layout:
 
 check-scan:
 	env GATE_SIM="$(GATE_SIM)" scripts/scan_shift.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/scan \
-	    $(if $(wildcard $(dir $(CHECK_NETLIST))scan_chain.rpt),--report $(dir $(CHECK_NETLIST))scan_chain.rpt)
+	    --report $(PLACE_DIR)/scan_chain.rpt
 
 # The scan input of the 2000th scan flip-flop is left open in a copy
 check-scan-fault:
