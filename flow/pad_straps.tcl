@@ -10,6 +10,8 @@
 # TopMetal1 strap runs from that rail under the VDD ring to the inner VSS
 # ring, and a via array joins it there.
 
+source [file join [file dirname [info script]] util.tcl]
+
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
@@ -55,34 +57,6 @@ proc boxes_on {net layer} {
 # ----------------------------------------------------------------------------
 
 set joined 0
-# Via array of TopVia2 that fills a box, by the kit's generate rule
-proc join_via {name box} {
-    set tech  [ord::get_db_tech]
-    set cut   900
-    set pitch 1960
-    set enclosure 550
-    set columns [expr {([$box dx] - 2 * $enclosure - $cut) / $pitch + 1}]
-    set rows    [expr {([$box dy] - 2 * $enclosure - $cut) / $pitch + 1}]
-    set params [odb::dbViaParams]
-    $params setBottomLayer [$tech findLayer TopMetal1]
-    $params setCutLayer    [$tech findLayer TopVia2]
-    $params setTopLayer    [$tech findLayer TopMetal2]
-    $params setXCutSize    $cut
-    $params setYCutSize    $cut
-    $params setXCutSpacing [expr {$pitch - $cut}]
-    $params setYCutSpacing [expr {$pitch - $cut}]
-    $params setXBottomEnclosure $enclosure
-    $params setYBottomEnclosure $enclosure
-    $params setXTopEnclosure    $enclosure
-    $params setYTopEnclosure    $enclosure
-    $params setNumCutCols  $columns
-    $params setNumCutRows  $rows
-    set via [odb::dbVia_create [ord::get_db_block] $name]
-    $via setViaGenerateRule [$tech findViaGenerateRule viagen67]
-    $via setViaParams $params
-    return $via
-}
-
 foreach master_name {sg13g2_IOPadVdd sg13g2_IOPadVss} net_name {VDD VSS} other_name {VSS VDD} \
         layer {TopMetal2 TopMetal1} pin {vdd vss} {
     set net   [$block findNet $net_name]
