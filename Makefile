@@ -335,9 +335,13 @@ $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 # runs/signoff.csv. The command's verdict is the last line.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
+IR_TITLE      ?= make signoff
 
 signoff: gds check-reset checks
 	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
+	scripts/ir_map.py $(SIGNOFF_OUT)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map.png \
+	    --title "$(IR_TITLE)"
+	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def | tee $(BUILD)/ir_hotspots.txt
 
 clean:
 	rm -rf $(BUILD)

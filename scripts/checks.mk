@@ -30,10 +30,10 @@ libs_fast       = $(FAST_LIBS)
 OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$(FLOW_SDC) \
                   RC_FILE=$(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: check-scan check-clock check-power check-layout checks
+.PHONY: check-scan check-clock check-power check-layout check-paths checks
 .PHONY: check-scan-fault check-clock-fault check-power-fault check-faults
 
-checks:       check-layout check-scan check-clock check-power
+checks:       check-layout check-scan check-clock check-power check-paths
 check-faults: check-scan-fault check-clock-fault check-power-fault
 
 # ----------------------------------------------------------------------------
@@ -105,3 +105,15 @@ check-power-fault:
 	    > $(CHECKS_DIR)/power_fault/result.txt 2>&1
 	cat $(CHECKS_DIR)/power_fault/result.txt
 	grep -q "sustained does not exceed power_virus" $(CHECKS_DIR)/power_fault/result.txt
+
+# ----------------------------------------------------------------------------
+# Worst paths and read-modify-write slack
+# ----------------------------------------------------------------------------
+
+check-paths:
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/path_report.tcl) \
+	    SPEF_FILE=$(abspath $(FINAL_DIR))/timing/$(DESIGN).spef PATHS_DIR=$(abspath $(CHECKS_DIR))/paths \
+	    RUN_LOG_NAME_STEM=6_3_path_report > /dev/null
+	cat $(CHECKS_DIR)/paths/rmw.rpt $(CHECKS_DIR)/paths/host_clock.rpt
+	scripts/worst_paths.py $(CHECKS_DIR)/paths/setup_slow.rpt
+	scripts/worst_paths.py $(CHECKS_DIR)/paths/hold_fast.rpt
