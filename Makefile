@@ -56,14 +56,13 @@ stale       = $(if $(filter $(1),$(shell cat $(2) 2>/dev/null)),,FORCE)
 
 FLOOR_FILES := $(PLATFORM_DIR)/config.mk $(addprefix flow/,config.mk util.tcl pad_order.tcl \
                core_size.tcl pads.tcl macros.tcl rows.tcl tracks.tcl route_layers.tcl \
-               scan_swap.tcl pdn.tcl supply_straps.tcl pad_straps.tcl sram_straps.tcl \
-               floorplan_rules.tcl)
+               scan_swap.tcl pdn.tcl pad_straps.tcl floorplan_rules.tcl)
 PLACE_FILES := $(addprefix flow/,scan_stitch.tcl place_repair.tcl place_report.tcl)
 CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl modes.tcl stage_report.tcl def_to_odb.tcl) \
                constraints/shift.sdc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)
 ROUTE_FILES := $(addprefix flow/,route_repair.tcl route_report.tcl)
-FINAL_FILES := $(addprefix flow/,final.tcl def_to_odb.tcl stage_report.tcl)
+FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.tcl stage_report.tcl)
 GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
 
 SYNTH_KEY   := $(call key_of,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),\

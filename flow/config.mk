@@ -69,7 +69,7 @@ export MACRO_GAP               =  15
 export MACRO_HALO              =  10
 export TAPCELL_TCL             =  $(FLOW_DIR)rows.tcl
 export PDN_TCL                 =  $(FLOW_DIR)pdn.tcl
-export POST_PDN_TCL            =  $(FLOW_DIR)supply_straps.tcl
+export POST_PDN_TCL            =  $(FLOW_DIR)pad_straps.tcl
 
 # ----------------------------------------------------------------------------
 # Placement

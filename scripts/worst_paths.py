@@ -20,13 +20,14 @@ if not blocks:
     sys.exit(f"worst_paths: FAIL, no path in {args.report}")
 
 
-def unit_of(pin):
-    name = pin.split("/")[0]
+def unit_of(name):
     parts = [part for part in name.split(".") if part.startswith("u_") and part != "u_core"]
     if parts:
         return ".".join(parts[:2])
-    if name.startswith("pad_") or "/" not in pin:
-        return "pad"
+    if name.startswith("scan_lockup"):
+        return "scan latch"
+    if "." not in name:
+        return "port"
     return name
 
 
