@@ -77,7 +77,7 @@ GDS_KEY     := $(call key_of,$(GDS_FILES),$(FINAL_KEY))
 EQ_KEY      := $(call key_of,$(EQUIV_TOOL_FILES) flow/equivalence_netlist.tcl,$(PLACE_KEY))
 PIC_KEY     := $(call key_of,flow/picture.tcl,$(PLACE_KEY))
 
-.PHONY: synth floorplan place cts groute route finish gds picture equivalence early function check-reset ci signoff clean FORCE
+.PHONY: synth floorplan place cts groute route finish gds picture layout-picture equivalence early function check-reset ci signoff clean FORCE
 FORCE:
 
 synth:       $(SYNTH_DIR)/key
@@ -242,6 +242,13 @@ $(GDS_DIR)/key: $(call stale,$(GDS_KEY),$(GDS_DIR)/key) | $(FINAL_DIR)/key
 	    || { tail -20 $(GDS_DIR)/report.log; exit 1; }
 	cat $(GDS_DIR)/density.rpt
 	echo $(GDS_KEY) > $@
+
+# Small picture of the final GDS, with the pads, SRAMs and top-metal grid
+LAYOUT_PICTURE := $(BUILD)/$(DESIGN)_layout.png
+
+layout-picture: $(GDS_DIR)/key
+	$(KLAYOUT_KIT) -r scripts/gds_picture.py -rd input=$(FINAL_GDS) -rd picture=$(LAYOUT_PICTURE) \
+	    -rd width=1200 -rd height=480
 
 $(dir $(PICTURE))key: $(call stale,$(PIC_KEY),$(dir $(PICTURE))key) | $(PLACE_DIR)/key
 	rm -f $@
