@@ -30,7 +30,7 @@ design behind it.
 
 The main figures of the design are listed below. Figures marked as estimates
 were made before synthesis; the measured figures of the signed-off layout
-(run R12) are in the README's table and in the integration notes, section 7
+(run R16) are in the README's table and in the integration notes, section 7
 (Sign-off status).
 
 ==================================  ==========================================
@@ -1160,17 +1160,63 @@ The drop of the straps grows with their pitch over their width. Of the
 19.2 mV, 16.1 mV remain for the straps once ring and vias are counted, which
 allows a pitch of up to about 110 times the strap width, about 430 um for
 4 um straps. The starting pitch of 75.6 um leaves a factor of more than five
-for the error of the power estimate and of the hot-spot density, and the
-TopMetal2 straps, which this estimate leaves out, add to it. The hot-spot
-work adds straps on the top metals only. IR maps from before and after that
-work are kept with the run records, and the figures above are replaced by
-sign-off's results on the routed layout.
+for the error of the power estimate and of the hot-spot density. The
+estimate assumed that every TopMetal1 strap reaches the ring, which the
+SRAM rows prevent (section 9.3).
 
-Sign-off's static analysis of the routed layout of run R11, with 51.7 mW in
-the core cells and macros during ``power_virus`` and the twelve pads as the
-only sources, gives a worst drop of 8.39 mV (0.70%) on VDD and 10.14 mV
-(0.84%) on VSS, against the 19.2 mV limit. The drop is highest in the
-middle of the logic band, between the two rows of pads.
+9.3 Hot spots
+-------------
+
+Sign-off takes the static drop over the loop window of ``power_virus``,
+from the first rise of ``dac_frame`` to its last change, which the
+testbench prints. The configuration phase before the loop is left out.
+
+The SRAM rows fill both long core edges from end to end, and the core
+grid's TopMetal1 straps stop at every SRAM, so the logic band between the
+rows was fed only from its ends and the centre channel along TopMetal2. On
+the layout of run R12 the drop over the loop window peaked at the lower edge
+of the logic band, over the accumulator SRAMs, at 8.97 mV on VDD and 10.84
+mV on VSS. The power density there is 0.8 to 1.6 times the average of the
+standard cells, so the grid's shape and not the local density made the hot
+spot.
+
+A TopMetal1 strap therefore runs over every second supply pin column of
+each SRAM, from the net's ring side or strap below the SRAM to the one
+above, joined by TopVia2 to each strap of its own net that it crosses.
+Centred on a Metal4 supply pin of its own net, it clears the other net's
+via stacks, and it needs no via below TopMetal1, so it takes no Metal2 to
+Metal5 track. No stripe was added on Metal5. The north row's 1P SRAMs have
+2.81 um supply pins, narrower than the 4 um strap, and get none. The straps
+lie above every routing layer, so the final stage lays them on the routed
+database, and the placement, clock tree and routes are those that the
+floorplan's grid gave.
+
+The maps below show both rails before and after this change, on one scale
+in mV, with the SRAM outlines, the supply pads and the worst point. Runs
+R14 to R16 record the diagnosis and the cost.
+
+.. figure:: ir_before.png
+   :width: 100%
+
+   Static drop over the loop window on the layout of run R12, before the
+   SRAM straps.
+
+.. figure:: ir_after.png
+   :width: 100%
+
+   Static drop over the loop window on the final layout, from the sign-off
+   run R16.
+
+The final layout's figures are listed below.
+
+=========================  ====================  ====================
+Figure                     Before (R12 layout)   After (R16)
+=========================  ====================  ====================
+Power over the loop        112.24 mW             112.25 mW
+Power in cells and SRAMs   55.5 mW               55.5 mW
+Worst drop, VDD            8.97 mV (0.75%)       3.35 mV (0.28%)
+Worst drop, VSS            10.84 mV (0.90%)      4.07 mV (0.34%)
+=========================  ====================  ====================
 
 10 Scan
 =======
