@@ -22,7 +22,10 @@ R09   2026-12-22   3f34bb6     sign-off, lvs    +0.459    0.000      +0.140     
 R10   2026-12-22   44b33fc     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r10_signoff.rst``
 R11   2026-12-22   583615c     sign-off, drc    +0.459    0.000      +0.140     0         n/a    56.6% of core    ``r11_signoff.rst``
 R12   2026-12-22   a74a454     SIGNOFF PASS     +0.459    0.000      +0.140     0         0      56.6% of core    ``r12_signoff.rst``
-R13   2026-12-22   2772a9a     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r13_mutants.rst``
+R13   2026-12-22   3bdcae8     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r13_mutants.rst``
+R14   2026-12-22   f794080     GDS, power, IR   +0.419    0.000      +0.138     0         n/a    56.6% of core    ``r14_hotspots.rst``
+R15   2026-12-22   63fe76b     SIGNOFF PASS     +0.419    0.000      +0.138     0         0      56.6% of core    ``r14_hotspots.rst``
+R16   2026-12-23   29d57ac     SIGNOFF PASS     +0.458    0.000      +0.140     0         0      56.6% of core    ``r16_signoff.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -31,15 +34,20 @@ the slack is the flow's report on the extracted layout, and the DRC count
 leaves out the bond pad markers that the sign-off command notes and does
 not count. R07's slack is the sign-off command's. The DRC of R07, R10 and
 R11 had not finished its extra rules when the records were written, so no
-count is given for them (see each record). R12 ran the main rules and the
-density rules only.
+count is given for them (see each record). R12, R15 and R16 ran the main
+rules and the density rules only.
 
-RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R12
+R14 ran the flow and the sign-off command's power and IR checks on the main
+build folder. R15 and R16 were ``make signoff`` from a clean checkout, and
+R16 also ran the release bar on the same build. R16 is release 1.0.
+
+RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R16
 were built. A later RTL change needs a reason from a report, a review
 finding or a failing test, stated in its commit.
 
 ``make signoff`` asks the sign-off command to record its figures in
 ``signoff.csv`` when a run ends. R12 was the first whole run to end, with
-SIGNOFF PASS, and wrote the file; R09 had been stopped and R10 and R11
+SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
-release bar does at this size (see ``r12_signoff.rst``).
+release bar does at this size (see ``r12_signoff.rst``). The file now holds
+the figures of R16.

@@ -14,7 +14,7 @@ readout bank a READ sees before the first window after a reset completes
 RTL is unchanged.
 
 R13 ran the testbench, coverage and mutant groups of the sign-off command
-with three jobs on commit 2772a9a (RTL of edd10c7). The checks added to the
+with three jobs on commit 3bdcae8 (RTL of edd10c7). The checks added to the
 testbench are listed below. Each reset keeps the ADC stream and host traffic
 running through it, and the tests put transfers only on the edges that the
 rules fix, never on the edges between them.

@@ -1,6 +1,8 @@
 name,figure,value
 biwa_cac,bench_first_word_cycles,14
 biwa_cac,bench_last_word_cycles,522
+biwa_cac,bench_loop_end_ns,164557
+biwa_cac,bench_loop_start_ns,62107
 biwa_cac,bench_window_cycles,1403
 biwa_cac,cell_area_um2,627258
 biwa_cac,core_area_um2,2.51285e+06
@@ -11,7 +13,7 @@ biwa_cac,hold_slack_ns,0.112688
 biwa_cac,max_delays_ns,57.299
 biwa_cac,multicycles,6
 biwa_cac,period_ns,7.299
-biwa_cac,power_mw,97.1352
+biwa_cac,power_mw,112.249
 biwa_cac,setup_slack_ns,0
 biwa_cac,synth_cells,26522
 biwa_cac,timed_endpoints,24812
