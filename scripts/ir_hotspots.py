@@ -11,7 +11,7 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.dont_write_bytecode = True
-from check_floorplan import box_of, kit_lefs, read_def, read_masters
+from check_floorplan import SITE_HEIGHT_UM, box_of, kit_lefs, read_def, read_masters
 
 parser = argparse.ArgumentParser(description="List each rail's worst tiles from a sign-off run's IR and power results.")
 parser.add_argument("run", help="output folder of a sign-off run with power and ir")
@@ -55,6 +55,8 @@ def unit_of(name):
     return "repair buffers"
 
 
+unit = {name: unit_of(name) for name in power}
+
 # ----------------------------------------------------------------------------
 # Node drops and cell positions
 # ----------------------------------------------------------------------------
@@ -69,9 +71,9 @@ core_area = 0.0
 for words in design["rows"]:
     count = int(words[words.index("DO") + 1]) if "DO" in words else 1
     step = float(words[words.index("STEP") + 1]) / units if "STEP" in words else 0.0
-    core_area += count * step * 3.78
-cell_power = sum(watts for name, watts in power.items() if unit_of(name) != "pads" and not unit_of(name).startswith("SRAM"))
-sram_power = sum(watts for name, watts in power.items() if unit_of(name).startswith("SRAM"))
+    core_area += count * step * SITE_HEIGHT_UM
+cell_power = sum(watts for name, watts in power.items() if unit[name] != "pads" and not unit[name].startswith("SRAM"))
+sram_power = sum(watts for name, watts in power.items() if unit[name].startswith("SRAM"))
 average = cell_power / (core_area * 1e-6)
 
 tile = args.tile
@@ -96,11 +98,10 @@ for rail in ("VDD", "VSS"):
 tile_power = defaultdict(float)
 tile_units = defaultdict(lambda: defaultdict(float))
 for name, key in place.items():
-    unit = unit_of(name)
-    if name not in power or unit.startswith("SRAM") or unit == "pads":
+    if name not in power or unit[name].startswith("SRAM") or unit[name] == "pads":
         continue
     tile_power[key] += power[name]
-    tile_units[key][unit] += power[name]
+    tile_units[key][unit[name]] += power[name]
 
 # ----------------------------------------------------------------------------
 # Report
@@ -119,16 +120,17 @@ for rail in ("VDD", "VSS"):
     print(f"\n{rail}: worst {ranked[0][1][0] * 1e3:.2f} mV at "
           f"({ranked[0][1][1][0]:.0f}, {ranked[0][1][1][1]:.0f}) um")
     for key, (drop, point) in listed:
-        # power density over the tile and its eight neighbours
-        around = sum(tile_power[(key[0] + i, key[1] + j)] for i in (-1, 0, 1) for j in (-1, 0, 1))
-        density = around / (9 * tile * tile * 1e-6)
-        near = [name.split(".")[-2] for name, box in srams.items()
-                if box[0] - 2 * tile <= point[0] <= box[2] + 2 * tile and box[1] - 2 * tile <= point[1] <= box[3] + 2 * tile]
+        # power and its units over the tile and its eight neighbours
+        around = 0.0
         shares = defaultdict(float)
         for i in (-1, 0, 1):
             for j in (-1, 0, 1):
-                for unit, watts in tile_units[(key[0] + i, key[1] + j)].items():
-                    shares[unit] += watts
+                around += tile_power[(key[0] + i, key[1] + j)]
+                for name, watts in tile_units[(key[0] + i, key[1] + j)].items():
+                    shares[name] += watts
+        density = around / (9 * tile * tile * 1e-6)
+        near = [name.split(".")[-2] for name, box in srams.items()
+                if box[0] - 2 * tile <= point[0] <= box[2] + 2 * tile and box[1] - 2 * tile <= point[1] <= box[3] + 2 * tile]
         top = sorted(shares.items(), key=lambda item: -item[1])[:3]
         print(f"  {drop * 1e3:6.2f} mV at ({point[0]:7.1f}, {point[1]:6.1f})  "
               f"{density:.4f} W/mm2 ({density / average:.2f} x average)  "

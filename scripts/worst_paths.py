@@ -47,7 +47,9 @@ for block in blocks:
     launch = next((i for i, line in enumerate(lines) if re.search(rf"\s{re.escape(start)}/\S+ \(", line)), None)
     if launch is None:
         launch = next((i for i, line in enumerate(lines) if re.search(rf"\s{re.escape(start)} \(in\)", line)), None)
-    arrival = next(i for i, line in enumerate(lines) if "data arrival time" in line)
+    arrival = next((i for i, line in enumerate(lines) if "data arrival time" in line), None)
+    if launch is None or arrival is None:
+        sys.exit(f"worst_paths: FAIL, the path from {start} to {end} has no launch or arrival line")
     cells = [line for line in lines[launch + 1:arrival] if re.search(r"/\S+ \(\S+\)$", line)]
     buffers = [line for line in cells if re.search(r"\((sg13g2_(buf|dlygate)\S*)\)$", line)]
     paths.append((float(slack.group(1)), group, start, end, len(cells), len(buffers)))
