@@ -40,18 +40,6 @@ proc pin_box {inst pin layer} {
     return $found
 }
 
-proc boxes_on {net layer} {
-    set found {}
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
-                lappend found $wire
-            }
-        }
-    }
-    return $found
-}
-
 # ----------------------------------------------------------------------------
 # Straps
 # ----------------------------------------------------------------------------

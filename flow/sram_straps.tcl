@@ -54,18 +54,6 @@ proc top1_boxes {net} {
     return $found
 }
 
-proc top2_wires {net} {
-    set found {}
-    foreach swire [$net getSWires] {
-        foreach wire [$swire getWires] {
-            if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
-                lappend found $wire
-            }
-        }
-    }
-    return $found
-}
-
 proc overlaps {box x1 y1 x2 y2 margin} {
     lassign $box bx1 by1 bx2 by2
     return [expr {$bx1 < $x2 + $margin && $x1 - $margin < $bx2 && $by1 < $y2 + $margin && $y1 - $margin < $by2}]
@@ -112,7 +100,7 @@ foreach wrapper $wrappers {
         set others [top1_boxes [$block findNet $other_name]]
         set mine   [top1_boxes $net]
         set own    [lsearch -all -inline -index 4 $mine 1]
-        set wires  [top2_wires $net]
+        set wires  [boxes_on $net TopMetal2]
 
         # Nearest ring side or strap of the net below and above the SRAM
         set below ""

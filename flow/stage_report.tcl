@@ -4,6 +4,7 @@
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] util.tcl]
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 
 set out    $::env(STAGE_DIR)
@@ -44,15 +45,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-
-proc worst {scene delay args} {
-    set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 \
-                   -sort_by_slack {*}$args]
-    if {[llength $paths] == 0} {
-        return "none"
-    }
-    return [format %.3f [get_property [lindex $paths 0] slack]]
-}
 
 proc total_negative {scene delay} {
     set total 0.0

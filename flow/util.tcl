@@ -1,6 +1,6 @@
 # ============================================================================
 # util.tcl
-# Queries shared by the floorplan scripts
+# Queries shared by the flow scripts
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -71,4 +71,33 @@ proc join_via {name box} {
     $via setViaGenerateRule [$tech findViaGenerateRule viagen67]
     $via setViaParams $params
     return $via
+}
+
+# ----------------------------------------------------------------------------
+# Special wires of a net on one layer
+# ----------------------------------------------------------------------------
+
+proc boxes_on {net layer} {
+    set found {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
+                lappend found $wire
+            }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Worst slack of a scene
+# ----------------------------------------------------------------------------
+
+proc worst {scene delay args} {
+    set paths [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 \
+                   -sort_by_slack {*}$args]
+    if {[llength $paths] == 0} {
+        return "none"
+    }
+    return [format %.3f [get_property [lindex $paths 0] slack]]
 }

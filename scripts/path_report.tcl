@@ -6,6 +6,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 5_route.sdc
 source [file join [file dirname [info script]] .. flow modes.tcl]
+source [file join [file dirname [info script]] .. flow util.tcl]
 read_spef $::env(SPEF_FILE)
 set_mode func
 
@@ -50,15 +51,6 @@ close $report
 
 # Register clock arrival on the receive and transmit sides, and the worst
 # paths that each side's timing enters
-proc worst_of {delay args} {
-    set path [lindex [find_timing_paths -scenes [expr {$delay eq "max" ? "slow" : "fast"}] \
-                          -path_delay $delay -sort_by_slack {*}$args] 0]
-    if {$path eq ""} {
-        return "none"
-    }
-    return [format %.3f [get_property $path slack]]
-}
-
 set host_registers [all_registers -clock host_rx_clk]
 set receive  [get_cells -quiet u_core.u_host_rx.*]
 set transmit [get_cells -quiet u_core.u_host_tx.*]
@@ -74,12 +66,12 @@ foreach {label pins} [list receive [get_pins -quiet u_core.u_host_rx.*/CLK] \
 }
 puts $report [format "%-40s %8s %8s" "" setup hold]
 puts $report [format "%-40s %8s %8s" "host_rx_data to registers" \
-                  [worst_of max -from [get_ports {host_rx_data[*]}]] [worst_of min -from [get_ports {host_rx_data[*]}]]]
+                  [worst slow max -from [get_ports {host_rx_data[*]}]] [worst fast min -from [get_ports {host_rx_data[*]}]]]
 puts $report [format "%-40s %8s %8s" "host registers to host registers" \
-                  [worst_of max -from $host_registers -to $host_registers] \
-                  [worst_of min -from $host_registers -to $host_registers]]
+                  [worst slow max -from $host_registers -to $host_registers] \
+                  [worst fast min -from $host_registers -to $host_registers]]
 puts $report [format "%-40s %8s %8s" "receive side to transmit side" \
-                  [worst_of max -from $receive -to $transmit] [worst_of min -from $receive -to $transmit]]
+                  [worst slow max -from $receive -to $transmit] [worst fast min -from $receive -to $transmit]]
 puts $report [format "%-40s %8s %8s" "registers to host_tx_data" \
-                  [worst_of max -to [get_ports {host_tx_data[*]}]] [worst_of min -to [get_ports {host_tx_data[*]}]]]
+                  [worst slow max -to [get_ports {host_tx_data[*]}]] [worst fast min -to [get_ports {host_tx_data[*]}]]]
 close $report
