@@ -412,7 +412,7 @@ lists the register addresses.
 =======  ============  ======  ===========================================
 Address  Name          Access  Content
 =======  ============  ======  ===========================================
-0        ID            R       0x00B1CAC0
+0        ID            R       0x00B1CAD0 (section 7.1)
 1        CONTROL       R/W     bit 0 ``loop_enable``; bit 1 core soft
                                reset; bit 2 ADC soft reset; bit 3 host
                                link soft reset
@@ -431,6 +431,26 @@ windows whether or not the loop ran, and is cleared by ``rst_n`` and by a
 core reset. ``integ_valid`` is set at the first commit of a window for which
 the loop ran. ``setpoint_valid`` is set when the loop has taken a setpoint
 frame.
+
+7.1 ID register
+---------------
+
+The ID register tells the part and its mask revision apart. The table gives
+its fields and their values in releases 1.0 and 1.1.
+
+=======  ===============  ========  ========  ====================================
+Bits     Field            1.0       1.1       Changed by
+=======  ===============  ========  ========  ====================================
+31 to 8  part number      0x00B1CA  0x00B1CA  never
+7 to 4   base revision    0xC       0xD       every new mask set, by one
+3 to 0   metal revision   0x0       0x0       every metal-only change of a base
+=======  ===============  ========  ========  ====================================
+
+Release 1.0 had no fields and read 0x00B1CAC0, which decodes as base revision
+12 and metal revision 0. Release 1.1 reads 0x00B1CAD0. The part number and
+base revision are constants of the logic. Each metal revision bit is driven
+by one of a pair of tie cells placed side by side, so that a metal-only
+change can set it (the specification, section on metal-only changes).
 
 8 Resets
 ========

@@ -45,7 +45,8 @@ module config_regs (
     input  logic [63:0] tbl_rdata
 );
 
-    localparam logic [31:0] CHIP_ID = 32'h00B1CAC0;
+    localparam logic [23:0] PART_NUMBER   = 24'h00B1CA;
+    localparam logic [3:0]  BASE_REVISION = 4'hD;
 
     localparam logic [7:0] ADDR_ID         = 8'd0;
     localparam logic [7:0] ADDR_CONTROL    = 8'd1;
@@ -217,6 +218,18 @@ module config_regs (
     assign soft_link   = soft_link_q & ~test_mode;
 
     // ------------------------------------------------------------------------
+    // Metal revision
+    // ------------------------------------------------------------------------
+
+    logic [3:0] metal_value;
+
+    metal_revision #(
+        .VALUE (4'h0)
+    ) u_metal_revision (
+        .revision (metal_value)
+    );
+
+    // ------------------------------------------------------------------------
     // Data register
     // ------------------------------------------------------------------------
 
@@ -226,7 +239,7 @@ module config_regs (
 
     always_comb begin
         case (addr_q)
-            ADDR_ID:         register_value = CHIP_ID;
+            ADDR_ID:         register_value = {PART_NUMBER, BASE_REVISION, metal_value};
             ADDR_CONTROL:    register_value = {31'd0, loop_enable};
             ADDR_STATUS:     register_value = {30'd0, status_underrun_q, status_discard_q};
             ADDR_WINDOWS:    register_value = {16'd0, window_count};
