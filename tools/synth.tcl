@@ -56,6 +56,10 @@ read_sdc $::env(SDC_FILE)
 # Every pad stays, whether or not the logic reads it.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad*}]
 
+# Both tie cells of every metal revision bit stay, the unused one with its
+# output open, so that a metal change can move the bit to the other level.
+set_dont_touch [get_cells -hierarchical *u_metal_revision*]
+
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
