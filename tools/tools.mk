@@ -8,6 +8,7 @@ LAYPNR           ?= $(shell command -v laypnr)
 EQCHECK          ?= eqcheck
 
 TOOLS_DIR        := $(dir $(lastword $(MAKEFILE_LIST)))
+FLOW_TOOLS       := gatesyn laypnr eqcheck poppy
 SYNTH_TOOL_FILES := $(TOOLS_DIR)synth.tcl $(TOOLS_DIR)tools.mk
 EQUIV_TOOL_FILES := $(TOOLS_DIR)eqcheck.yaml.in
 TOOL_VERSIONS    := $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
