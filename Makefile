@@ -92,6 +92,42 @@ equivalence: $(EQ_DIR)/key
 picture:     $(dir $(PICTURE))key
 
 # ----------------------------------------------------------------------------
+# Prerequisites
+# ----------------------------------------------------------------------------
+
+# The Python packages that the checks import are pinned in requirements.txt
+# and installed into an environment of the project's own under build/, which
+# is made again when that file changes. check-tools then fails in seconds on
+# a missing tool, kit, flow or module, before any stage runs.
+PYTHON_ENV    := build/python
+PYTHON        := $(PYTHON_ENV)/bin/python
+PYTHON_KEY    := $(call key_of,requirements.txt,python)
+OPEN_TOOLS    := openroad klayout signoff verilator python3 sha256sum awk
+
+.PHONY: prerequisites check-tools
+prerequisites: check-tools
+
+$(PYTHON_ENV)/key: $(call stale,$(PYTHON_KEY),$(PYTHON_ENV)/key)
+	rm -rf $(PYTHON_ENV)
+	python3 -m venv $(PYTHON_ENV)
+	$(PYTHON) -m pip install --quiet --disable-pip-version-check -r requirements.txt
+	echo $(PYTHON_KEY) > $@
+
+check-tools: $(PYTHON_ENV)/key
+	@status=0; \
+	for tool in $(FLOW_TOOLS) $(OPEN_TOOLS); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; status=1; }; \
+	done; \
+	test -d "$(PDK_ROOT)/ihp-sg13g2/libs.ref" || { echo "missing kit: \$$PDK_ROOT/ihp-sg13g2"; status=1; }; \
+	test -f "$(FLOW_HOME)/Makefile" || { echo "missing flow scripts: \$$FLOW_HOME"; status=1; }; \
+	python3 -c 'import sys; sys.exit(sys.version_info < (3, 11))' \
+	    || { echo "python3 is older than 3.11"; status=1; }; \
+	for module in $$(sed 's/[=<> ].*//' requirements.txt); do \
+	    $(PYTHON) -c "import $$module" 2> /dev/null || { echo "missing module: $$module"; status=1; }; \
+	done; \
+	test $$status -eq 0 && echo "tools, kit, flow and Python modules present"; exit $$status
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
@@ -314,7 +350,6 @@ VIEWS_KEY     := $(call key_of,$(VIEWS_FILES),$(GDS_KEY))
 
 .PHONY: views
 views: $(VIEWS_DIR)/key
-signoff: views
 
 # The SPEF names the pins of bond pads and antenna diodes, which the timing
 # netlist leaves out, so they become internal nodes that keep their wire.
@@ -343,9 +378,9 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 IR_TITLE      ?= make signoff
 
-signoff: gds check-reset checks
+signoff: prerequisites gds views check-reset checks
 	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
-	scripts/ir_map.py $(SIGNOFF_OUT)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map.png \
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map.png \
 	    --title "$(IR_TITLE)"
 	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def | tee $(BUILD)/ir_hotspots.txt
 
