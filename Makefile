@@ -54,10 +54,11 @@ SLOW_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 key_of      = $(firstword $(shell { echo '$(2)'; cat $(1); } | sha256sum))
 stale       = $(if $(filter $(1),$(shell cat $(2) 2>/dev/null)),,FORCE)
 
-FLOOR_FILES := $(PLATFORM_DIR)/config.mk $(addprefix flow/,config.mk util.tcl pad_order.tcl \
+FLOOR_FILES := $(PLATFORM_DIR)/config.mk $(addprefix flow/,config.mk util.tcl pad_order.tcl floorplan_start.tcl \
                core_size.tcl pads.tcl macros.tcl rows.tcl tracks.tcl route_layers.tcl \
                scan_swap.tcl pdn.tcl pad_straps.tcl floorplan_rules.tcl)
-PLACE_FILES := $(addprefix flow/,scan_stitch.tcl place_repair.tcl place_report.tcl)
+PLACE_FILES := $(addprefix flow/,global_place_end.tcl spare_cells.tcl scan_stitch.tcl place_repair.tcl \
+               place_report.tcl)
 CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl modes.tcl stage_report.tcl def_to_odb.tcl) \
                constraints/shift.sdc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)

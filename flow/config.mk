@@ -51,7 +51,7 @@ export CORE_ASPECT             =  4.0
 export PAD_RING_DEPTH          =  320
 export CORE_RING_GAP           =  55
 
-export PRE_FLOORPLAN_TCL       =  $(FLOW_DIR)core_size.tcl
+export PRE_FLOORPLAN_TCL       =  $(FLOW_DIR)floorplan_start.tcl
 export FOOTPRINT_TCL           =  $(FLOW_DIR)pads.tcl
 export POST_FLOORPLAN_TCL      =  $(FLOW_DIR)scan_swap.tcl
 export MAKE_TRACKS             =  $(FLOW_DIR)tracks.tcl
@@ -78,7 +78,18 @@ export POST_PDN_TCL            =  $(FLOW_DIR)pad_straps.tcl
 export PLACE_DENSITY           =  0.60
 export GPL_TIMING_DRIVEN       =  0
 export GPL_ROUTABILITY_DRIVEN  =  1
-export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)global_place_end.tcl
+
+# Spare-cell clusters on a grid over the logic band, fixed after global
+# placement. SPARE_CELLS = 0 builds the same design without them.
+export SPARE_CELLS            ?= 1
+export SPARE_RECIPE            = flop:sg13g2_sdfrbp_1:2 nand:sg13g2_nand2_1:1 nor:sg13g2_nor2_1:1 \
+                                 and:sg13g2_and2_1:1 or:sg13g2_or2_1:1 xor:sg13g2_xor2_1:1 \
+                                 mux:sg13g2_mux2_1:1 inv:sg13g2_inv_1:2 buf:sg13g2_buf_1:1 \
+                                 delay:sg13g2_dlygate4sd3_1:1 diode:sg13g2_antennanp:1 tie:sg13g2_tielo:4
+export SPARE_ORIGIN            = 780 610
+export SPARE_PITCH             = 230 170
+export SPARE_GRID              = 11 3
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -120,15 +120,22 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 
 # The chain is followed from scan_in through buffers, scan flip-flops and
-# lockup latches, and must reach scan_out over every scan flip-flop.
+# lockup latches, and must reach scan_out over every scan flip-flop but the
+# spares, which stay off the chain.
 set net     [[[pad_of_port scan_in] findITerm p2c] getNet]
 set end_pad [pad_of_port scan_out]
 set walked  0
 set latches 0
 set reached 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match "spare_*" [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr scan_flops
     }
 }
@@ -189,6 +196,7 @@ puts $report [format "%-28s %8d" "scan flip-flops" $scan_flops]
 puts $report [format "%-28s %8d" "on the chain" $walked]
 puts $report [format "%-28s %8d" "lockup latches" $latches]
 puts $report [format "%-28s %8s" "reaches scan_out" [expr {$reached ? "yes" : "no"}]]
+puts $report [format "%-28s %8d" "spare flip-flops" $spare_flops]
 close $report
 
 report_cell_usage > $out/cells.rpt

@@ -36,7 +36,7 @@ proc trace_domain {port} {
                 continue
             }
             if {[string match "sg13g2_sdf*" $master]} {
-                if {$pin eq "CLK"} {
+                if {$pin eq "CLK" && ![string match "spare_*" [$inst getName]]} {
                     lappend flops $inst
                 }
                 continue
@@ -79,10 +79,16 @@ foreach port $domains {
     }
 }
 
-set loose {}
+# Spare flops stay off the chain, so that a metal change can add one.
+set loose  {}
+set spares 0
 foreach inst [$block getInsts] {
-    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && \
-        ![dict exists $domain_of [$inst getName]]} {
+    if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match "spare_*" [$inst getName]]} {
+        incr spares
+    } elseif {![dict exists $domain_of [$inst getName]]} {
         lappend loose [$inst getName]
     }
 }
@@ -238,5 +244,6 @@ foreach {port order} $segments {
 puts $report [format "%-16s %8d" "lockup latches" $lockups]
 puts $report [format "%-16s %8s" "input latch" [$input_latch getName]]
 puts $report [format "%-16s %8d" "chain length" $count]
+puts $report [format "%-16s %8d" "spare flip-flops" $spares]
 close $report
 puts "scan_stitch: one chain of $count flip-flops with $lockups lockup latches, the input latch included"
