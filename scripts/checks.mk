@@ -114,6 +114,6 @@ check-paths:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/path_report.tcl) \
 	    SPEF_FILE=$(abspath $(FINAL_DIR))/timing/$(DESIGN).spef PATHS_DIR=$(abspath $(CHECKS_DIR))/paths \
 	    RUN_LOG_NAME_STEM=6_3_path_report > /dev/null
-	cat $(CHECKS_DIR)/paths/rmw.rpt $(CHECKS_DIR)/paths/host_clock.rpt
+	cat $(CHECKS_DIR)/paths/rmw.rpt $(CHECKS_DIR)/paths/host_clock.rpt $(CHECKS_DIR)/paths/shift.rpt
 	scripts/worst_paths.py $(CHECKS_DIR)/paths/setup_slow.rpt
 	scripts/worst_paths.py $(CHECKS_DIR)/paths/hold_fast.rpt

@@ -1,6 +1,6 @@
 # ============================================================================
 # path_report.tcl
-# Worst paths and read-modify-write slack of the final layout
+# Worst paths, loop and shift slack of the final layout
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -75,3 +75,28 @@ puts $report [format "%-40s %8s %8s" "receive side to transmit side" \
 puts $report [format "%-40s %8s %8s" "registers to host_tx_data" \
                   [worst slow max -to [get_ports {host_tx_data[*]}]] [worst fast min -to [get_ports {host_tx_data[*]}]]]
 close $report
+
+# ----------------------------------------------------------------------------
+# Shift mode beyond the input latch
+# ----------------------------------------------------------------------------
+
+# The input latch borrows from its open phase whatever scan_in needs, so its
+# own setup slack is zero by construction. The margin of the mode lies in the
+# paths out of the latch and in every path that does not end at it.
+set_mode shift
+set latch [get_cells scan_lockup_input]
+set others "none"
+foreach path [find_timing_paths -scenes shift_slow -path_delay max -group_path_count 20 \
+                  -endpoint_path_count 1 -sort_by_slack] {
+    if {[get_full_name [get_property $path endpoint]] ne "scan_lockup_input/D"} {
+        set others [format %.3f [get_property $path slack]]
+        break
+    }
+}
+set report [open $out/shift.rpt w]
+puts $report [format "%-44s %8s" "shift, slow" setup]
+puts $report [format "%-44s %8s" "scan_in to the input latch" [worst shift_slow max -to $latch]]
+puts $report [format "%-44s %8s" "input latch to the first flip-flop" [worst shift_slow max -from $latch]]
+puts $report [format "%-44s %8s" "worst path not ending at the input latch" $others]
+close $report
+
