@@ -232,6 +232,11 @@ foreach name $feed_insts {
     }
 }
 
+# The kit's fanout limit of 8 holds on clock nets too, and the tree builder
+# keeps to it only when it is set. Without it the east tap, which takes the
+# spare flops of the east clusters as well, drove 14 branches.
+set_max_fanout 8 [current_design]
+
 # The gated trees are built first, so that the trees above them see the
 # latency behind each gate and clock it that much earlier.
 clock_tree_synthesis -clk_nets [lmap net $gated {$net getName}] \
