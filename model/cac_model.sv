@@ -35,7 +35,11 @@ package cac_model;
     localparam int REG_WINDOWS    = 3;
     localparam int REG_LOOP_STATE = 4;
 
-    localparam logic [31:0] CHIP_ID = 32'h00B1_CAC0;
+    // ID register fields
+    localparam logic [23:0] PART_NUMBER    = 24'h00B1CA;
+    localparam logic [3:0]  BASE_REVISION  = 4'hD;
+    localparam logic [3:0]  METAL_REVISION = 4'h0;
+    localparam logic [31:0] CHIP_ID        = {PART_NUMBER, BASE_REVISION, METAL_REVISION};
 
     // events returned by one ADC cycle
     localparam int EVENT_WINDOW_START = 1;

@@ -908,6 +908,7 @@ module biwa_cac_tb;
             fail($sformatf("response for target %0d row %0d, expected target %0d row %0d", target, address, r.target, r.address));
             return;
         end
+        if (target == TARGET_REGISTERS && address == REG_ID && !id_matches(data)) return;
         if (r.learn_bank) begin
             int bank;
             bank = int'(data[0]) ^ ((model.loop_commits - r.loop_commits) & 1);
@@ -933,6 +934,28 @@ module biwa_cac_tb;
                                target, address, r.data, data, r.mask));
             end
         end
+    endfunction
+
+    // The metal revision bits come from tie cells that a metal-only change
+    // swaps, so a wrong ID is broken down into its fields
+    function automatic bit id_matches(logic [63:0] data);
+        string fields;
+        fields = "";
+        if (data[31:8] != PART_NUMBER) begin
+            fields = {fields, $sformatf(", part number 0x%06h, expected 0x%06h", data[31:8], PART_NUMBER)};
+        end
+        if (data[7:4] != BASE_REVISION) begin
+            fields = {fields, $sformatf(", base revision 0x%01h, expected 0x%01h", data[7:4], BASE_REVISION)};
+        end
+        if (data[3:0] != METAL_REVISION) begin
+            fields = {fields, $sformatf(", metal revision 0x%01h, expected 0x%01h", data[3:0], METAL_REVISION)};
+        end
+        if (data[63:32] != 32'd0) begin
+            fields = {fields, $sformatf(", bits 63 to 32 0x%08h, expected 0", data[63:32])};
+        end
+        if (fields == "") return 1'b1;
+        fail($sformatf("ID register 0x%08h, expected 0x%08h%s", data[31:0], CHIP_ID, fields));
+        return 1'b0;
     endfunction
 
     // Removes the READs that the chip was allowed to drop
@@ -1899,6 +1922,9 @@ module biwa_cac_tb;
             plan_sustained();
             pack_tables(1'b1);
             power_on();
+
+            // ID straight after reset
+            read_row(TARGET_REGISTERS, REG_ID);
 
             // every row of both tables, with reads of rows already written
             for (int r = 0; r < 256; r++) begin
