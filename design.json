@@ -15,6 +15,7 @@
         "rtl/host_tx.sv",
         "rtl/cmd_fifo.sv",
         "rtl/resp_fifo.sv",
+        "rtl/metal_revision.sv",
         "rtl/config_regs.sv",
         "rtl/mul_pipe.sv",
         "rtl/demod_lane.sv",
