@@ -1302,8 +1302,9 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
        clock is then stopped across a window start, so that round 0 arrives
        at a full FIFO and that window is lost
    * - ``tables``
-     - every table and register written and read back, writes to read-only
-       targets, and table writes while the loop runs
+     - the ID register read straight after reset, every table and register
+       written and read back, writes to read-only targets, and table writes
+       while the loop runs
    * - ``iq_readout``
      - I and Q of several cantilevers after a window with known phases
    * - ``saturation``
@@ -1312,6 +1313,12 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
    * - ``host_framing``
      - bit-7 framing, abandoned and unknown packets, a setpoint frame dropped
        while the free bank is still offered, a host reset in mid-packet
+
+Every READ of the ID register is compared in full with the value of the
+interface description, section 7.1. A mismatch names each field that differs
+(part number, base revision or metal revision), because the metal revision
+bits are on tie cells that a metal-only change moves and are the likeliest
+to be wrong in a netlist.
 
 The limits hold the mean window to 1,403 core cycles and the first and last
 word to 24 and 540 cycles over every run. The same runs are repeated on the
