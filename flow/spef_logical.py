@@ -7,7 +7,7 @@
 """Turn the pins of cells that the logical netlist leaves out into internal
 nodes of their nets, so that a timer keeps their wire capacitance.
 
-usage: spef_logical.py LAYOUT_SPEF OUT_SPEF CELL [CELL ...]
+usage: spef_logical.py [--comment TEXT] LAYOUT_SPEF OUT_SPEF CELL [CELL ...]
 """
 
 import argparse
@@ -36,12 +36,21 @@ def dropped_pins(path, cells):
     return nodes
 
 
-def rewrite(path, out_path, nodes):
+def rewrite(path, out_path, nodes, comment):
     section = None
     with open(path) as spef, open(out_path, "w") as out:
         for line in spef:
             if line.startswith("*"):
                 keyword = line.split()[0] if line.strip() else ""
+                if keyword == "*SPEF" and comment:
+                    out.write(line)
+                    out.write("".join(f"// {text}\n" for text in comment))
+                    continue
+                # The extractor's time stamp is blanked, because it would
+                # change the views' checksums from build to build
+                if keyword == "*DATE":
+                    out.write('*DATE ""\n')
+                    continue
                 if keyword == "*I" and line.split()[1] in nodes:
                     continue
                 if keyword in ("*CONN", "*CAP", "*RES", "*END", "*D_NET"):
@@ -60,12 +69,14 @@ def main():
     parser.add_argument("layout_spef")
     parser.add_argument("out_spef")
     parser.add_argument("cells", nargs="+")
+    parser.add_argument("--comment", action="append", default=[],
+                        help="line written as a comment below the title, once for each")
     args = parser.parse_args()
 
     nodes = dropped_pins(args.layout_spef, set(args.cells))
     if not nodes:
         sys.exit(f"spef_logical: no pins of {', '.join(args.cells)} in {args.layout_spef}")
-    rewrite(args.layout_spef, args.out_spef, nodes)
+    rewrite(args.layout_spef, args.out_spef, nodes, args.comment)
     print(f"spef_logical: {len(nodes)} pins of {', '.join(args.cells)} made internal nodes")
 
 

@@ -17,9 +17,10 @@ view_check = env DESIGN=$(DESIGN) VIEW=$(1) MODE=$(2) CORNER=$(3) LIBS="$(call c
 	FIGURES=$(VIEWS_DIR)/scratch/$(1)_$(2)_$(3).txt \
 	openroad -no_init -threads 1 -exit scripts/views_check.tcl > $(VIEWS_DIR)/scratch/check_$(1)_$(2)_$(3).log 2>&1
 
-# The netlist is timed with its parasitics and the signed-off constraints,
-# and the chip's model on a board of its own with the same constraints, in a
-# timer run of its own for each mode and corner, three at once.
+# The netlist is timed with its corner's parasitics and the signed-off
+# constraints, and the chip's model on a board of its own with the same
+# constraints, in a timer run of its own for each mode and corner, three at
+# once.
 define check_views
 	$(foreach view,netlist model,$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 	    ($(call view_check,$(view),$(mode),$(corner)) \

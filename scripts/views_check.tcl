@@ -90,7 +90,7 @@ if {$view eq "netlist"} {
 read_sdc $views/sdc/$mode.sdc
 set_propagated_clock [all_clocks]
 if {$view eq "netlist"} {
-    read_spef $views/spef/$design.spef
+    read_spef $views/spef/${design}_$corner.spef
 }
 
 # ----------------------------------------------------------------------------
