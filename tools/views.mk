@@ -7,14 +7,14 @@ VIEWS_TOOL_FILES := $(TOOLS_DIR)views.mk
 
 # view_model MODE CORNER
 view_model = env DESIGN_NAME=$(DESIGN) MODE=$(1) CORNER=$(2) LIBS="$(call corner_libs,$(2))" \
-	FINAL_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(FINAL_DIR)/timing/$(DESIGN).spef \
+	FINAL_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(call corner_spef,$(2)) \
 	MODEL_SDC=$(VIEWS_DIR)/scratch/$(1)_model.sdc VIEWS_DIR=$(VIEWS_DIR) \
 	$(LAYPNR) -threads 1 -exit flow/views_timing.tcl > $(VIEWS_DIR)/scratch/model_$(1)_$(2).log 2>&1
 
 # The abstract and the netlists come from one laypnr run. Each Liberty model
-# is written by a run of its own with only its corner's libraries, three at
-# a time, because with several corners loaded every model takes the slow
-# corner's clock-to-output.
+# is written by a run of its own with only its corner's libraries and
+# parasitics, three at a time, because with several corners loaded every
+# model takes the slow corner's clock-to-output.
 define run_views
 	env FINAL_ODB=$(RESULTS)/6_final.odb VIEWS_DIR=$(VIEWS_DIR) \
 	    $(LAYPNR) -threads 1 -exit flow/views_layout.tcl > $(VIEWS_DIR)/scratch/layout.log 2>&1 \
