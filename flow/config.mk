@@ -87,8 +87,8 @@ export SPARE_RECIPE            = flop:sg13g2_sdfrbp_1:2 nand:sg13g2_nand2_1:1 no
                                  and:sg13g2_and2_1:1 or:sg13g2_or2_1:1 xor:sg13g2_xor2_1:1 \
                                  mux:sg13g2_mux2_1:1 inv:sg13g2_inv_1:2 buf:sg13g2_buf_1:1 \
                                  delay:sg13g2_dlygate4sd3_1:1 diode:sg13g2_antennanp:1 tie:sg13g2_tielo:4
-export SPARE_ORIGIN            = 780 610
-export SPARE_PITCH             = 230 170
+export SPARE_ORIGIN            = 700 610
+export SPARE_PITCH             = 240 170
 export SPARE_GRID              = 11 3
 
 # ----------------------------------------------------------------------------

@@ -199,16 +199,48 @@ if {$::env(SPARE_CELLS)} {
                 }
             }
 
-            set first [nearest_row [expr {$centre_y - $::row_height}]]
-            foreach group [list $lower $upper] row_index [list $first [expr {$first + 1}]] {
+            # The pair of rows nearest to the grid point whose free spans lie
+            # closest to it, so that a cluster on a macro or its halo moves
+            # to the nearest free place instead of along its row alone
+            set widths {}
+            foreach group [list $lower $upper] {
                 set width 0
                 foreach inst $group {
                     incr width [[$inst getMaster] getWidth]
                 }
-                set place [find_span $row_index [expr {$centre_x - $width / 2}] $width]
-                if {$place eq {}} {
-                    utl::error FLW 955 "no free sites for $prefix"
+                lappend widths $width
+            }
+            set first [nearest_row [expr {$centre_y - $::row_height}]]
+            set best {}
+            for {set shift 0} {$shift <= 80} {incr shift} {
+                foreach row_index [lsort -unique [list [expr {$first + $shift}] [expr {$first - $shift}]]] {
+                    if {$row_index < 0 || $row_index + 1 >= [llength $::row_ys]} {
+                        continue
+                    }
+                    set spans {}
+                    set cost 0
+                    foreach width $widths index [list $row_index [expr {$row_index + 1}]] {
+                        set place [find_span $index [expr {$centre_x - $width / 2}] $width]
+                        if {$place eq {}} {
+                            set cost -1
+                            break
+                        }
+                        lappend spans $place
+                        set cost [expr {max($cost, hypot([lindex $place 0] + $width / 2 - $centre_x, \
+                                                          [lindex $place 1] + $::row_height - $centre_y))}]
+                    }
+                    if {$cost >= 0 && ($best eq {} || $cost < [lindex $best 0])} {
+                        set best [list $cost $spans]
+                    }
                 }
+                if {$best ne {} && [lindex $best 0] < ($shift - 1) * $::row_height} {
+                    break
+                }
+            }
+            if {$best eq {}} {
+                utl::error FLW 955 "no free sites for $prefix"
+            }
+            foreach group [list $lower $upper] place [lindex $best 1] {
                 lassign $place x y orient
                 foreach inst $group {
                     fix_at $inst $x $y $orient
