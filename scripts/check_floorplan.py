@@ -20,6 +20,7 @@ ASPECT_TARGET         = 4.0
 ASPECT_TOLERANCE      = 0.10
 SITE_HEIGHT_UM        = 3.78
 LANDING_PAD_UM        = 20.0
+SPARE_PREFIX          = "spare_"
 
 PORT_SIDES = [
     (r"adc_clk|adc[01]_.*",                             "south"),
@@ -62,7 +63,12 @@ def read_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "width": 0.0, "height": 0.0}
+                    pin = None
+                    masters[name] = {"class": "", "width": 0.0, "height": 0.0, "pins": {}}
+                elif name and words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                elif name and pin and words[0] == "DIRECTION":
+                    masters[name]["pins"][pin] = words[1].rstrip(";")
                 elif name and words[0] == "CLASS":
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[0] == "SIZE":
@@ -184,9 +190,10 @@ def read_def(path):
             elif words[0] == "ROW":
                 design["rows"].append(words)
         elif section == "COMPONENTS" and words[0] == "-":
-            component = {"master": words[2], "place": None, "orient": None}
+            component = {"master": words[2], "place": None, "orient": None, "status": None}
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "COVER"):
+                    component["status"] = word
                     component["place"] = (float(words[index + 2]), float(words[index + 3]))
                     component["orient"] = words[index + 5]
             design["components"][plain(words[1])] = component
@@ -375,6 +382,11 @@ def check_chain(design, masters):
     flops = {name for name, component in design["components"].items()
              if re.match(r"sg13g2_s?df", component["master"])}
     scan_flops = {name for name in flops if design["components"][name]["master"].startswith("sg13g2_sdf")}
+
+    # Spare flip-flops are walked like the others, so that one stitched in
+    # by mistake shows as such, but they are counted apart.
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+    flops -= spares
     sinks = {}
     drivers = {}
     for net, body in design["nets"].items():
@@ -432,14 +444,19 @@ def check_chain(design, masters):
         order.append(inst)
         pins = outputs.get(inst, {})
         net = pins.get("Q", pins.get("Q_N"))
-    on_chain = scan_flops & set(order)
+    on_chain = flops & set(order)
     missing = sorted(flops - on_chain)
+    stitched = sorted(spares & set(order))
     detail = f"{len(on_chain)} of {len(flops)} flops from scan_in to scan_out"
+    if spares:
+        detail += f"; {len(spares)} spare flip-flops counted apart"
     if fault:
         detail += f"; {fault}"
     if missing:
         detail += f"; off the chain: {', '.join(missing[:5])}" + (" and more" if len(missing) > 5 else "")
-    report("scan_chain", ended and not missing and not fault, detail)
+    if stitched:
+        detail += f"; spares on the chain: {', '.join(stitched[:5])}" + (" and more" if len(stitched) > 5 else "")
+    report("scan_chain", ended and not missing and not stitched and not fault, detail)
 
 
 def check_layers(design):
