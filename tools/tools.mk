@@ -35,6 +35,9 @@ define run_synth
 	    || { echo "constraints above match nothing or cannot be applied"; exit 1; }
 endef
 
+# Cell count of the synthesized netlist, from the synthesis results
+SYNTH_CELLS      ?= $(shell awk '$$1 == "cells" { print $$2; exit }' $(SYNTH_DIR)/results.rpt 2>/dev/null)
+
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
