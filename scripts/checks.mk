@@ -1,11 +1,12 @@
 # ============================================================================
 # checks.mk
-# Scan, clock tree and power checks of the layout
+# Scan, clock tree, power and spare cell checks of the layout
 # ============================================================================
 
 # Included by the project Makefile, whose kit views and stage folders it
-# uses. The gate simulator command (GATE_SIM) and its dump option
-# (GATE_SIM_DUMP) come from the tool settings.
+# uses. The gate simulator command (GATE_SIM), its dump option
+# (GATE_SIM_DUMP) and the synthesized cell count (SYNTH_CELLS) come from the
+# tool settings.
 
 CHECKS_DIR      := build/checks
 CHECK_NETLIST   ?= $(FINAL_DIR)/$(DESIGN).v
@@ -14,6 +15,8 @@ CHECK_SPEF      ?= $(FINAL_DIR)/timing/$(DESIGN).spef
 CLOCK_DEF       ?= $(FINAL_DIR)/$(DESIGN).def
 CLOCK_SPEF      ?= $(FINAL_DIR)/timing/$(DESIGN).spef
 CLOCK_FAULT_DEF ?= $(PLACE_DIR)/$(DESIGN).def
+SPARE_SETTINGS  ?= flow/config.mk
+SPARE_REPORT    ?= $(PLACE_DIR)/spare_cells.rpt
 POWER_RUNS      ?= power_virus sustained
 
 TYP_LIBS        = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -30,11 +33,11 @@ libs_fast       = $(FAST_LIBS)
 OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$(FLOW_SDC) \
                   RC_FILE=$(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: check-scan check-clock check-power check-layout check-paths checks
-.PHONY: check-scan-fault check-clock-fault check-power-fault check-faults
+.PHONY: check-scan check-clock check-power check-layout check-paths check-spares checks
+.PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-faults
 
-checks:       check-layout check-scan check-clock check-power check-paths
-check-faults: check-scan-fault check-clock-fault check-power-fault
+checks:       check-layout check-scan check-clock check-power check-paths check-spares
+check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and layer targets, and utilization, of the routed layout
@@ -51,10 +54,12 @@ check-scan:
 	env GATE_SIM="$(GATE_SIM)" scripts/scan_shift.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/scan \
 	    --report $(PLACE_DIR)/scan_chain.rpt
 
-# The scan input of the 2000th scan flip-flop is left open in a copy
+# The scan input of the 2000th scan flip-flop is left open in a copy. Spare
+# flip-flops, whose scan inputs are on tie nets, are not counted.
 check-scan-fault:
 	mkdir -p $(CHECKS_DIR)/scan_fault
-	awk '/\.SCD\(/ && ++count == 2000 { sub(/\.SCD\([^)]*\)/, ".SCD(scan_open)") } { print }' \
+	awk '/\.SCD\(/ && !/\.SCD\(spare_[0-9]+_low/ && ++count == 2000 { sub(/\.SCD\([^)]*\)/, ".SCD(scan_open)") } \
+	    { print }' \
 	    $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_fault/$(DESIGN).v
 	! env GATE_SIM="$(GATE_SIM)" scripts/scan_shift.py $(CHECKS_DIR)/scan_fault/$(DESIGN).v \
 	    --work $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault/result.txt 2>&1
@@ -105,6 +110,30 @@ check-power-fault:
 	    > $(CHECKS_DIR)/power_fault/result.txt 2>&1
 	cat $(CHECKS_DIR)/power_fault/result.txt
 	grep -q "sustained does not exceed power_virus" $(CHECKS_DIR)/power_fault/result.txt
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+spare_check     = scripts/check_spares.py $(1) --settings $(SPARE_SETTINGS) --placement $(SPARE_REPORT) \
+                  --synth-cells "$(SYNTH_CELLS)"
+synth_count     = @test -n "$(SYNTH_CELLS)" || { echo "no synthesized cell count in $(SYNTH_DIR)"; exit 1; }
+
+check-spares:
+	$(synth_count)
+	$(call spare_check,$(CHECK_DEF))
+
+# One spare cell is moved, one removed and one input joined to a design net
+# in a copy, and each of the three must be reported
+check-spares-fault:
+	$(synth_count)
+	mkdir -p $(CHECKS_DIR)/spares_fault
+	scripts/spare_faults.py $(CHECK_DEF) $(CHECKS_DIR)/spares_fault/$(DESIGN).def \
+	    --expect $(CHECKS_DIR)/spares_fault/expected.txt
+	! $(call spare_check,$(CHECKS_DIR)/spares_fault/$(DESIGN).def) > $(CHECKS_DIR)/spares_fault/result.txt 2>&1
+	cat $(CHECKS_DIR)/spares_fault/result.txt
+	@while read -r line; do grep -qF "$$line" $(CHECKS_DIR)/spares_fault/result.txt \
+	    || { echo "not reported: $$line"; exit 1; }; done < $(CHECKS_DIR)/spares_fault/expected.txt
 
 # ----------------------------------------------------------------------------
 # Worst paths and read-modify-write slack
