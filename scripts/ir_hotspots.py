@@ -49,7 +49,8 @@ def unit_of(name):
         return ".".join(keep[:2]) if keep else parts[0]
     for prefix, unit in (("clkbuf", "clock tree"), ("clkload", "clock tree"), ("clock_", "clock tree"),
                          ("hold", "hold buffers"), ("FILLER", "fill"), ("ANTENNA", "antenna diodes"),
-                         ("sram_diode", "antenna diodes"), ("scan_lockup", "scan latches"), ("_", "logic")):
+                         ("sram_diode", "antenna diodes"), ("scan_lockup", "scan latches"), ("spare_", "spare cells"),
+                         ("_", "logic")):
         if name.startswith(prefix):
             return unit
     return "repair buffers"

@@ -31,23 +31,29 @@ if not simulator:
 # Chain length
 # ----------------------------------------------------------------------------
 
-# Every scan flip-flop adds one shift cycle. A lockup latch opens while its
-# launching clock is low, and the input latch while the first flop's clock is
-# high, so neither adds one.
+# Every scan flip-flop adds one shift cycle. Spare flip-flops are left off
+# the chain and counted apart. A lockup latch opens while its launching clock
+# is low, and the input latch while the first flop's clock is high, so
+# neither adds one.
 text = Path(args.netlist).read_text()
-flops = len(re.findall(r"^\s*sg13g2_sdf\w+\s", text, re.M))
+names = re.findall(r"^\s*sg13g2_sdf\w+\s+\\?(\S+)", text, re.M)
+spares = sum(1 for name in names if name.startswith("spare_"))
+flops = len(names) - spares
 latches = len(re.findall(r"^\s*sg13g2_dl\w+\s+scan_lockup_\w+\s", text, re.M))
-print(f"netlist: {flops} scan flip-flops, {latches} lockup latches")
+print(f"netlist: {flops} scan flip-flops, {spares} spare flip-flops, {latches} lockup latches")
 if flops == 0:
     sys.exit("scan_shift: FAIL, no scan flip-flops in the netlist")
 
 if args.report:
     report = Path(args.report).read_text()
-    figures = dict(re.findall(r"^(on the chain|lockup latches)\s+(\d+)", report, re.M))
+    figures = dict(re.findall(r"^(on the chain|lockup latches|spare flip-flops)\s+(\d+)", report, re.M))
     expected = (int(figures.get("on the chain", -1)), int(figures.get("lockup latches", -1)))
     if expected != (flops, latches):
         sys.exit(f"scan_shift: FAIL, {args.report} gives {expected[0]} flip-flops and "
                  f"{expected[1]} lockup latches on the chain")
+    if int(figures.get("spare flip-flops", 0)) != spares or spares and "spare flip-flops" not in figures:
+        sys.exit(f"scan_shift: FAIL, {args.report} gives {figures.get('spare flip-flops', 'no count of')} "
+                 f"spare flip-flops, the netlist {spares}")
 
 # ----------------------------------------------------------------------------
 # Simulation
