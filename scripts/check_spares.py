@@ -27,6 +27,10 @@ CLOCK_PORT         = "core_clk"
 FLOP_MASTER        = re.compile(r"sg13g2_s?df")
 CLOCK_PATH_PINS    = ("A", "A0", "CLK", "pad")
 
+# The placement report may give the database's names of orientations
+ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+                "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
@@ -63,7 +67,7 @@ def read_placement(path):
             continue
         if len(words) != 5:
             sys.exit(f"check_spares: FAIL, {path} has a line that is not name, master, x, y, orientation: {line}")
-        placement[words[0]] = (words[1], float(words[2]), float(words[3]), words[4])
+        placement[words[0]] = (words[1], float(words[2]), float(words[3]), ORIENTATIONS.get(words[4], words[4]))
     return placement
 
 
