@@ -167,6 +167,7 @@ $(PLACE_DIR)/key: $(call stale,$(PLACE_KEY),$(PLACE_DIR)/key) | $(RESULTS)/floor
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) PLACE_ODB=3_place.odb \
 	    PLACE_DIR=$(abspath $(PLACE_DIR)) RUN_LOG_NAME_STEM=3_7_place_report
+	cp $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base/spare_cells.rpt $(PLACE_DIR)/
 	echo $(PLACE_KEY) > $@
 
 # ----------------------------------------------------------------------------

@@ -150,6 +150,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
 # ----------------------------------------------------------------------------
 
 set spare_total 0
+set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
+puts $report "# name master x_um y_um orientation"
 if {$::env(SPARE_CELLS)} {
     # The spare flops hang on the core clock behind its scan mux, so that
     # the clock tree gives them a balanced leaf and an ECO needs no clock wire.
@@ -172,8 +174,6 @@ if {$::env(SPARE_CELLS)} {
     lassign $::env(SPARE_PITCH) pitch_x pitch_y
     lassign $::env(SPARE_GRID) columns rows
 
-    set report [open $::env(REPORTS_DIR)/spare_cells.rpt w]
-    puts $report "# name master x_um y_um orientation"
     set cluster 0
     for {set grid_row 0} {$grid_row < $rows} {incr grid_row} {
         for {set column 0} {$column < $columns} {incr column} {
@@ -298,7 +298,7 @@ if {$::env(SPARE_CELLS)} {
             incr cluster
         }
     }
-    close $report
 }
+close $report
 
 puts "spare_cells: $spare_total spare cells in [expr {$::env(SPARE_CELLS) ? $cluster : 0}] clusters, metal revision ties fixed"

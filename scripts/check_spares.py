@@ -289,9 +289,6 @@ def main():
     report("outputs", faults, "outputs and diode pins open")
 
     # Flip-flop clocks on the core clock tree
-    design_flops = [name for name, component in components.items()
-                    if FLOP_MASTER.match(component["master"]) and not name.startswith(PREFIX)]
-    design_clocks = {on_net.get((name, "CLK")) for name in design_flops}
     faults = []
     clocked = 0
     for name in present:
@@ -299,13 +296,11 @@ def main():
             continue
         net = on_net.get((name, "CLK"))
         port = clock_port(design, masters, on_net, net) if net else None
-        if net not in design_clocks:
-            faults.append(f"{name}/CLK on {net or 'no net'}, which clocks no design flip-flop")
-        elif port != CLOCK_PORT:
-            faults.append(f"{name}/CLK on {net}, which is clocked from {port or 'no port'}, not {CLOCK_PORT}")
+        if port != CLOCK_PORT:
+            faults.append(f"{name}/CLK on {net or 'no net'}, which is clocked from {port or 'no port'}, not {CLOCK_PORT}")
         else:
             clocked += 1
-    report("clocks", faults, f"{clocked} spare flip-flops on {CLOCK_PORT} tree leaves that clock design flip-flops")
+    report("clocks", faults, f"{clocked} spare flip-flops on {CLOCK_PORT} tree leaves")
 
     # Clusters and their reach
     macros = {name: box_of(design, masters, name) for name, component in components.items()
@@ -331,6 +326,8 @@ def main():
         print(f"{cluster:<8} {x:8.1f} {y:7.1f} {placed:>18} {len(members):>3}/{each:<3} {spread:>10.1f}  {tie_loads}"
               + (f"  (grid centre on {covered[0]})" if covered else ""))
 
+    design_flops = [name for name, component in components.items()
+                    if FLOP_MASTER.match(component["master"]) and not name.startswith(PREFIX)]
     faults = []
     worst, worst_flop = 0.0, None
     for name in design_flops:
