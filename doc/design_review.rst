@@ -202,3 +202,73 @@ interface description before the RTL was written.
        carries 7 bits. After a reset the receiver waits for a byte with bit 7
        set.
      - ``host_framing`` and ``reset_host``.
+
+3 Findings on the plan of release 1.1
+=====================================
+
+The plan of release 1.1 adds spare cells, a metal revision field and an
+electromigration check to a signed-off base. Reading it against a later
+metal-only change found five faults.
+
+.. list-table:: Findings T1 to T5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - A register added in metal on a plain flip-flop could not join the
+       scan chain, and spare flops left loose would be counted as flops off
+       the chain, so the chain checks would fail on the base and the design
+       would no longer be full scan after a change.
+     - high
+     - Every spare flop is the kit's scan flop with asynchronous reset. The
+       spares stay off the chain, and the stitch, the placement's chain
+       report, the floorplan check and ``check-scan`` count them apart. The
+       specification, section 12.3, gives the steps by which one joins the
+       chain.
+     - ``check-spares`` (cell type of every spare), the floorplan check and
+       ``check-scan`` (spares counted apart, a spare on the chain fails).
+   * - T2
+     - A revision bit driven by one tie cell has no other level within reach
+       of a metal change. Synthesis drops a tie cell whose output is open,
+       and the floorplan's tie fanout repair deletes every tie cell and
+       re-creates it near its loads under a new name.
+     - high
+     - Each bit has a tie-low and a tie-high cell, kept by dont_touch in
+       synthesis and before the floorplan, and fixed side by side after
+       global placement. Without the first dont_touch, synthesis kept only
+       the four tie-low cells; without the second, none of the eight
+       instances survived the floorplan (both tried once on the 1.1 RTL).
+     - The floorplan stops unless it finds all eight cells; the testbench
+       reads 0x00B1CAD0 and names a wrong field.
+   * - T3
+     - The flow's antenna repair adds diode cells, which a metal-only change
+       cannot do.
+     - medium
+     - Every cluster holds an antenna diode, and the specification, section
+       12.3, fixes an antenna fault by a layer hop near the gate or by that
+       diode, with the repair left out.
+     - ``check-spares`` (33 diodes, open). Not exercised until a change is
+       made.
+   * - T4
+     - The supply grid's currents were taken at the typical corner and held
+       against the technology file's current densities, which state no
+       temperature.
+     - medium
+     - ``check-em`` takes the currents at the corner of most core current,
+       scales them by 1.25 as the power-virus target does, and states the
+       temperature of its limits.
+     - ``check-em`` and its fault cases.
+   * - T5
+     - Measuring the spares' cost against release 1.0 would mix it with the
+       new RTL and a different clock tree, which alone moved setup by 0.06 ns
+       in R15.
+     - medium
+     - The cost is measured against a build of the same RTL, seed and
+       scripts with ``SPARE_CELLS = 0``, and the change from release 1.0 is
+       shown apart.
+     - The run record of release 1.1.

@@ -450,7 +450,7 @@ Release 1.0 had no fields and read 0x00B1CAC0, which decodes as base revision
 12 and metal revision 0. Release 1.1 reads 0x00B1CAD0. The part number and
 base revision are constants of the logic. Each metal revision bit is driven
 by one of a pair of tie cells placed side by side, so that a metal-only
-change can set it (the specification, section on metal-only changes).
+change can set it (the specification, section 12.2).
 
 8 Resets
 ========

@@ -1224,8 +1224,10 @@ Worst drop, VSS            10.84 mV (0.90%)      4.07 mV (0.34%)
 The design has full scan in one chain from ``scan_in`` to ``scan_out``,
 shifted at 20 MHz on ``scan_clk``. The rules are as follows:
 
-* Every flip-flop is a scan flop and is on the chain. The chain length is the
-  flip-flop count of the netlist, and a shift of N flops takes N x 50 ns.
+* Every flip-flop is a scan flop and is on the chain, except the spare flops
+  of section 12, which stay off it until a metal-only change adds one. The
+  chain length is the count of the design's flip-flops, and a shift of N
+  flops takes N x 50 ns.
 * In ``test_mode`` every domain clock is ``scan_clk`` through its
   ``clock_mux``. The chain is stitched by location after a first placement,
   in three segments (host, ADC and core flops), with a lockup latch at each
@@ -1364,3 +1366,109 @@ parasitics, and ``power_virus`` must draw more. Neither figure has been
 measured yet. The ``power_virus`` figure will come from the sign-off power
 check and the ``sustained`` figure from the same analysis with that run's
 activity.
+
+12 Spare cells and metal-only changes
+=====================================
+
+12.1 Spare clusters
+-------------------
+
+Spare cells let a later change be made in metal alone. They stand in 33
+clusters of the same recipe on a regular grid over the logic band, 11
+columns by 3 rows with cluster centres from (780, 610) um, 230 um apart in x
+and 170 um in y. The outer columns lie beside the interface logic at the west
+and east ends of the band, so that every register of the design is within
+about 150 um of a cluster. The table gives the recipe of one cluster and the
+count in the chip.
+
+===========  =======================  ===========  =====  ===============================
+Role         Cell                     Per cluster  Chip   Use in a change
+===========  =======================  ===========  =====  ===============================
+``flop``     ``sg13g2_sdfrbp_1``      2            66     register, joins the scan chain
+``nand``     ``sg13g2_nand2_1``       1            33     logic
+``nor``      ``sg13g2_nor2_1``        1            33     logic
+``and``      ``sg13g2_and2_1``        1            33     logic
+``or``       ``sg13g2_or2_1``         1            33     logic
+``xor``      ``sg13g2_xor2_1``        1            33     logic
+``mux``      ``sg13g2_mux2_1``        1            33     logic
+``inv``      ``sg13g2_inv_1``         2            66     logic
+``buf``      ``sg13g2_buf_1``         1            33     buffer
+``delay``    ``sg13g2_dlygate4sd3_1`` 1            33     hold fix
+``diode``    ``sg13g2_antennanp``     1            33     antenna fix
+``tie``      ``sg13g2_tielo``         4            132    holds the other cells' inputs
+Total                                 17           561
+===========  =======================  ===========  =====  ===============================
+
+The 561 cells are 2.1% of the synthesized cell count. Each spare is named
+``spare_<cluster>_<role><index>`` (for example ``spare_07_flop1``), with the
+clusters numbered from 00 along the first grid row from west to east. The
+flops lie side by side on the row below the cluster centre and the other
+cells on the row above it. Every input, scan enable, scan input and reset
+included, is held low by one of the cluster's own tie cells, at most eight
+inputs on each because of the kit's fanout limit. Outputs and the diode are
+left open. The cells are placed FIXED right after global placement, before
+the scan chain is stitched, and set dont_touch, so no later stage moves,
+resizes, buffers or removes them. ``SPARE_CELLS = 0`` builds the same design
+without them.
+
+The spare flops' clock pins hang on the core clock tree. A register added in
+metal needs a clock with the latency of its neighbours, and a metal-only
+change cannot add a clock buffer, while a clock pin tied low would have to
+be joined to a nearby leaf over a long wire, off balance and over the leaf's
+fanout limit. The tree builder therefore gives the 66 spare flops leaves of
+their own like any other register. Their data, scan and reset inputs are
+held low, so they never change state, and the clock pins alone draw power.
+A spare flop used in the host link or ADC domain has its clock pin moved to
+a leaf of that domain in the same change.
+
+The spare flops stay off the scan chain. The stitch, the placement's chain
+report, the floorplan check and ``check-scan`` count them apart, so that the
+design stays full scan and the chain length is that of the design's own
+flops.
+
+12.2 Metal revision bits
+------------------------
+
+Each of the four metal revision bits of the ID register (interface
+description, section 7.1) is driven by one of a pair of tie cells, a tie-low
+and a tie-high cell placed FIXED side by side. The bit's net runs from one
+of them and the other's output is left open. Both cells are kept through
+synthesis and set dont_touch before the floorplan's tie fanout repair, which
+otherwise deletes and re-creates every tie cell near its loads. A bit is
+flipped by cutting its Metal1 and Metal2 wire from the one cell's output and
+joining it to the other's, a few microns away. Every metal-only change adds
+one to the metal revision.
+
+12.3 A metal-only change
+------------------------
+
+A metal-only change starts from the base's final database (the final stage's
+DEF and database of the release's commit) and changes Metal1 to Metal5 and
+Via1 to Via4 only. Nothing below Metal1 changes, no cell is added, moved or
+resized, and the top metals with the supply grid stay as they are. It is
+made in these steps:
+
+1. The netlist change is written against the base netlist, using only
+   spares, and the RTL changed to match.
+2. The spare pins are joined to design nets and design pins moved to spare
+   outputs by connection changes on the database. The routes of the touched
+   nets are removed and those nets alone are routed again by incremental
+   global and detailed routing. Repair, fill, tap and diode insertion are not
+   run, because each adds or moves cells.
+3. A spare flop joins the scan chain between two neighbouring chain flops:
+   the first one's output goes to the spare's scan input, and the spare's
+   output to the second one's scan input. Its scan enable and reset move
+   from the tie cell to ``scan_en`` and to its domain's reset net. The
+   chain report is then written again from the changed database, and the
+   chain length given to ``check-scan`` grows by one.
+4. An antenna fault on a new wire is fixed by a hop to a higher metal layer
+   near the gate, which cuts the charge collected below, or by joining the
+   net to the cluster's spare diode.
+5. The metal revision is raised by one as in section 12.2.
+
+The change is checked like the base: the equivalence check of the changed
+netlist against the changed RTL, ``make signoff`` with the sign-off command
+on the changed database, and ``check-spares`` with the used spares taken
+out of its count. A comparison of the changed GDS with the base GDS must
+find no difference on any layer below Metal1 and on the top metals.
+
