@@ -232,16 +232,19 @@ foreach name $feed_insts {
     }
 }
 
-# The kit's fanout limit of 8 holds on clock nets too, and the tree builder
-# keeps to it only when it is set. Without it the east tap, which takes the
-# spare flops of the east clusters as well, drove 14 branches.
-set_max_fanout 8 [current_design]
-
 # The gated trees are built first, so that the trees above them see the
 # latency behind each gate and clock it that much earlier.
 clock_tree_synthesis -clk_nets [lmap net $gated {$net getName}] \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
-clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $dac_leaf] $host_nets [list $adc_root]] {$net getName}] \
+clock_tree_synthesis -clk_nets [lmap net [concat $host_nets [list $adc_root]] {$net getName}] \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+
+# The core taps also clock the spare flops, and without a stated limit the
+# builder gave the east tap 14 branches against the kit's fanout limit of 8.
+# The limit is set for the core trees alone, because on the host trees it
+# added a level and pushed the host port registers 0.9 ns apart.
+set_max_fanout 8 [current_design]
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $dac_leaf]] {$net getName}] \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 
 # Forwarded host clock from a twin of the transmit registers' leaf buffer,
