@@ -14,6 +14,11 @@ synth = "build/biwa_cac/synth/biwa_cac.v"
 odb   = "build/biwa_cac/final/biwa_cac.odb"
 gds   = "build/biwa_cac/final/biwa_cac.gds"
 
+# Corner of the power and IR checks. The EM check sets it to the fast corner
+# in a run of its own (-D power_corner=fast_1p32V_m40C).
+[vars]
+power_corner = "typ_1p20V_25C"
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -160,6 +165,7 @@ reason = "the readback bank is taken in the host domain when the synchronized to
 # wire of the grid reaches.
 [power]
 workload = "test=power_virus"
+corner   = "$power_corner"
 # the loop window that the run prints: from the first rise of dac_frame to
 # its last change, leaving out the configuration phase before the loop
 from_ns  = "loop_start_ns"
