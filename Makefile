@@ -400,7 +400,8 @@ $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 
 # The whole flow to GDS, the project's own checks of the layout, and then
 # every check of the sign-off command, whose figures are added to
-# runs/signoff.csv. The command's verdict is the last line.
+# runs/signoff.csv. The command's verdict is printed before the IR maps and
+# the EM check of the grid at the fast corner.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 IR_TITLE      ?= make signoff
@@ -410,6 +411,7 @@ signoff: prerequisites gds views check-reset checks
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map.png \
 	    --title "$(IR_TITLE)"
 	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def | tee $(BUILD)/ir_hotspots.txt
+	$(MAKE) --no-print-directory check-em
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Scan, clock tree, power and spare cell checks of the layout
+# Scan, clock tree, power, spare cell and supply grid checks of the layout
 # ============================================================================
 
 # Included by the project Makefile, whose kit views and stage folders it
@@ -33,11 +33,13 @@ libs_fast       = $(FAST_LIBS)
 OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$(FLOW_SDC) \
                   RC_FILE=$(PLATFORM_DIR)/setRC.tcl
 
-.PHONY: check-scan check-clock check-power check-layout check-paths check-spares checks
-.PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-faults
+.PHONY: check-scan check-clock check-power check-layout check-paths check-spares check-em checks
+.PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-em-fault
+.PHONY: check-em-input-fault check-faults
 
 checks:       check-layout check-scan check-clock check-power check-paths check-spares
-check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault
+check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-em-fault \
+              check-em-input-fault
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and layer targets, and utilization, of the routed layout
@@ -146,3 +148,57 @@ check-paths:
 	cat $(CHECKS_DIR)/paths/rmw.rpt $(CHECKS_DIR)/paths/host_clock.rpt $(CHECKS_DIR)/paths/shift.rpt
 	scripts/worst_paths.py $(CHECKS_DIR)/paths/setup_slow.rpt
 	scripts/worst_paths.py $(CHECKS_DIR)/paths/hold_fast.rpt
+
+# ----------------------------------------------------------------------------
+# Electromigration of the supply grid
+# ----------------------------------------------------------------------------
+
+# The sign-off command's power and IR steps run again at the fast corner, in
+# a folder of their own, and every grid resistor's current, times the power
+# virus margin, is judged against the technology LEF's DC average limit.
+EM_OUT          ?= $(BUILD)/signoff/em_fast
+EM_CORNER       ?= fast_1p32V_m40C
+EM_VOLTS        ?= 1.32
+EM_SCALE        ?= 1.25
+EM_CORES        ?= 3
+EM_DIR          := $(CHECKS_DIR)/em
+EM_FAULT        := $(CHECKS_DIR)/em_fault
+em_check        = scripts/em_check.py $(1) --def $(CHECK_DEF) --lef $(TECH_LEF) --scale $(EM_SCALE)
+
+check-em:
+	signoff run $(LIMITS) --only power,ir --out $(EM_OUT) -D power_corner=$(EM_CORNER) -j $(EM_CORES)
+	rm -rf $(EM_DIR) && mkdir -p $(EM_DIR)
+	scripts/pad_currents.py $(LIMITS) $(CHECK_DEF) $(EM_OUT)/ir --volts $(EM_VOLTS) > $(EM_DIR)/pads.rst
+	cat $(EM_DIR)/pads.rst
+	@status=0; $(call em_check,$(EM_OUT)/ir) --worst $(EM_DIR)/worst.csv > $(EM_DIR)/em.rpt 2>&1 || status=$$?; \
+	    cat $(EM_DIR)/em.rpt; exit $$status
+
+# The worst resistor of the last check-em is raised to 1% over its limit
+check-em-fault:
+	rm -rf $(EM_FAULT) && mkdir -p $(EM_FAULT)/ir
+	cp $(EM_OUT)/ir/VDD.current.csv $(EM_OUT)/ir/VSS.current.csv $(EM_FAULT)/ir/
+	set -- $$(awk -F, 'NR == 2 {printf "%s %s %.6e", $$1, $$2, $$5 + 1.01 * $$7 - $$6}' $(EM_DIR)/worst.csv); \
+	    test $$# -eq 3 || { echo "no worst resistor in $(EM_DIR)/worst.csv"; exit 1; }; \
+	    echo "$$1 line $$2 raised to $$3 A"; \
+	    awk -F, -v OFS=, -v row=$$2 -v amps=$$3 'NR == row {$$7 = amps} {print}' \
+	        $(EM_OUT)/ir/$$1.current.csv > $(EM_FAULT)/ir/$$1.current.csv
+	! $(call em_check,$(EM_FAULT)/ir) > $(EM_FAULT)/result.txt 2>&1
+	tail -1 $(EM_FAULT)/result.txt
+	grep -q "^em_check: FAIL, worst ratio 1.010" $(EM_FAULT)/result.txt
+
+# A missing current file, an unknown layer and a renamed column
+check-em-input-fault:
+	rm -rf $(EM_FAULT)_input && mkdir -p $(addprefix $(EM_FAULT)_input/,file layer column)
+	cp $(EM_OUT)/ir/VDD.current.csv $(EM_FAULT)_input/file/
+	awk -F, -v OFS=, 'NR == 2 {$$1 = "Metal9"} {print}' $(EM_OUT)/ir/VDD.current.csv \
+	    > $(EM_FAULT)_input/layer/VDD.current.csv
+	cp $(EM_OUT)/ir/VSS.current.csv $(EM_FAULT)_input/layer/
+	sed '1s/,Current$$/,Amperes/' $(EM_OUT)/ir/VDD.current.csv > $(EM_FAULT)_input/column/VDD.current.csv
+	cp $(EM_OUT)/ir/VSS.current.csv $(EM_FAULT)_input/column/
+	@for case in file layer column; do \
+	    ! $(call em_check,$(EM_FAULT)_input/$$case) > $(EM_FAULT)_input/$$case.txt 2>&1 || exit 1; \
+	    echo "$$case: $$(tail -1 $(EM_FAULT)_input/$$case.txt)"; \
+	done
+	grep -q "cannot read .*VSS.current.csv" $(EM_FAULT)_input/file.txt
+	grep -q "layer Metal9 is not in the technology LEF" $(EM_FAULT)_input/layer.txt
+	grep -q "VDD.current.csv has columns" $(EM_FAULT)_input/column.txt
