@@ -41,6 +41,10 @@ R14 ran the flow and the sign-off command's power and IR checks on the main
 build folder. R15 and R16 were ``make signoff`` from a clean checkout, and
 R16 also ran the release bar on the same build. R16 is release 1.0.
 
+``em_north_feed.rst`` records the EM check of the R16 grid at the fast
+corner and the cause of the north supply pads' low current. It changed no
+layout, so it has no row in the table.
+
 RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R16
 were built. A later RTL change needs a reason from a report, a review
 finding or a failing test, stated in its commit.
