@@ -243,11 +243,11 @@ sign-off.
 Not checked
 ===========
 
-The check uses the kit's DC average limits, which hold at 105 C; no limit
-at 125 C was found. Current crowding inside a via array or at a stripe's
+The check uses the kit's DC average limits, which hold at 105 C, and no
+limit at 125 C was found. Current crowding inside a via array or at a stripe's
 corner is resolved only as far as the solver's lanes. Resistors inside
 cells are not judged, nor are the supply pads against a rating, which the
 kit does not give. The new ``[vars]`` entry was checked with a power and IR
-run only, and ``signoff validate``; the other checks of the sign-off
-command and ``make signoff`` as a whole were not run with it. The per-pad
+run and ``signoff validate`` only. The other checks of the sign-off command
+and ``make signoff`` as a whole were not run with it. The per-pad
 resistances come from a diagnosis by hand that is not part of the flow.

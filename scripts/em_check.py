@@ -356,8 +356,8 @@ def judge_net(net, rows, vias, shapes, cells, order, kinds, limits, scale):
         record["rows"].append(entry)
         judged.append(entry)
 
-    # A stripe split into parallel lanes shares its width: lanes over the
-    # same span are summed before dividing by the width
+    # Lanes of one stripe over the same span share its width, so their
+    # currents are summed before dividing by the width
     for members in groups.values():
         total = sum(member["amps"] for member in members)
         for member in members:
