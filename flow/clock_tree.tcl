@@ -272,8 +272,8 @@ $tx_forward setSigType CLOCK
 
 # Each tap's tree is as deep as its own sinks need, so the outer taps, with
 # few sinks, come out early. Buffers are put in front of every tap that is
-# early against the latest one of its clock, until they agree within half a
-# stage. The two host branches are evened out the same way.
+# early against the latest one, until they agree within half a stage. The
+# DAC leaf is balanced with the taps.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -296,13 +296,16 @@ proc feed_of {iterm} {
     }
 }
 
+# The host branches are not evened out. At this stage the timer sees the east
+# branch's long unbuffered feed and puts its registers about 1 ns late, while
+# after routing they come early, so padding the west branch to match put the
+# receive registers 0.57 ns from the mean of the host port registers, over
+# the 0.5 ns that sign-off allows.
 set sinks_of {}
-set clock_of {}
 foreach pin [all_registers -clock_pins] {
     set feed [feed_of [$block findITerm [get_full_name $pin]]]
-    if {$feed ne ""} {
+    if {$feed ne "" && ![string match "clock_host_*" $feed]} {
         dict lappend sinks_of $feed $pin
-        dict set clock_of $feed [expr {[string match "clock_host_*" $feed] ? "host" : "core"}]
     }
 }
 
@@ -314,10 +317,9 @@ proc group_latency {pins} {
     return $late
 }
 
-set target {core 0.0 host 0.0}
+set target 0.0
 dict for {feed pins} $sinks_of {
-    set clock [dict get $clock_of $feed]
-    dict set target $clock [expr {max([dict get $target $clock], [group_latency $pins])}]
+    set target [expr {max($target, [group_latency $pins])}]
 }
 
 set balance [open $::env(REPORTS_DIR)/tap_balance.rpt w]
@@ -329,7 +331,7 @@ dict for {feed pins} $sinks_of {
     set added 0
     set load [get_pins $feed/A]
     lassign [[$block findInst $feed] getLocation] x y
-    set aim [dict get $target [dict get $clock_of $feed]]
+    set aim $target
     while {$aim - $latency > $stage / 2 && $added < $::env(CLOCK_BALANCE_STAGES)} {
         set buffer [insert_buffer -buffer_cell $::env(CLOCK_BALANCE_CELL) -load_pins $load \
                         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -345,6 +347,27 @@ dict for {feed pins} $sinks_of {
     puts $balance [format "%-18s %8.3f %8.3f %8d" $feed $before $latency $added]
 }
 close $balance
+
+# A feed cell over the kit's fanout limit gets a twin on the same input net,
+# which takes half of its loads, so both halves keep the feed's latency. The
+# builder can leave a wide first level under a feed whose sinks are spread.
+foreach feed {clock_core_tap_1 clock_core_tap_3 clock_core_tap_5 clock_core_tap_7 clock_dac_leaf \
+              clock_host_west clock_host_east} {
+    set inst [$block findInst $feed]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set loads [input_loads [[$inst findITerm X] getNet]]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set moved [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    set twin_net [feed_cell ${feed}_twin [$inst getMaster] $x $y [[$inst findITerm A] getNet]]
+    move_loads $moved $twin_net
+    lappend feed_insts ${feed}_twin
+    puts "clock_tree: $feed split, [llength $moved] of [llength $loads] loads moved to ${feed}_twin"
+}
 
 detailed_placement
 
