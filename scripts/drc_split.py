@@ -1,0 +1,429 @@
+#!/usr/bin/env python3
+# ============================================================================
+# drc_split.py
+# Kit's extra front-end DRC rules, run in groups side by side
+# ============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+import xml.etree.ElementTree as ET
+from datetime import datetime, timezone
+from pathlib import Path
+
+KIT_DECK = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc"
+REPORT = "markers.lyrdb"
+
+# ----------------------------------------------------------------------------
+# Groups
+# ----------------------------------------------------------------------------
+
+# Each group holds whole rule families of the design manual, named by their
+# section. A family is matched on the rule name up to its first dot.
+GROUPS = [
+    ("wells",     "5.1 to 5.3",  ["NW", "PWB", "NBL", "NBLB"]),
+    ("activ",     "5.5, 5.7",    ["Act", "TGO"]),
+    ("gatpoly",   "5.8",         ["Gat"]),
+    ("filler",    "5.6, 5.9",    ["AFil", "GFil"]),
+    ("implant",   "5.10 to 5.13", ["pSD", "nSDB", "EXTB", "Sal"]),
+    ("contact",   "5.14, 5.15",  ["Cnt", "CntB"]),
+    ("device",    "6.1 to 6.7",  ["npnG2", "npn13G2", "npn13G2L", "npn13G2V", "Rsil", "Rppd", "Rhi",
+                                  "nmosi", "Sdiod"]),
+    ("edge",      "6.9 to 6.11, 9.1", ["Pad", "Padc", "Seal", "MIM", "LBE"]),
+]
+
+
+def family(rule):
+    return rule.split(".")[0].split("_")[0]
+
+
+def group_of(rule):
+    for name, _, families in GROUPS:
+        if family(rule) in families:
+            return name
+    return None
+
+
+# ----------------------------------------------------------------------------
+# Kit deck
+# ----------------------------------------------------------------------------
+
+ASSIGN = re.compile(r"^([A-Za-z_]\w*) = (.+)$")
+OUTPUT = re.compile(r"""output\(["']([^"']+)["']""")
+STRING = re.compile(r'"[^"]*"')
+WORD = re.compile(r"[A-Za-z_]\w*")
+
+
+def read_deck(path):
+    lines = Path(path).read_text().splitlines()
+    start = lines.index("$start_time = Time.now") + 1
+    first_rule = next(at for at in range(start, len(lines)) if lines[at].lstrip().startswith("->"))
+    tail = next(at for at in range(first_rule, len(lines)) if lines[at].startswith("puts(\"Number of DRC errors"))
+
+    derived = []
+    for line in lines[start:first_rule]:
+        if not line.strip():
+            continue
+        match = ASSIGN.match(line)
+        if not match:
+            sys.exit(f"drc_split: FAIL, unexpected line among the kit deck's derivations: {line}")
+        derived.append((match.group(1), line))
+
+    # Rule blocks, each with the switch that guards it
+    blocks = []
+    guard = None
+    at = first_rule
+    while at < tail:
+        text = lines[at].strip()
+        if not text:
+            at += 1
+        elif text.startswith("if $"):
+            guard = text
+            at += 1
+        elif text == "end":
+            guard = None
+            at += 1
+        elif text.startswith("->"):
+            body = [lines[at]]
+            while not lines[at].strip().startswith("end.()"):
+                at += 1
+                body.append(lines[at])
+            at += 1
+            source = "\n".join(body)
+            rules = OUTPUT.findall(source)
+            if not rules:
+                sys.exit(f"drc_split: FAIL, a rule block without output near line {at}")
+            blocks.append({"rules": rules, "guard": guard, "text": source})
+        else:
+            sys.exit(f"drc_split: FAIL, unexpected line among the kit deck's rules: {text}")
+    return lines[:start], derived, blocks, lines[tail:]
+
+
+def names_in(text):
+    return set(WORD.findall(STRING.sub('""', text)))
+
+
+def group_deck(deck, group):
+    header, derived, blocks, tail = deck
+    chosen = [block for block in blocks if all(group_of(rule) == group for rule in block["rules"])]
+
+    # Derivations that the chosen rules reach, back through the derivation chain
+    wanted = set()
+    for block in chosen:
+        wanted |= names_in(block["text"])
+    known = {name for name, _ in derived}
+    for name, line in reversed(derived):
+        if name in wanted:
+            wanted |= names_in(line.split(" = ", 1)[1]) & known
+
+    # A progress line after every derivation, since the kit deck prints
+    # nothing between loading the layout and its first rule
+    text = header[:]
+    text.append("logger.info('derivations')")
+    for name, line in derived:
+        if name in wanted:
+            text.append(line)
+            text.append(f"logger.info('derived {name}')")
+    for block in chosen:
+        if block["guard"]:
+            text.append(block["guard"])
+        text.append(f"logger.info('rule {' '.join(block['rules'])}')")
+        text.append(block["text"])
+        if block["guard"]:
+            text.append("end")
+    text.extend(tail)
+    rules = [rule for block in chosen for rule in block["rules"]]
+    return "\n".join(text) + "\n", rules, len([name for name, _ in derived if name in wanted])
+
+
+def kit_deck(args):
+    if args.deck:
+        return Path(args.deck)
+    return Path(os.environ["PDK_ROOT"]) / KIT_DECK
+
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+def show_groups(args):
+    deck = read_deck(kit_deck(args))
+    left = []
+    for block in deck[2]:
+        left += [rule for rule in block["rules"] if group_of(rule) is None]
+    print(f"{'Group':10s} {'Sections':18s} {'Derived':>7s}  Rules")
+    for name, sections, _ in GROUPS:
+        _, rules, derived = group_deck(deck, name)
+        print(f"{name:10s} {sections:18s} {derived:7d}  {len(rules)}: {' '.join(rules)}")
+    print(f"not in any group: {len(left)}: {' '.join(left)}")
+
+
+def cut_window(args):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+    window = db.Layout()
+    window.dbu = layout.dbu
+    box = db.DBox(*args.box).to_itype(layout.dbu)
+    clipped = layout.clip(top.cell_index(), box)
+    target = window.create_cell(top.name)
+    target.copy_tree(layout.cell(clipped))
+    window.write(args.out)
+    print(f"drc_split: window {args.box} of {top.name} written to {args.out}")
+
+
+def stamp():
+    return datetime.now(timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
+
+
+def start(args):
+    out = Path(args.out).resolve()
+    gds = Path(args.gds).resolve()
+    if not gds.is_file():
+        sys.exit(f"drc_split: FAIL, no GDS at {gds}")
+    deck = read_deck(kit_deck(args))
+    names = args.only.split(",") if args.only else [name for name, _, _ in GROUPS]
+    per_group = args.per_group or max(1, args.threads // len(names))
+    if per_group > args.threads:
+        sys.exit(f"drc_split: FAIL, {per_group} threads a group exceed the budget of {args.threads}")
+
+    out.mkdir(parents=True, exist_ok=True)
+    for name in names:
+        folder = out / name
+        if folder.exists() and any(folder.iterdir()):
+            sys.exit(f"drc_split: FAIL, {folder} is not empty")
+        folder.mkdir(exist_ok=True)
+        text, rules, _ = group_deck(deck, name)
+        (folder / "deck.drc").write_text(text)
+        (folder / "rules.txt").write_text("\n".join(rules) + "\n")
+        (folder / "threads").write_text(f"{per_group}\n")
+    (out / "plan").write_text(f"gds {gds}\nbudget {args.threads}\nper_group {per_group}\n"
+                              f"mode {args.mode}\ngroups {' '.join(names)}\n")
+
+    command = [sys.executable, os.path.abspath(__file__), "queue", str(out), str(gds),
+               "--threads", str(args.threads), "--mode", args.mode, "--topcell", args.topcell]
+    if args.no_recommended:
+        command.append("--no-recommended")
+    with open(out / "queue.log", "a") as log:
+        queue = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
+    (out / "queue.pid").write_text(f"{queue.pid}\n")
+    print(f"drc_split: {len(names)} groups in {out}, {per_group} threads each, at most {args.threads} in all, "
+          f"queue pid {queue.pid}")
+
+
+def queue(args):
+    out = Path(args.out)
+    plan = dict(line.split(" ", 1) for line in (out / "plan").read_text().splitlines())
+    names = plan["groups"].split()
+    per_group = int(plan["per_group"])
+    slots = max(1, args.threads // per_group)
+
+    # Each group runs under a shell of its own, which writes the end time and
+    # exit code even when the queue itself is stopped
+    running = {}
+    waiting = list(names)
+    while waiting or running:
+        for name, process in list(running.items()):
+            if process.poll() is not None:
+                print(f"{stamp()} {name} exited {process.returncode}", flush=True)
+                del running[name]
+        while waiting and len(running) < slots:
+            name = waiting.pop(0)
+            folder = out / name
+            klayout = (f"klayout -b -r deck.drc -rd input={args.gds} -rd report={folder / REPORT} "
+                       f"-rd log={folder / 'deck.log'} -rd topcell={args.topcell} "
+                       f"-rd threads={per_group} -rd run_mode={args.mode} "
+                       f"-rd no_recommended={'true' if args.no_recommended else 'false'}")
+            shell = (f"date -u +%FT%TZ > start; echo $$ > pid; "
+                     f"/usr/bin/time -v -o time.txt {klayout} > run.log 2>&1; "
+                     f"echo $? > rc; date -u +%FT%TZ > end")
+            running[name] = subprocess.Popen(["bash", "-c", shell], cwd=folder, start_new_session=True)
+            print(f"{stamp()} {name} started, pid {running[name].pid}", flush=True)
+        time.sleep(5)
+    print(f"{stamp()} every group exited", flush=True)
+
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+def read_time(path):
+    return datetime.strptime(path.read_text().strip(), "%Y-%m-%dT%H:%M:%SZ").replace(tzinfo=timezone.utc)
+
+
+def alive(folder):
+    try:
+        pid = int((folder / "pid").read_text())
+        os.kill(pid, 0)
+        return True
+    except (OSError, ValueError):
+        return False
+
+
+def markers(path):
+    root = ET.parse(path).getroot()
+    counts = {}
+    for category in root.iter("category"):
+        name = category.findtext("name")
+        if name:
+            counts[name.strip("'")] = 0
+    items = root.find("items")
+    if items is None:
+        raise ValueError("no items element")
+    for item in items.findall("item"):
+        name = (item.findtext("category") or "").strip("'")
+        counts[name] = counts.get(name, 0) + 1
+    return counts
+
+
+def duration(seconds):
+    minutes, seconds = divmod(int(seconds), 60)
+    hours, minutes = divmod(minutes, 60)
+    return f"{hours}:{minutes:02d}:{seconds:02d}"
+
+
+def peak_memory(folder):
+    try:
+        text = (folder / "time.txt").read_text()
+        kbytes = int(re.search(r"Maximum resident set size \(kbytes\): (\d+)", text).group(1))
+        return f"{kbytes / 1048576:.1f} GB"
+    except (OSError, AttributeError):
+        pass
+    try:
+        sizes = re.findall(r"Memory Usage \((\d+)K\)", (folder / "deck.log").read_text())
+        return f"{max(map(int, sizes)) / 1048576:.1f} GB (log)"
+    except (OSError, ValueError):
+        return "n/a"
+
+
+def last_step(folder):
+    try:
+        lines = [line for line in (folder / "deck.log").read_text().splitlines() if " : " in line]
+        return lines[-1].split(" : ", 1)[1] if lines else "no step logged"
+    except OSError:
+        return "no log"
+
+
+def summary(args):
+    out = Path(args.out)
+    folders = sorted(folder for folder in out.iterdir() if (folder / "deck.drc").is_file())
+    if not folders:
+        sys.exit(f"drc_split: FAIL, no group folder in {out}")
+    now = datetime.now(timezone.utc)
+    broken = False
+    unfinished = []
+    found = {}
+
+    print(f"{'Group':10s} {'State':22s} {'Time':>9s} {'Memory':>14s} {'Rules':>5s} {'Markers':>8s}")
+    for folder in folders:
+        name = folder.name
+        rules = (folder / "rules.txt").read_text().split()
+        begun = read_time(folder / "start") if (folder / "start").is_file() else None
+        ended = read_time(folder / "end") if (folder / "end").is_file() else None
+        code = (folder / "rc").read_text().strip() if (folder / "rc").is_file() else None
+        log = (folder / "deck.log").read_text() if (folder / "deck.log").is_file() else ""
+
+        if begun is None:
+            state, seconds = "not started", 0
+        elif code is None:
+            state = "running" if alive(folder) else "stopped, no end"
+            seconds = ((now if alive(folder) else datetime.fromtimestamp(
+                (folder / "run.log").stat().st_mtime, timezone.utc)) - begun).total_seconds()
+        elif code != "0":
+            state, seconds = f"stopped, exit {code}", (ended - begun).total_seconds()
+        elif "completed in" not in log:
+            state, seconds = "exit 0, no end in log", (ended - begun).total_seconds()
+        else:
+            state, seconds = "ended", (ended - begun).total_seconds()
+
+        # A killed KLayout can still write its database with no items, so the
+        # counts of a group that has not ended are never read as clean
+        report = folder / REPORT
+        try:
+            counts = markers(report)
+            total = sum(counts.values())
+        except FileNotFoundError:
+            counts, total = None, "none"
+            broken = True
+        except (ET.ParseError, ValueError) as error:
+            counts, total = None, "unreadable"
+            broken = True
+            print(f"drc_split: {report}: {error}", file=sys.stderr)
+
+        print(f"{name:10s} {state:22s} {duration(seconds):>9s} {peak_memory(folder):>14s} "
+              f"{len(rules):5d} {total if state == 'ended' else '-':>8}")
+        if state != "ended":
+            unfinished.append((name, state, seconds, last_step(folder)))
+            if counts is None:
+                print(f"{'':10s} no readable {REPORT}")
+        elif counts is None:
+            print(f"{'':10s} ended with no readable {REPORT}")
+        else:
+            missing = [rule for rule in rules if rule not in counts]
+            if missing:
+                print(f"{'':10s} rules absent from {REPORT}: {' '.join(missing)}")
+                broken = True
+            for rule, count in counts.items():
+                if count:
+                    found[rule] = found.get(rule, 0) + count
+
+    print()
+    if found:
+        print("Markers by rule, in the groups that ended:")
+        for rule, count in sorted(found.items()):
+            print(f"  {rule:20s} {count}")
+    else:
+        print("No marker in the groups that ended.")
+    for name, state, seconds, step in unfinished:
+        print(f"NOT ENDED {name}: {state} after {duration(seconds)}, last step: {step}")
+
+    if broken or unfinished:
+        sys.exit(2)
+    sys.exit(1 if found else 0)
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+
+parser = argparse.ArgumentParser(
+    description="Run the kit's extra front-end DRC rules in groups, each in its own folder, and summarize them.",
+    epilog="summary exits 0 when every group ended with no marker, 1 when every group ended and markers "
+           "were found, and 2 when a group has not ended or its folder holds no readable marker database.")
+parser.add_argument("--deck", help="the kit's maximal deck, by default the one under $PDK_ROOT")
+modes = parser.add_subparsers(dest="mode_name", required=True)
+
+listing = modes.add_parser("groups", help="list the groups, their rules and derived layers")
+listing.set_defaults(run=show_groups)
+
+clip = modes.add_parser("window", help="cut a window from a GDS")
+clip.add_argument("gds")
+clip.add_argument("out")
+clip.add_argument("--box", type=float, nargs=4, required=True, metavar=("X1", "Y1", "X2", "Y2"), help="um")
+clip.set_defaults(run=cut_window)
+
+for mode, action in (("start", start), ("queue", queue)):
+    launch = modes.add_parser(mode, help="start every group in the background" if mode == "start"
+                              else "run the groups in the foreground, as start does in the background")
+    launch.add_argument("gds" if mode == "start" else "out")
+    launch.add_argument("out" if mode == "start" else "gds")
+    launch.add_argument("--threads", type=int, required=True, help="threads for all groups together")
+    launch.add_argument("--mode", choices=["deep", "flat"], default="deep")
+    launch.add_argument("--topcell", default="biwa_cac")
+    launch.add_argument("--no-recommended", action="store_true")
+    if mode == "start":
+        launch.add_argument("--per-group", type=int, help="threads of each group, by default the budget shared")
+        launch.add_argument("--only", help="comma-separated groups")
+    launch.set_defaults(run=action)
+
+report = modes.add_parser("summary", help="state, time, memory and markers by rule of every group")
+report.add_argument("out")
+report.set_defaults(run=summary)
+
+args = parser.parse_args()
+args.run(args)
