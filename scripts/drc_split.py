@@ -21,14 +21,21 @@ REPORT = "markers.lyrdb"
 # Groups
 # ----------------------------------------------------------------------------
 
-# Each group holds whole rule families of the design manual, named by their
-# section. A family is matched on the rule name up to its first dot.
+# Each group holds rule families of the design manual, named by their
+# section and matched on the rule name up to its first dot, or single rules.
+# A single rule goes to its own group before its family's, so the rules that
+# were slowest on windows of the die stand alone.
 GROUPS = [
+    ("nwell_e",   "5.1",         ["NW.e"]),
     ("wells",     "5.1 to 5.3",  ["NW", "PWB", "NBL", "NBLB"]),
+    ("activ_c",   "5.5",         ["Act.c"]),
     ("activ",     "5.5, 5.7",    ["Act", "TGO"]),
     ("gatpoly",   "5.8",         ["Gat"]),
     ("filler",    "5.6, 5.9",    ["AFil", "GFil"]),
+    ("psd_d",     "5.10",        ["pSD.d"]),
+    ("psd_e",     "5.10",        ["pSD.e"]),
     ("implant",   "5.10 to 5.13", ["pSD", "nSDB", "EXTB", "Sal"]),
+    ("cont_b1",   "5.14",        ["Cnt.b1"]),
     ("contact",   "5.14, 5.15",  ["Cnt", "CntB"]),
     ("device",    "6.1 to 6.7",  ["npnG2", "npn13G2", "npn13G2L", "npn13G2V", "Rsil", "Rppd", "Rhi",
                                   "nmosi", "Sdiod"]),
@@ -41,8 +48,11 @@ def family(rule):
 
 
 def group_of(rule):
-    for name, _, families in GROUPS:
-        if family(rule) in families:
+    for name, _, members in GROUPS:
+        if rule in members:
+            return name
+    for name, _, members in GROUPS:
+        if family(rule) in members:
             return name
     return None
 
@@ -108,6 +118,9 @@ def names_in(text):
 
 def group_deck(deck, group):
     header, derived, blocks, tail = deck
+    for block in blocks:
+        if len({group_of(rule) for rule in block["rules"]}) > 1:
+            sys.exit(f"drc_split: FAIL, rules {' '.join(block['rules'])} share one check but not one group")
     chosen = [block for block in blocks if all(group_of(rule) == group for rule in block["rules"])]
 
     # Derivations that the chosen rules reach, back through the derivation chain
@@ -130,8 +143,9 @@ def group_deck(deck, group):
     for block in chosen:
         if block["guard"]:
             text.append(block["guard"])
-        text.append(f"logger.info('rule {' '.join(block['rules'])}')")
+        text.append(f"logger.info('checking {' '.join(block['rules'])}')")
         text.append(block["text"])
+        text.append(f"logger.info('checked {' '.join(block['rules'])}')")
         if block["guard"]:
             text.append("end")
     text.extend(tail)
@@ -158,7 +172,7 @@ def show_groups(args):
     for name, sections, _ in GROUPS:
         _, rules, derived = group_deck(deck, name)
         print(f"{name:10s} {sections:18s} {derived:7d}  {len(rules)}: {' '.join(rules)}")
-    print(f"not in any group: {len(left)}: {' '.join(left)}")
+    print(f"outside the groups: {len(left)}: {' '.join(left)}")
 
 
 def cut_window(args):
@@ -173,6 +187,15 @@ def cut_window(args):
     clipped = layout.clip(top.cell_index(), box)
     target = window.create_cell(top.name)
     target.copy_tree(layout.cell(clipped))
+
+    # Closed rings around the window
+    if args.ring:
+        frame = db.DBox(*args.box)
+        for width, step, layers in ((2.0, 2.0, [(1, 0), (14, 0)]), (3.0, 6.0, [(31, 0)])):
+            outer = db.Region(frame.enlarged(step + width, step + width).to_itype(window.dbu))
+            inner = db.Region(frame.enlarged(step, step).to_itype(window.dbu))
+            for layer, datatype in layers:
+                target.shapes(window.layer(layer, datatype)).insert(outer - inner)
     window.write(args.out)
     print(f"drc_split: window {args.box} of {top.name} written to {args.out}")
 
@@ -188,6 +211,9 @@ def start(args):
         sys.exit(f"drc_split: FAIL, no GDS at {gds}")
     deck = read_deck(kit_deck(args))
     names = args.only.split(",") if args.only else [name for name, _, _ in GROUPS]
+    unknown = set(names) - {name for name, _, _ in GROUPS}
+    if unknown:
+        sys.exit(f"drc_split: FAIL, no group {' '.join(sorted(unknown))}")
     per_group = args.per_group or max(1, args.threads // len(names))
     if per_group > args.threads:
         sys.exit(f"drc_split: FAIL, {per_group} threads a group exceed the budget of {args.threads}")
@@ -301,22 +327,32 @@ def peak_memory(folder):
         return "n/a"
 
 
-def last_step(folder):
+def busy_with(folder):
     try:
         lines = [line for line in (folder / "deck.log").read_text().splitlines() if " : " in line]
-        return lines[-1].split(" : ", 1)[1] if lines else "no step logged"
     except OSError:
         return "no log"
+    if not lines:
+        return "no step logged"
+    last = lines[-1].split(" : ", 1)[1]
+    steps = re.findall(r"logger\.info\('((?:derived|checking|checked) [^']*)'\)", (folder / "deck.drc").read_text())
+    if last.startswith("checking") or last not in steps or steps.index(last) + 1 == len(steps):
+        return last
+    following = steps[steps.index(last) + 1]
+    return following.replace("derived", "deriving", 1)
 
 
 def summary(args):
     out = Path(args.out)
-    folders = sorted(folder for folder in out.iterdir() if (folder / "deck.drc").is_file())
+    order = [name for name, _, _ in GROUPS]
+    folders = sorted((folder for folder in out.iterdir() if (folder / "deck.drc").is_file()),
+                     key=lambda folder: (order.index(folder.name) if folder.name in order else len(order), folder.name))
     if not folders:
         sys.exit(f"drc_split: FAIL, no group folder in {out}")
     now = datetime.now(timezone.utc)
     broken = False
     unfinished = []
+    unreadable = []
     found = {}
 
     print(f"{'Group':10s} {'State':22s} {'Time':>9s} {'Memory':>14s} {'Rules':>5s} {'Markers':>8s}")
@@ -358,11 +394,12 @@ def summary(args):
         print(f"{name:10s} {state:22s} {duration(seconds):>9s} {peak_memory(folder):>14s} "
               f"{len(rules):5d} {total if state == 'ended' else '-':>8}")
         if state != "ended":
-            unfinished.append((name, state, seconds, last_step(folder)))
+            unfinished.append((name, state, seconds, "the queue" if begun is None else busy_with(folder)))
             if counts is None:
                 print(f"{'':10s} no readable {REPORT}")
         elif counts is None:
             print(f"{'':10s} ended with no readable {REPORT}")
+            unreadable.append(name)
         else:
             missing = [rule for rule in rules if rule not in counts]
             if missing:
@@ -373,14 +410,17 @@ def summary(args):
                     found[rule] = found.get(rule, 0) + count
 
     print()
+    print(f"{len(folders) - len(unfinished)} of {len(folders)} groups ended.")
     if found:
         print("Markers by rule, in the groups that ended:")
         for rule, count in sorted(found.items()):
             print(f"  {rule:20s} {count}")
     else:
         print("No marker in the groups that ended.")
+    for name in unreadable:
+        print(f"NO DATABASE {name}: no readable {REPORT}, so its rules have no verdict")
     for name, state, seconds, step in unfinished:
-        print(f"NOT ENDED {name}: {state} after {duration(seconds)}, last step: {step}")
+        print(f"NOT ENDED {name}: {state} after {duration(seconds)}, at: {step}")
 
     if broken or unfinished:
         sys.exit(2)
@@ -405,6 +445,8 @@ clip = modes.add_parser("window", help="cut a window from a GDS")
 clip.add_argument("gds")
 clip.add_argument("out")
 clip.add_argument("--box", type=float, nargs=4, required=True, metavar=("X1", "Y1", "X2", "Y2"), help="um")
+clip.add_argument("--ring", action="store_true",
+                  help="close a p-tap ring and an NWell ring around the window, as the seal ring and pad ring do")
 clip.set_defaults(run=cut_window)
 
 for mode, action in (("start", start), ("queue", queue)):
