@@ -266,7 +266,7 @@ def queue(args):
                        f"-rd threads={per_group} -rd run_mode={args.mode} "
                        f"-rd no_recommended={'true' if args.no_recommended else 'false'}")
             shell = (f"date -u +%FT%TZ > start; echo $$ > pid; "
-                     f"/usr/bin/time -v -o time.txt {klayout} > run.log 2>&1; "
+                     f"env time -v -o time.txt {klayout} > run.log 2>&1; "
                      f"echo $? > rc; date -u +%FT%TZ > end")
             running[name] = subprocess.Popen(["bash", "-c", shell], cwd=folder, start_new_session=True)
             print(f"{stamp()} {name} started, pid {running[name].pid}", flush=True)
