@@ -55,3 +55,9 @@ SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
 the figures of R16.
+
+Outside the numbered runs, the kit's extra front-end DRC rules were split
+into 13 groups that run side by side with ``scripts/drc_split.py``, and
+tried on windows of the R16 GDS. The record "Extra front-end DRC rules in
+groups, tried on windows of the R16 GDS" gives the groups, the window
+times and the commands for the full run, which has not been made yet.
