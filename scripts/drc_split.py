@@ -410,7 +410,11 @@ def summary(args):
                     found[rule] = found.get(rule, 0) + count
 
     print()
-    print(f"{len(folders) - len(unfinished)} of {len(folders)} groups ended.")
+    ended = len(folders) - len(unfinished)
+    if unreadable:
+        print(f"{ended} of {len(folders)} groups ended, {len(unreadable)} of them with no readable database.")
+    else:
+        print(f"{ended} of {len(folders)} groups ended.")
     if found:
         print("Markers by rule, in the groups that ended:")
         for rule, count in sorted(found.items()):
