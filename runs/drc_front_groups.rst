@@ -7,7 +7,7 @@ bar, because biwa_cac has over 10,000 cells. When R10 and R11 ran them, the
 command split them into six parts, and the front-end part (179 rules) had
 not ended after 2 h 40 min. The kit's whole maximal deck on the final GDS
 had not ended after 3 h 3 min either (record of R16, section "DRC beyond
-the release bar"). None of these runs printed a finished rule, so a single
+the release bar"). Neither run printed a finished rule, so a single
 slow check withheld the verdict of all the others.
 
 ``scripts/drc_split.py`` now splits the same 179 rules into 13 groups and
@@ -102,10 +102,10 @@ The windows were cut from the R16 GDS (release 1.0) with
 ``scripts/drc_split.py window``. Window A (x 400 to 1,000 um, y 0 to
 600 um) holds eight south I/O cells with seven bond pads, the seal ring
 along the die edge, the west end of an SRAM of the south row and standard
-cells. Window B (0 to 600 um in both axes) holds the south-west corner cell
-with seven I/O cells, the corner of the seal ring and the edge of an SRAM. Window C
-(x 400 to 1,600 um, y 0 to 600 um) is twice A. Every run used at most
-three threads, one for each group.
+cells. Window B (0 to 600 um in both axes) holds the south-west corner
+cell with seven I/O cells, the corner of the seal ring and the edge of an
+SRAM. Window C (x 400 to 1,600 um, y 0 to 600 um) is twice A. Every run
+used at most three threads, one for each group.
 
 The 13 groups took the times below, in seconds, with three groups at a
 time. Window A took 1 min 25 s in all in deep mode, and window C took
@@ -149,8 +149,9 @@ Cont_SQ      6       5       12      22      contact (derived layer)
 In deep mode, doubling the window (A to C) added at most 45% to a group's
 time, and pSD.e was the one step that grew faster than the area. In flat
 mode, which the command used in R11, the steps on Activ, GatPoly and Cont
-took 2.5 to 3 times as long on the doubled window (Act.c 44 to 123 s,
-Gat.c 6 to 15 s, pSD.i 3 to 16 s), and the memory of a group about doubled.
+took two to five times as long on the doubled window (Act.c 44 to 123 s,
+Cnt.b1 19 to 42 s, pSD.i 3 to 16 s), and the memory of a group about
+doubled.
 At that rate the die, 17 times the area of A, would take Act.c alone about
 an hour in flat mode and the whole part several hours, which fits the
 2 h 40 min that R11 ran without a finished rule. This is an estimate from
@@ -187,20 +188,22 @@ pSD.a       1                    0
 
 The flat run of the 13 groups on window B, at the die corner, gave the same
 picture. Of its 1,345 markers, the 837 away from the two cut edges are
-Pad.kR (828) and Pad.d1R (9), and the seal ring rules gave none. Away from the cut edges only
-the recommended pad rules Pad.kR and Pad.d1R remain, inside and between the kit's bond pad and I/O cells, as the probes
+Pad.kR (828) and Pad.d1R (9), and the seal ring rules gave none. Away
+from the cut edges only the recommended pad rules Pad.kR and Pad.d1R
+remain, inside and between the kit's bond pad and I/O cells, as the probes
 of R12 and R16 found. The window markers therefore say nothing against the
 layout, and the full run decides.
 
 5. The summary on broken folders
 ================================
 
-The summary was tried on three broken runs. With the database of one group
-removed and that of another cut short, it reported::
+The summary was tried on two broken runs of window A. With the database
+of one group removed and that of another cut short, it reported::
 
     filler     ended                    0:00:03         0.4 GB     9     none
     drc_split: build/drc_window/broken/psd_e/markers.lyrdb: no element found: line 12, column 327
     psd_e      ended                    0:00:08         0.4 GB     1 unreadable
+    13 of 13 groups ended, 2 of them with no readable database.
     NO DATABASE filler: no readable markers.lyrdb, so its rules have no verdict
     NO DATABASE psd_e: no readable markers.lyrdb, so its rules have no verdict
 
@@ -227,5 +230,5 @@ The memory of a group on the die was not measured either. Loading the die
 took 0.65 GB in R16. Scaled from windows A and C by area (17 times A), a
 group would need up to about 4 GB in deep mode, and in flat mode the
 contact group about 15 GB and the 13 groups together over 48 GB. The full
-run should therefore use deep mode, which is also the faster of the two on
-every window with standard cells.
+run should therefore use deep mode, whose time and memory grew far less
+with the window's area.
