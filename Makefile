@@ -281,12 +281,13 @@ $(GDS_DIR)/key: $(call stale,$(GDS_KEY),$(GDS_DIR)/key) | $(FINAL_DIR)/key
 	cat $(GDS_DIR)/density.rpt
 	echo $(GDS_KEY) > $@
 
-# Small picture of the final GDS, with the pads, SRAMs and top-metal grid
+# Small picture of the final GDS, with the pads, SRAMs, top-metal grid and
+# spare clusters
 LAYOUT_PICTURE := $(BUILD)/$(DESIGN)_layout.png
 
 layout-picture: $(GDS_DIR)/key
 	$(KLAYOUT_KIT) -r scripts/gds_picture.py -rd input=$(FINAL_GDS) -rd picture=$(LAYOUT_PICTURE) \
-	    -rd width=1200 -rd height=480
+	    -rd width=1200 -rd height=480 -rd spares=$(PLACE_DIR)/spare_cells.rpt
 
 $(dir $(PICTURE))key: $(call stale,$(PIC_KEY),$(dir $(PICTURE))key) | $(PLACE_DIR)/key
 	rm -f $@

@@ -12,6 +12,7 @@ import pya
 # SRAMs stay readable at a small size
 SHOWN = {(126, 0), (134, 0), (9, 0), (39, 0)}
 OUTLINE = (255, 0)
+SPARES = (254, 0)
 
 view = pya.LayoutView()
 view.load_layout(input, False)
@@ -26,6 +27,26 @@ outline = layout.layer(*OUTLINE)
 for instance in top.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
         top.shapes(outline).insert(instance.bbox())
+# Spare clusters from the placement's report, each as a red box 15 um wider
+# than its cells on every side, since single cells vanish at this size
+clusters = {}
+report = globals().get("spares", "")
+if report:
+    with open(report) as lines:
+        for line in lines:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, master, x, y = line.split()[:4]
+            cell = layout.cell(master)
+            if cell is None:
+                raise SystemExit(f"gds_picture: no cell {master} for {name}")
+            spot = pya.DBox(float(x), float(y), float(x) + cell.dbbox().width(),
+                            float(y) + cell.dbbox().height())
+            cluster = name.rsplit("_", 1)[0]
+            clusters[cluster] = clusters.get(cluster, pya.DBox()) + spot
+    marks = layout.layer(*SPARES)
+    for cluster in clusters.values():
+        top.shapes(marks).insert(cluster.enlarged(15, 15))
 properties = view.begin_layers()
 while not properties.at_end():
     node = properties.current()
@@ -37,7 +58,14 @@ box.fill_color = 0x808080
 box.frame_color = 0x202020
 box.dither_pattern = 0
 view.insert_layer(view.begin_layers(), box)
+if clusters:
+    mark = pya.LayerPropertiesNode()
+    mark.source = f"{SPARES[0]}/{SPARES[1]}"
+    mark.fill_color = 0xd02020
+    mark.frame_color = 0x800000
+    mark.dither_pattern = 0
+    view.insert_layer(view.begin_layers(), mark)
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, int(width), int(height))
-print(f"gds_picture: wrote {picture}")
+print(f"gds_picture: wrote {picture} with {len(clusters)} spare clusters")
