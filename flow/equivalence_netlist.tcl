@@ -23,12 +23,13 @@ $iterm connect $net
 
 # The pads are black boxes in the proof, so the constant on scan_en stops at
 # its pad. The scan enables of the flip-flops are tied low in the copy
-# instead, and the clock gates keep the pad's net as in the RTL.
+# instead, and the clock gates keep the pad's net as in the RTL. The spare
+# flops have theirs on a tie cell of their own already.
 set scan_tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] scan_enable_proof_tie]
 set scan_low [odb::dbNet_create $block scan_enable_proof_low]
 [$scan_tie findITerm L_LO] connect $scan_low
 foreach inst [$block getInsts] {
-    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
+    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && ![string match "spare_*" [$inst getName]]} {
         set iterm [$inst findITerm SCE]
         $iterm disconnect
         $iterm connect $scan_low
