@@ -30,8 +30,8 @@ design behind it.
 
 The main figures of the design are listed below. Figures marked as estimates
 were made before synthesis; the measured figures of the signed-off layout
-(run R16) are in the README's table and in the integration notes, section 7
-(Sign-off status).
+of release 1.1 (run R18) are in the README's table and in the integration
+notes, section 7 (Sign-off status).
 
 ==================================  ==========================================
 Figure                              Value
@@ -1207,16 +1207,19 @@ R14 to R16 record the diagnosis and the cost.
    Static drop over the loop window on the final layout, from the sign-off
    run R16.
 
-The final layout's figures are listed below.
+The figures before and after the straps, and those of release 1.1 with its
+spare cells on the same grid, are listed below.
 
-=========================  ====================  ====================
-Figure                     Before (R12 layout)   After (R16)
-=========================  ====================  ====================
-Power over the loop        112.24 mW             112.25 mW
-Power in cells and SRAMs   55.5 mW               55.5 mW
-Worst drop, VDD            8.97 mV (0.75%)       3.35 mV (0.28%)
-Worst drop, VSS            10.84 mV (0.90%)      4.07 mV (0.34%)
-=========================  ====================  ====================
+=========================  ====================  ===========  ===========
+Figure                     Before (R12 layout)   After (R16)  1.1 (R18)
+=========================  ====================  ===========  ===========
+Power over the loop        112.24 mW             112.25 mW    113.50 mW
+Power in cells and SRAMs   55.5 mW               55.5 mW      56.8 mW
+Worst drop, VDD            8.97 mV (0.75%)       3.35 mV      3.30 mV
+                                                 (0.28%)      (0.28%)
+Worst drop, VSS            10.84 mV (0.90%)      4.07 mV      4.28 mV
+                                                 (0.34%)      (0.36%)
+=========================  ====================  ===========  ===========
 
 10 Scan
 =======
@@ -1362,10 +1365,10 @@ the cycles that the loop leaves free.
 
 The bound is shown by measurement, not assumed. The power of ``power_virus``
 and of ``sustained`` is taken on the routed netlist with extracted
-parasitics, and ``power_virus`` must draw more. Neither figure has been
-measured yet. The ``power_virus`` figure will come from the sign-off power
-check and the ``sustained`` figure from the same analysis with that run's
-activity.
+parasitics, and ``power_virus`` must draw more. ``check-power`` measures
+both with the same analysis. On the layout of release 1.1 (R18)
+``power_virus`` drew 120.35 mW against 115.33 mW over the loop window and
+103.48 mW against 98.90 mW over the whole runs.
 
 12 Spare cells and metal-only changes
 =====================================
@@ -1375,10 +1378,13 @@ activity.
 
 Spare cells let a later change be made in metal alone. They stand in 33
 clusters of the same recipe on a regular grid over the logic band, 11
-columns by 3 rows with cluster centres from (780, 610) um, 230 um apart in x
-and 170 um in y. The outer columns lie beside the interface logic at the west
-and east ends of the band, so that every register of the design is within
-about 150 um of a cluster. The table gives the recipe of one cluster and the
+columns by 3 rows with cluster centres from (700, 610) um, 240 um apart in x
+and 170 um in y. The outer columns lie beside the host link logic at the
+west and east ends of the band, so that every register of the design is
+within about 150 um of a cluster (144.9 um in R18). A cluster whose grid
+point falls on a macro or its halo takes the nearest free pair of rows: the
+one at (700, 780) um stands 76 um north of its point, above the setpoint
+SRAM. The table gives the recipe of one cluster and the
 count in the chip.
 
 ===========  =======================  ===========  =====  ===============================
@@ -1407,9 +1413,12 @@ cells on the row above it. Every input, scan enable, scan input and reset
 included, is held low by one of the cluster's own tie cells, at most eight
 inputs on each because of the kit's fanout limit. Outputs and the diode are
 left open. The cells are placed FIXED right after global placement, before
-the scan chain is stitched, and set dont_touch, so no later stage moves,
-resizes, buffers or removes them. ``SPARE_CELLS = 0`` builds the same design
-without them.
+the scan chain is stitched, so no later stage moves them. All but the flops
+are also set dont_touch, with their tie nets, so that no repair resizes,
+buffers, merges or removes them. The flops stay open to the clock tree
+builder, which moves their clock pins to its leaves; no repair has a reason
+to touch a flop whose output is open. ``SPARE_CELLS = 0`` builds the same
+design without them.
 
 The spare flops' clock pins hang on the core clock tree. A register added in
 metal needs a clock with the latency of its neighbours, and a metal-only

@@ -26,6 +26,9 @@ R13   2026-12-22   3bdcae8     RTL sign-off     n/a       n/a        n/a        
 R14   2026-12-22   f794080     GDS, power, IR   +0.419    0.000      +0.138     0         n/a    56.6% of core    ``r14_hotspots.rst``
 R15   2026-12-22   63fe76b     SIGNOFF PASS     +0.419    0.000      +0.138     0         0      56.6% of core    ``r14_hotspots.rst``
 R16   2026-12-23   29d57ac     SIGNOFF PASS     +0.458    0.000      +0.140     0         0      56.6% of core    ``r16_signoff.rst``
+R17   2026-12-23   c1db02f     sign-off, timing +0.121    0.000      +0.132     0         n/a    56.9% of core    ``r17_spares.rst``
+R18   2026-12-23   3e77813     SIGNOFF PASS     +0.121    0.000      +0.132     0         0      56.9% of core    ``r18_signoff.rst``
+R19   2026-12-23   3e77813     extra DRC, FEOL  n/a       n/a        n/a        n/a       316    n/a              ``r19_drc_front.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -41,23 +44,34 @@ R14 ran the flow and the sign-off command's power and IR checks on the main
 build folder. R15 and R16 were ``make signoff`` from a clean checkout, and
 R16 also ran the release bar on the same build. R16 is release 1.0.
 
+R17 is the series of release 1.1 builds in the main build folder, with the
+sign-off command's timing checks on each, and a build without spare cells
+for their cost; its row gives the last build. R18 was ``make signoff`` from
+a clean checkout of 3e77813 and the release bar on the same build, and is
+release 1.1, with the same layout as R17's last build. R19 ran the kit's
+extra front-end DRC rules on R18's GDS outside sign-off; its DRC count is
+the recommended pad rules Pad.kR and Pad.d1R, and no other rule of that
+part has a marker.
+
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no
 layout, so it has no row in the table.
 
 RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R16
 were built. A later RTL change needs a reason from a report, a review
-finding or a failing test, stated in its commit.
+finding or a failing test, stated in its commit. R17 to R19 were built from
+the RTL of a5673b3, which adds the ID register's revision fields for that
+reason.
 
 ``make signoff`` asks the sign-off command to record its figures in
 ``signoff.csv`` when a run ends. R12 was the first whole run to end, with
 SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
-the figures of R16.
+the figures of R18.
 
 Outside the numbered runs, the kit's extra front-end DRC rules were split
 into 13 groups that run side by side with ``scripts/drc_split.py``, and
 tried on windows of the R16 GDS. The record "Extra front-end DRC rules in
-groups, tried on windows of the R16 GDS" gives the groups, the window
-times and the commands for the full run, which has not been made yet.
+groups, tried on windows of the R16 GDS" gives the groups and the window
+times. The full run on the release 1.1 GDS is R19.
