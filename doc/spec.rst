@@ -1387,23 +1387,23 @@ one at (700, 780) um stands 76 um north of its point, above the setpoint
 SRAM. The table gives the recipe of one cluster and the
 count in the chip.
 
-===========  =======================  ===========  =====  ===============================
-Role         Cell                     Per cluster  Chip   Use in a change
-===========  =======================  ===========  =====  ===============================
-``flop``     ``sg13g2_sdfrbp_1``      2            66     register, joins the scan chain
-``nand``     ``sg13g2_nand2_1``       1            33     logic
-``nor``      ``sg13g2_nor2_1``        1            33     logic
-``and``      ``sg13g2_and2_1``        1            33     logic
-``or``       ``sg13g2_or2_1``         1            33     logic
-``xor``      ``sg13g2_xor2_1``        1            33     logic
-``mux``      ``sg13g2_mux2_1``        1            33     logic
-``inv``      ``sg13g2_inv_1``         2            66     logic
-``buf``      ``sg13g2_buf_1``         1            33     buffer
-``delay``    ``sg13g2_dlygate4sd3_1`` 1            33     hold fix
-``diode``    ``sg13g2_antennanp``     1            33     antenna fix
-``tie``      ``sg13g2_tielo``         4            132    holds the other cells' inputs
-Total                                 17           561
-===========  =======================  ===========  =====  ===============================
+===========  =========================  ===========  =====  ===============================
+Role         Cell                       Per cluster  Chip   Use in a change
+===========  =========================  ===========  =====  ===============================
+``flop``     ``sg13g2_sdfrbp_1``        2            66     register, joins the scan chain
+``nand``     ``sg13g2_nand2_1``         1            33     logic
+``nor``      ``sg13g2_nor2_1``          1            33     logic
+``and``      ``sg13g2_and2_1``          1            33     logic
+``or``       ``sg13g2_or2_1``           1            33     logic
+``xor``      ``sg13g2_xor2_1``          1            33     logic
+``mux``      ``sg13g2_mux2_1``          1            33     logic
+``inv``      ``sg13g2_inv_1``           2            66     logic
+``buf``      ``sg13g2_buf_1``           1            33     buffer
+``delay``    ``sg13g2_dlygate4sd3_1``   1            33     hold fix
+``diode``    ``sg13g2_antennanp``       1            33     antenna fix
+``tie``      ``sg13g2_tielo``           4            132    holds the other cells' inputs
+Total                                   17           561
+===========  =========================  ===========  =====  ===============================
 
 The 561 cells are 2.1% of the synthesized cell count. Each spare is named
 ``spare_<cluster>_<role><index>`` (for example ``spare_07_flop1``), with the

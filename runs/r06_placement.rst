@@ -1,6 +1,6 @@
-==========================================
+============================================
 R06: placement with registered phase strobes
-==========================================
+============================================
 
 R06 ran the CI flow on commit 7abf637 with the RTL of edd10c7, in which the
 heater port's divider phase reaches the loop sequencer and both

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 R09: make signoff, failed on the metal fill
-==========================================
+===========================================
 
 R09 ran ``make signoff`` on commit 3f34bb6 in a clean checkout with an
 empty build folder. The flow, with the input latch of the scan chain, the

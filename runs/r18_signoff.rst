@@ -153,16 +153,16 @@ The pad currents over the loop window, from the IR solutions at the typical
 corner and at the fast corner of ``check-em`` (before the 1.25 margin), are
 listed below in mA.
 
-==========  =======  ====  ==========  =======  ====
-Pad         Typical  Fast  Pad         Typical  Fast
-==========  =======  ====  ==========  =======  ====
-vdd_s0      10.29    11.68 vss_s0      11.62    13.15
-vdd_s1      12.61    14.30 vss_s1      14.20    16.08
-vdd_s2      10.83    12.32 vss_s2      10.22    11.61
-vdd_n0      3.29     3.72  vss_n0      2.74     3.12
-vdd_n1      2.19     2.48  vss_n1      0.82     0.93
-vdd_n2      8.10     9.14  vss_n2      7.70     8.74
-==========  =======  ====  ==========  =======  ====
+==========  =======  =====  ==========  =======  =====
+Pad         Typical  Fast   Pad         Typical  Fast
+==========  =======  =====  ==========  =======  =====
+vdd_s0      10.29    11.68  vss_s0      11.62    13.15
+vdd_s1      12.61    14.30  vss_s1      14.20    16.08
+vdd_s2      10.83    12.32  vss_s2      10.22    11.61
+vdd_n0      3.29     3.72   vss_n0      2.74     3.12
+vdd_n1      2.19     2.48   vss_n1      0.82     0.93
+vdd_n2      8.10     9.14   vss_n2      7.70     8.74
+==========  =======  =====  ==========  =======  =====
 
 The north pads carry less because the north row's SRAMs have no straps and
 the north ring reaches the band only over ``readback``, at the west end and
@@ -206,5 +206,4 @@ Not checked
 
 The kit's extra DRC rules are outside sign-off; their front-end part ran in
 R19 on this GDS, and the other parts were not run again. The 1.0 layout was
-not rebuilt from 29d57ac in this release; no committed file of 29d57ac was
-changed, and its ``make signoff`` needs the Python packages of the README.
+rebuilt from 29d57ac in run R21, not in this run.
