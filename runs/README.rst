@@ -26,9 +26,11 @@ R13   2026-12-22   3bdcae8     RTL sign-off     n/a       n/a        n/a        
 R14   2026-12-22   f794080     GDS, power, IR   +0.419    0.000      +0.138     0         n/a    56.6% of core    ``r14_hotspots.rst``
 R15   2026-12-22   63fe76b     SIGNOFF PASS     +0.419    0.000      +0.138     0         0      56.6% of core    ``r14_hotspots.rst``
 R16   2026-12-23   29d57ac     SIGNOFF PASS     +0.458    0.000      +0.140     0         0      56.6% of core    ``r16_signoff.rst``
-R17   2026-12-23   c1db02f     sign-off, timing +0.121    0.000      +0.132     0         n/a    56.9% of core    ``r17_spares.rst``
+R17   2026-12-23   c1db02f     timing checks    +0.121    0.000      +0.132     0         n/a    56.9% of core    ``r17_spares.rst``
 R18   2026-12-23   3e77813     SIGNOFF PASS     +0.121    0.000      +0.132     0         0      56.9% of core    ``r18_signoff.rst``
 R19   2026-12-23   3e77813     extra DRC, FEOL  n/a       n/a        n/a        n/a       316    n/a              ``r19_drc_front.rst``
+R20   2026-12-23   560759c     SIGNOFF PASS     +0.121    0.000      +0.132     0         0      56.9% of core    ``r20_release.rst``
+R21   2026-12-23   29d57ac     SIGNOFF PASS     n/a       n/a        n/a        0         0      n/a              ``r21_rebuild_1p0.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -47,11 +49,19 @@ R16 also ran the release bar on the same build. R16 is release 1.0.
 R17 is the series of release 1.1 builds in the main build folder, with the
 sign-off command's timing checks on each, and a build without spare cells
 for their cost; its row gives the last build. R18 was ``make signoff`` from
-a clean checkout of 3e77813 and the release bar on the same build, and is
-release 1.1, with the same layout as R17's last build. R19 ran the kit's
+a clean checkout of 3e77813, with the same layout as R17's last build; its
+two release bar runs gave no pass (one failed on the record check against
+the R16 figures, one was cut off with the machine). R19 ran the kit's
 extra front-end DRC rules on R18's GDS outside sign-off; its DRC count is
 the recommended pad rules Pad.kR and Pad.d1R, and no other rule of that
 part has a marker.
+
+R20 rebuilt release 1.1 from a clean checkout of 560759c beside the locked
+limits and ran the release bar on the same build; both gave SIGNOFF PASS
+and every figure equals R18's. R21 rebuilt release 1.0 from 29d57ac with
+``make signoff`` (SIGNOFF PASS, figures equal to R16's); it ran only the
+sign-off command's checks and the IR map, so its row gives no flow slack or
+utilization.
 
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no
@@ -68,7 +78,7 @@ reason.
 SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
-the figures of R18.
+the figures of R18, which R20 wrote again unchanged.
 
 Outside the numbered runs, the kit's extra front-end DRC rules were split
 into 13 groups that run side by side with ``scripts/drc_split.py``, and
