@@ -9,7 +9,9 @@ and at the same time as the release bar of R20.
 
 The ``make signoff`` of 1.0 installs no Python packages, so they were put
 into an environment that also sees the system's packages, with that
-environment first on PATH, as the README's release section gives::
+environment first on PATH, as the README's release section gives (there
+with the environment beside the checkout; R21 kept it in a folder of its
+own outside the checkout)::
 
     python3 -m venv --system-site-packages ../py10
     ../py10/bin/pip install matplotlib==3.11.2 numpy==2.4.6
