@@ -176,6 +176,12 @@ vdd_n2      9.14   vss_n2      8.74
 all VDD     53.63  all VSS     53.63
 ==========  =====  ==========  =====
 
+CI
+==
+
+``.ci/run`` passed in a clean clone of commit 3b8ed8f, which adds only
+records to 560759c, with an empty HOME, in 3 min 0 s.
+
 Not checked
 ===========
 
