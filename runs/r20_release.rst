@@ -180,7 +180,7 @@ CI
 ==
 
 ``.ci/run`` passed in a clean clone of commit 3b8ed8f, which adds only
-records to 560759c, with an empty HOME, in 3 min 0 s.
+records and documents to 560759c, with an empty HOME, in 3 min 0 s.
 
 Not checked
 ===========
