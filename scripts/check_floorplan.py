@@ -261,6 +261,20 @@ def core_box(design):
 
 
 # ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+
+# A reStructuredText simple table, as lines, with each column as wide as its
+# widest cell; the report scripts share it
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

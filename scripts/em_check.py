@@ -13,7 +13,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import box_of, kit_lefs, plain, read_masters, statements
+from check_floorplan import box_of, kit_lefs, plain, read_masters, statements, table
 
 NETS = ("VDD", "VSS")
 COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
@@ -210,7 +210,7 @@ class Index:
 
     def at(self, x, y, margin=TOLERANCE):
         for box, item in self.buckets.get((int(math.floor(x / BUCKET)), int(math.floor(y / BUCKET))), ()):
-            if box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin:
+            if inside(box, x, y, margin):
                 yield box, item
 
 
@@ -385,13 +385,6 @@ def judge_net(net, rows, vias, shapes, cells, order, kinds, limits, scale):
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
-    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
 def main():

@@ -14,7 +14,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import box_of, kit_lefs, read_def, read_masters
+from check_floorplan import box_of, kit_lefs, read_def, read_masters, table
 
 PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
 
@@ -105,13 +105,6 @@ def pad_current(current_file, pads):
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
-    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
 def main():

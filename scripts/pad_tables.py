@@ -12,7 +12,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import box_of, core_box, kit_lefs, read_def, read_masters
+from check_floorplan import box_of, core_box, kit_lefs, read_def, read_masters, table
 
 ROOT = Path(__file__).resolve().parent.parent
 EDGES = ("south", "north", "west", "east")
@@ -143,13 +143,6 @@ def seal_ring(gds):
 
 def prose(text):
     return textwrap.wrap(text, 76) + [""]
-
-
-def table(header, rows):
-    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-    line = lambda cells: "  ".join(str(cell).ljust(width) for cell, width in zip(cells, widths)).rstrip()
-    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
 
 
 def band(box, die, edge):
