@@ -52,19 +52,21 @@ while not properties.at_end():
     node = properties.current()
     node.visible = (node.source_layer, node.source_datatype) in SHOWN
     properties.next()
-box = pya.LayerPropertiesNode()
-box.source = f"{OUTLINE[0]}/{OUTLINE[1]}"
-box.fill_color = 0x808080
-box.frame_color = 0x202020
-box.dither_pattern = 0
-view.insert_layer(view.begin_layers(), box)
+
+
+def solid_layer(layer, fill, frame):
+    """Show a layer of the picture's own in solid colours, in front of the rest."""
+    node = pya.LayerPropertiesNode()
+    node.source = f"{layer[0]}/{layer[1]}"
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = 0
+    view.insert_layer(view.begin_layers(), node)
+
+
+solid_layer(OUTLINE, 0x808080, 0x202020)
 if clusters:
-    mark = pya.LayerPropertiesNode()
-    mark.source = f"{SPARES[0]}/{SPARES[1]}"
-    mark.fill_color = 0xd02020
-    mark.frame_color = 0x800000
-    mark.dither_pattern = 0
-    view.insert_layer(view.begin_layers(), mark)
+    solid_layer(SPARES, 0xd02020, 0x800000)
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, int(width), int(height))
