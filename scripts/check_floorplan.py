@@ -9,6 +9,7 @@ import glob
 import os
 import re
 import sys
+from pathlib import Path
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -92,6 +93,29 @@ def read_settings(path):
         if found:
             settings[found.group(1)] = found.group(2).split("#")[0].strip()
     return settings
+
+
+# ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+
+def read_used_spares(path, caller):
+    """Names of the spare cells that a metal-only change uses, one a line, with '#' comments."""
+    if path is None:
+        return []
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        sys.exit(f"{caller}: FAIL, cannot read the used spares {path}: {error.strerror}")
+    names = []
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split("#")[0].split()
+        if len(words) > 1:
+            sys.exit(f"{caller}: FAIL, {path} line {number} holds more than one name: {line.strip()}")
+        if words and words[0] not in names:
+            names.append(words[0])
+    return names
 
 
 # ----------------------------------------------------------------------------
@@ -392,15 +416,10 @@ def check_sides(design, masters):
     report("pad_sides", not wrong and ports, f"{len(ports)} ports by group" + (": " + ", ".join(wrong[:8]) if wrong else ""))
 
 
-def check_chain(design, masters):
-    flops = {name for name, component in design["components"].items()
-             if re.match(r"sg13g2_s?df", component["master"])}
-    scan_flops = {name for name in flops if design["components"][name]["master"].startswith("sg13g2_sdf")}
-
-    # Spare flip-flops are walked like the others, so that one stitched in
-    # by mistake shows as such, but they are counted apart.
-    spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
-    flops -= spares
+def walk_chain(design):
+    """Chain elements from scan_in on, whether the walk reached scan_out, and why it stopped if not."""
+    scan_flops = {name for name, component in design["components"].items()
+                  if component["master"].startswith("sg13g2_sdf")}
     sinks = {}
     drivers = {}
     for net, body in design["nets"].items():
@@ -458,12 +477,29 @@ def check_chain(design, masters):
         order.append(inst)
         pins = outputs.get(inst, {})
         net = pins.get("Q", pins.get("Q_N"))
+    return order, ended, fault
+
+
+def check_chain(design, masters, used=()):
+    flops = {name for name, component in design["components"].items()
+             if re.match(r"sg13g2_s?df", component["master"])}
+
+    # Spare flip-flops are walked like the others, so that one stitched in
+    # by mistake shows as such, but they are counted apart. One that a
+    # metal-only change uses, and lists, is a design flop and must be on the
+    # chain.
+    spares = {name for name in flops if name.startswith(SPARE_PREFIX) and name not in used}
+    used_flops = sorted(flops & set(used) - spares)
+    flops -= spares
+    order, ended, fault = walk_chain(design)
     on_chain = flops & set(order)
     missing = sorted(flops - on_chain)
     stitched = sorted(spares & set(order))
     detail = f"{len(on_chain)} of {len(flops)} flops from scan_in to scan_out"
     if spares:
         detail += f"; {len(spares)} spare flip-flops counted apart"
+    if used_flops:
+        detail += f"; used spares among the flops: {', '.join(used_flops)}"
     if fault:
         detail += f"; {fault}"
     if missing:
@@ -499,7 +535,11 @@ def main():
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--routed", action="store_true",
                         help="a routed DEF: utilization is reported, not held to the starting target")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare cells that a metal-only change uses, one a line; the spare "
+                             "flip-flops among them are design flops on the chain")
     arguments = parser.parse_args()
+    used = read_used_spares(arguments.used_spares, "check_floorplan")
 
     masters = read_masters(kit_lefs())
     settings = read_settings(arguments.settings)
@@ -515,7 +555,7 @@ def main():
     check_utilization(design, masters, core, arguments.routed)
     check_macros(design, masters, settings, core)
     check_sides(design, masters)
-    check_chain(design, masters)
+    check_chain(design, masters, used)
     check_layers(design)
     return 0 if all(results) else 1
 
