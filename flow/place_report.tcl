@@ -121,7 +121,29 @@ foreach net {VDD VSS} {
 
 # The chain is followed from scan_in through buffers, scan flip-flops and
 # lockup latches, and must reach scan_out over every scan flip-flop but the
-# spares, which stay off the chain.
+# spares, which stay off the chain. A metal-only change lists the spares it
+# uses in the file that USED_SPARES_FILE names, one a line with '#'
+# comments; a spare flip-flop among them is a scan flip-flop of the chain.
+set used_spares {}
+if {[info exists ::env(USED_SPARES_FILE)] && $::env(USED_SPARES_FILE) ne ""} {
+    if {[catch {open $::env(USED_SPARES_FILE) r} stream]} {
+        utl::error FLW 961 "cannot read the used spares $::env(USED_SPARES_FILE): $stream"
+    }
+    foreach line [split [read $stream] "\n"] {
+        set name [string trim [lindex [split $line "#"] 0]]
+        if {$name eq ""} {
+            continue
+        }
+        if {[llength [regexp -all -inline {\S+} $name]] != 1} {
+            utl::error FLW 962 "$::env(USED_SPARES_FILE) holds more than one name on a line: $line"
+        }
+        if {[$block findInst $name] eq "NULL"} {
+            lappend faults "used spare $name is not in the design"
+        }
+        dict set used_spares $name 1
+    }
+    close $stream
+}
 set net     [[[pad_of_port scan_in] findITerm p2c] getNet]
 set end_pad [pad_of_port scan_out]
 set walked  0
@@ -129,14 +151,19 @@ set latches 0
 set reached 0
 set scan_flops 0
 set spare_flops 0
+set used_flops 0
+set stitched {}
 foreach inst [$block getInsts] {
     if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} {
         continue
     }
-    if {[string match "spare_*" [$inst getName]]} {
-        incr spare_flops
-    } else {
+    if {![string match "spare_*" [$inst getName]]} {
         incr scan_flops
+    } elseif {[dict exists $used_spares [$inst getName]]} {
+        incr scan_flops
+        incr used_flops
+    } else {
+        incr spare_flops
     }
 }
 
@@ -172,7 +199,7 @@ while {1} {
         lappend faults "scan chain [expr {[llength $found] ? "forks" : "stops"}] after $walked flip-flops"
         break
     }
-    if {$walked > $scan_flops} {
+    if {$walked > $scan_flops + $spare_flops} {
         lappend faults "scan chain loops"
         break
     }
@@ -185,11 +212,29 @@ while {1} {
         incr latches
     } else {
         incr walked
+        if {[dict exists $used_spares [$inst getName]]} {
+            dict set used_spares [$inst getName] 0
+        } elseif {[string match "spare_*" [$inst getName]]} {
+            lappend stitched [$inst getName]
+        }
     }
     set net [[$inst findITerm Q] getNet]
 }
 if {$reached && $walked != $scan_flops} {
     lappend faults "scan chain holds $walked of $scan_flops scan flip-flops"
+}
+if {[llength $stitched] > 0} {
+    lappend faults "spare flip-flops on the scan chain but not among the used spares: [join $stitched {, }]"
+}
+set off_chain {}
+foreach inst [$block getInsts] {
+    if {[string match "sg13g2_sdf*" [[$inst getMaster] getName]] && \
+        [dict exists $used_spares [$inst getName]] && [dict get $used_spares [$inst getName]]} {
+        lappend off_chain [$inst getName]
+    }
+}
+if {[llength $off_chain] > 0} {
+    lappend faults "used spare flip-flops off the scan chain: [join $off_chain {, }]"
 }
 set report [open $out/scan_chain.rpt w]
 puts $report [format "%-28s %8d" "scan flip-flops" $scan_flops]
@@ -197,6 +242,9 @@ puts $report [format "%-28s %8d" "on the chain" $walked]
 puts $report [format "%-28s %8d" "lockup latches" $latches]
 puts $report [format "%-28s %8s" "reaches scan_out" [expr {$reached ? "yes" : "no"}]]
 puts $report [format "%-28s %8d" "spare flip-flops" $spare_flops]
+if {[dict size $used_spares] > 0} {
+    puts $report [format "%-28s %8d" "used spare flip-flops" $used_flops]
+}
 close $report
 
 report_cell_usage > $out/cells.rpt
