@@ -13,7 +13,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import box_of, kit_lefs, read_def, read_masters, read_settings
+from check_floorplan import box_of, kit_lefs, read_def, read_masters, read_settings, read_used_spares
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -122,6 +122,28 @@ def clock_port(design, masters, on_net, net):
     return None
 
 
+def uses_of(design, masters, on_net, name, cluster, role, index, ties):
+    """Pins by which a metal-only change uses a spare: an input off its cluster's tie nets, or an
+    output, diode pin or tie net that reaches beyond the cluster."""
+    found = []
+    for pin, kind in sorted(masters[design["components"][name]["master"]]["pins"].items()):
+        net = on_net.get((name, pin))
+        if net is None:
+            continue
+        ends = design["nets"][net]["ends"]
+        if role == "tie":
+            outside = [inst for inst, _ in ends if inst == "PIN" or not inst.startswith(f"{PREFIX}{cluster}_")]
+            if kind == "OUTPUT" and (net != f"{PREFIX}{cluster}_low{index}" or outside):
+                found.append(f"{pin} on {net}")
+        elif kind == "INPUT" and role != "diode":
+            own = re.fullmatch(rf"{PREFIX}{cluster}_low(\d+)", net)
+            if not (role == "flop" and pin == "CLK") and not (own and int(own.group(1)) < ties):
+                found.append(f"{pin} on {net}")
+        elif (kind == "OUTPUT" or role == "diode" and kind == "INPUT") and len(ends) > 1:
+            found.append(f"{pin} on {net}")
+    return found
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -133,7 +155,12 @@ def main():
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--placement", help="spare_cells.rpt written when the spares were placed")
     parser.add_argument("--synth-cells", type=int, required=True, help="cell count of the synthesized netlist")
+    parser.add_argument("--used-spares", metavar="FILE",
+                        help="spare cells that a metal-only change uses, one a line; they are counted apart, "
+                             "and a used spare that the list does not name, or a named one unused, fails")
     arguments = parser.parse_args()
+    listing = arguments.used_spares
+    listed = read_used_spares(listing, "check_spares")
 
     for path in (arguments.def_file, arguments.settings):
         if not Path(path).is_file():
@@ -159,6 +186,9 @@ def main():
     if enabled == "0":
         report("no_spares", [f"{name} {components[name]['master']}" for name in spares],
                f"SPARE_CELLS is 0, {len(spares)} instances named {PREFIX}*")
+        if listing:
+            report("used", [f"{name} is in {listing} but not in the layout" for name in listed
+                            if name not in components], f"{len(listed)} spare cells in {listing}")
         return finish()
 
     recipe = read_recipe(settings)
@@ -181,35 +211,68 @@ def main():
             for index in range(count):
                 expected[f"{PREFIX}{cluster}_{role}{index}"] = (cluster, role, master)
 
+    present = [name for name in sorted(expected) if name in components
+               and components[name]["master"] == expected[name][2]]
+    on_net = pin_nets(design)
+
+    # Spares that a metal-only change uses. Those that the list names are
+    # counted apart from the remaining ones, and each check below holds the
+    # remaining ones alone to the rules of unused spares.
+    uses = {}
+    for name in present:
+        cluster, role, _ = expected[name]
+        index = int(name[len(f"{PREFIX}{cluster}_{role}"):] or 0)
+        found = uses_of(design, masters, on_net, name, cluster, role, index, ties)
+        if found:
+            uses[name] = found
+    taken = [name for name in present if name in uses and name in listed] if listing else []
+    column = lambda value: f" {value:>5}" if listing else ""
+
     # Counts by type
-    print(f"{'role':<8} {'master':<22} {'each':>5} {'expected':>9} {'found':>6} {'area um2':>10}")
+    print(f"{'role':<8} {'master':<22} {'each':>5} {'expected':>9} {'found':>6}{column('used')} {'area um2':>10}")
     faults = []
     total_found = 0
     total_area = 0.0
     for role, master, count in recipe:
         names = [name for name, (_, own_role, _) in expected.items() if own_role == role]
-        found = [name for name in names if name in components and components[name]["master"] == master]
+        found = [name for name in names if name in components and components[name]["master"] == master
+                 and name not in taken]
         area = len(found) * masters[master]["width"] * masters[master]["height"] if master in masters else 0.0
         total_found += len(found)
         total_area += area
-        print(f"{role:<8} {master:<22} {count:>5} {len(names):>9} {len(found):>6} {area:>10.1f}")
+        print(f"{role:<8} {master:<22} {count:>5} {len(names):>9} {len(found):>6}"
+              f"{column(sum(1 for name in taken if expected[name][1] == role))} {area:>10.1f}")
         for name in names:
             if name not in components:
                 faults.append(f"{name} missing")
             elif components[name]["master"] != master:
                 faults.append(f"{name} is {components[name]['master']}, not {master}")
-    print(f"{'total':<8} {'':<22} {len(expected) // len(centres):>5} {len(expected):>9} {total_found:>6} "
-          f"{total_area:>10.1f}")
+    print(f"{'total':<8} {'':<22} {len(expected) // len(centres):>5} {len(expected):>9} {total_found:>6}"
+          f"{column(len(taken))} {total_area:>10.1f}")
     share = 100.0 * total_found / arguments.synth_cells if arguments.synth_cells else float("nan")
-    print(f"{total_found} spare cells in {len(centres)} clusters, {share:.2f}% of the "
-          f"{arguments.synth_cells:,} synthesized cells")
+    print(f"{total_found} spare cells {'remaining ' if listing else ''}in {len(centres)} clusters, {share:.2f}% "
+          f"of the {arguments.synth_cells:,} synthesized cells")
+    for name in taken:
+        print(f"used {name:<20} {components[name]['master']:<22} {', '.join(uses[name])}")
     faults += [f"{name} {components[name]['master']} is not in the recipe or grid" for name in spares
                if name not in expected]
-    report("counts", faults, f"{total_found} of {len(expected)} spare cells of the recipe, "
-           f"{columns} x {rows} clusters")
+    report("counts", faults, f"{total_found} of {len(expected)} spare cells of the recipe"
+           + (f" remaining and {len(taken)} used" if listing else "") + f", {columns} x {rows} clusters")
 
-    present = [name for name in sorted(expected) if name in components
-               and components[name]["master"] == expected[name][2]]
+    # The list of used spares against their use
+    if listing:
+        faults = [f"{name} is not in {listing} but used: {', '.join(found)}" for name, found in uses.items()
+                  if name not in listed]
+        for name in listed:
+            if name not in components:
+                faults.append(f"{name} is in {listing} but not in the layout")
+            elif name not in present:
+                faults.append(f"{name} in {listing} is {components[name]['master']}, not a spare cell of the "
+                              f"recipe and grid")
+            elif name not in uses:
+                faults.append(f"{name} is in {listing} but not used")
+        report("used", faults, f"{len(taken)} used spare cells, as {listing} lists"
+               + (f": {', '.join(taken)}" if taken else ""))
 
     # Placement against the report
     faults = []
@@ -234,14 +297,13 @@ def main():
            f"FIXED at the place and orientation given")
 
     # Tie nets
-    on_net = pin_nets(design)
     faults = []
     loads = {}
     for cluster in centres:
         for index in range(ties):
             tie = f"{PREFIX}{cluster}_tie{index}"
             net = f"{PREFIX}{cluster}_low{index}"
-            if tie not in present:
+            if tie not in present or tie in taken:
                 continue
             if on_net.get((tie, "L_LO")) != net:
                 faults.append(f"{tie} drives {on_net.get((tie, 'L_LO'), 'no net')}, not {net}")
@@ -267,6 +329,11 @@ def main():
             if kind != "INPUT" or role == "flop" and pin == "CLK":
                 continue
             net = on_net.get((name, pin))
+            if name in taken:
+                # A used spare's inputs go where the change takes them, but none is left open
+                if net is None:
+                    faults.append(f"{name}/{pin} on no net, in a used spare")
+                continue
             own = re.fullmatch(rf"{PREFIX}{cluster}_low(\d+)", net or "")
             if own and int(own.group(1)) < ties:
                 tied += 1
@@ -278,7 +345,7 @@ def main():
     faults = []
     for name in present:
         _, role, master = expected[name]
-        if role == "tie":
+        if role == "tie" or name in taken:
             continue
         for pin, kind in sorted(masters[master]["pins"].items()):
             if kind != "OUTPUT" and not (role == "diode" and kind == "INPUT"):
@@ -289,18 +356,26 @@ def main():
     report("outputs", faults, "outputs and diode pins open")
 
     # Flip-flop clocks on the core clock tree
+    # A used one may have moved to a leaf of another domain, and must be on a
+    # clock port's tree still.
     faults = []
     clocked = 0
+    used_clocks = []
     for name in present:
         if expected[name][1] != "flop":
             continue
         net = on_net.get((name, "CLK"))
         port = clock_port(design, masters, on_net, net) if net else None
-        if port != CLOCK_PORT:
+        if name in taken:
+            if port is None:
+                faults.append(f"{name}/CLK on {net or 'no net'}, which is clocked from no port, in a used spare")
+            used_clocks.append(f"{name} on {port or 'no port'}")
+        elif port != CLOCK_PORT:
             faults.append(f"{name}/CLK on {net or 'no net'}, which is clocked from {port or 'no port'}, not {CLOCK_PORT}")
         else:
             clocked += 1
-    report("clocks", faults, f"{clocked} spare flip-flops on {CLOCK_PORT} tree leaves")
+    report("clocks", faults, f"{clocked} spare flip-flops on {CLOCK_PORT} tree leaves"
+           + (f"; used: {', '.join(used_clocks)}" if used_clocks else ""))
 
     # Clusters and their reach
     macros = {name: box_of(design, masters, name) for name, component in components.items()
@@ -308,7 +383,7 @@ def main():
     print(f"{'cluster':<8} {'grid centre um':>16} {'placed centre um':>18} {'cells':>7} {'spread um':>10}  tie loads")
     placed_centres = []
     for cluster, (x, y) in centres.items():
-        members = [name for name in present if expected[name][0] == cluster]
+        members = [name for name in present if expected[name][0] == cluster and name not in taken]
         boxes = [box_of(design, masters, name) for name in members if components[name]["place"]]
         middles = [((box[0] + box[2]) / 2 / units, (box[1] + box[3]) / 2 / units) for box in boxes]
         each = sum(1 for entry in expected.values() if entry[0] == cluster)
@@ -323,11 +398,14 @@ def main():
         tie_loads = " ".join(str(loads.get(f"{PREFIX}{cluster}_low{index}", "-")) for index in range(ties))
         covered = [macro for macro, box in macros.items()
                    if box[0] <= x * units <= box[2] and box[1] <= y * units <= box[3]]
+        used_here = [name for name in taken if expected[name][0] == cluster]
         print(f"{cluster:<8} {x:8.1f} {y:7.1f} {placed:>18} {len(members):>3}/{each:<3} {spread:>10.1f}  {tie_loads}"
-              + (f"  (grid centre on {covered[0]})" if covered else ""))
+              + (f"  (grid centre on {covered[0]})" if covered else "")
+              + (f"  used: {', '.join(used_here)}" if used_here else ""))
 
+    # A used spare flip-flop is a design flip-flop
     design_flops = [name for name, component in components.items()
-                    if FLOP_MASTER.match(component["master"]) and not name.startswith(PREFIX)]
+                    if FLOP_MASTER.match(component["master"]) and (not name.startswith(PREFIX) or name in taken)]
     faults = []
     worst, worst_flop = 0.0, None
     for name in design_flops:
