@@ -17,6 +17,7 @@ CLOCK_SPEF      ?= $(FINAL_DIR)/timing/$(DESIGN).spef
 CLOCK_FAULT_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 SPARE_SETTINGS  ?= flow/config.mk
 SPARE_REPORT    ?= $(PLACE_DIR)/spare_cells.rpt
+SCAN_REPORT     ?= $(PLACE_DIR)/scan_chain.rpt
 POWER_RUNS      ?= power_virus sustained
 
 TYP_LIBS        = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -30,41 +31,52 @@ libs_slow       = $(SLOW_LIBS)
 libs_typ        = $(TYP_LIBS)
 libs_fast       = $(FAST_LIBS)
 
+# The spare cells that a metal-only change uses, in a file of one name a line
+# with '#' comments (eco/used_spares.txt in release 1.2). They are passed to
+# the floorplan, scan and spare checks only when set, and a spare flip-flop
+# among them then counts on the chain; unset, every spare must be unused.
+USED_SPARES     ?=
+used_spares     = $(if $(USED_SPARES),--used-spares $(USED_SPARES))
+
 OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$(FLOW_SDC) \
                   RC_FILE=$(PLATFORM_DIR)/setRC.tcl
 
 .PHONY: check-scan check-clock check-power check-layout check-paths check-spares check-em checks
-.PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-em-fault
+.PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault
+.PHONY: check-em-fault
 .PHONY: check-em-input-fault check-faults
 
 checks:       check-layout check-scan check-clock check-power check-paths check-spares
-check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-em-fault \
-              check-em-input-fault
+check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault \
+              check-em-fault check-em-input-fault
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and layer targets, and utilization, of the routed layout
 # ----------------------------------------------------------------------------
 
 check-layout:
-	$(FLOOR_CHECK) --routed --settings flow/config.mk $(CHECK_DEF)
+	$(FLOOR_CHECK) --routed --settings flow/config.mk $(CHECK_DEF) $(used_spares)
 
 # ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
+# After a metal-only change the chain report is written again from the
+# changed database and given as SCAN_REPORT.
 check-scan:
 	env GATE_SIM="$(GATE_SIM)" scripts/scan_shift.py $(CHECK_NETLIST) --work $(CHECKS_DIR)/scan \
-	    --report $(PLACE_DIR)/scan_chain.rpt
+	    --report $(SCAN_REPORT) $(used_spares)
 
 # The scan input of the 2000th scan flip-flop is left open in a copy. Spare
-# flip-flops, whose scan inputs are on tie nets, are not counted.
+# flip-flops, whose scan inputs are on tie nets, are not counted; a used one
+# on the chain is.
 check-scan-fault:
 	mkdir -p $(CHECKS_DIR)/scan_fault
 	awk '/\.SCD\(/ && !/\.SCD\(spare_[0-9]+_low/ && ++count == 2000 { sub(/\.SCD\([^)]*\)/, ".SCD(scan_open)") } \
 	    { print }' \
 	    $(CHECK_NETLIST) > $(CHECKS_DIR)/scan_fault/$(DESIGN).v
 	! env GATE_SIM="$(GATE_SIM)" scripts/scan_shift.py $(CHECKS_DIR)/scan_fault/$(DESIGN).v \
-	    --work $(CHECKS_DIR)/scan_fault > $(CHECKS_DIR)/scan_fault/result.txt 2>&1
+	    --work $(CHECKS_DIR)/scan_fault $(used_spares) > $(CHECKS_DIR)/scan_fault/result.txt 2>&1
 	cat $(CHECKS_DIR)/scan_fault/result.txt
 	grep -q "^SCAN FAIL: [0-9]* of [0-9]* bits wrong" $(CHECKS_DIR)/scan_fault/scan_shift.log
 
@@ -123,7 +135,7 @@ synth_count     = @test -n "$(SYNTH_CELLS)" || { echo "no synthesized cell count
 
 check-spares:
 	$(synth_count)
-	$(call spare_check,$(CHECK_DEF))
+	$(call spare_check,$(CHECK_DEF)) $(used_spares)
 
 # One spare cell is moved, one removed and one input joined to a design net
 # in a copy, and each of the three must be reported
@@ -136,6 +148,30 @@ check-spares-fault:
 	cat $(CHECKS_DIR)/spares_fault/result.txt
 	@while read -r line; do grep -qF "$$line" $(CHECKS_DIR)/spares_fault/result.txt \
 	    || { echo "not reported: $$line"; exit 1; }; done < $(CHECKS_DIR)/spares_fault/expected.txt
+
+# A spare flip-flop joins the middle of the chain in a copy, as the metal-only
+# change does. The check must pass when the list of used spares names it, and
+# fail when the list names its unused neighbour and a spare not in the layout
+# instead, reporting the used flop as unlisted and each of the two names.
+# Spares that USED_SPARES lists are added to both lists.
+SPARES_USED_FAULT := $(CHECKS_DIR)/spares_used_fault
+
+check-spares-used-fault:
+	$(synth_count)
+	mkdir -p $(SPARES_USED_FAULT)
+	scripts/spare_faults.py $(CHECK_DEF) $(SPARES_USED_FAULT)/$(DESIGN).def \
+	    --used-list $(SPARES_USED_FAULT)/right.txt --wrong-list $(SPARES_USED_FAULT)/wrong.txt \
+	    --expect $(SPARES_USED_FAULT)/expected.txt
+	$(if $(USED_SPARES),cat $(USED_SPARES) | tee -a $(SPARES_USED_FAULT)/right.txt >> $(SPARES_USED_FAULT)/wrong.txt)
+	$(call spare_check,$(SPARES_USED_FAULT)/$(DESIGN).def) --used-spares $(SPARES_USED_FAULT)/right.txt \
+	    > $(SPARES_USED_FAULT)/right_result.txt 2>&1 \
+	    || { cat $(SPARES_USED_FAULT)/right_result.txt; echo "failed with the spliced flop listed"; exit 1; }
+	grep -E "^(PASS|FAIL) used|^check_spares" $(SPARES_USED_FAULT)/right_result.txt
+	! $(call spare_check,$(SPARES_USED_FAULT)/$(DESIGN).def) --used-spares $(SPARES_USED_FAULT)/wrong.txt \
+	    > $(SPARES_USED_FAULT)/result.txt 2>&1
+	cat $(SPARES_USED_FAULT)/result.txt
+	@while read -r line; do grep -qF "$$line" $(SPARES_USED_FAULT)/result.txt \
+	    || { echo "not reported: $$line"; exit 1; }; done < $(SPARES_USED_FAULT)/expected.txt
 
 # ----------------------------------------------------------------------------
 # Worst paths and read-modify-write slack
