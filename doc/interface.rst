@@ -412,11 +412,12 @@ lists the register addresses.
 =======  ============  ======  ===========================================
 Address  Name          Access  Content
 =======  ============  ======  ===========================================
-0        ID            R       0x00B1CAD0 (section 7.1)
+0        ID            R       0x00B1CAD1 (section 7.1)
 1        CONTROL       R/W     bit 0 ``loop_enable``; bit 1 core soft
                                reset; bit 2 ADC soft reset; bit 3 host
                                link soft reset
-2        STATUS        R/W1C   bit 0 ``discard``; bit 1 ``underrun``
+2        STATUS        R/W1C   bit 0 ``discard``; bit 1 ``underrun``;
+                               bit 2 ``saturated`` (section 7.2)
 3        WINDOWS       R       bits 15 to 0: committed windows, modulo
                                65,536
 4        LOOP_STATE    R       bit 0 ``integ_bank``; bit 1
@@ -425,7 +426,9 @@ Address  Name          Access  Content
 
 ``loop_enable`` is cleared by ``rst_n`` only. The soft reset bits are
 self-clearing and read as 0. STATUS bits are sticky: they are set by the
-event and cleared by writing 1, or by ``rst_n``. Section 2 gives the pair that
+event and cleared by writing 1, or by ``rst_n``, and the soft resets keep
+them. An event in the same core cycle as a write of 1 to its bit leaves the
+bit set. Section 2 gives the pair that
 sets ``discard``. ``WINDOWS`` counts committed
 windows whether or not the loop ran, and is cleared by ``rst_n`` and by a
 core reset. ``integ_valid`` is set at the first commit of a window for which
@@ -436,21 +439,55 @@ frame.
 ---------------
 
 The ID register tells the part and its mask revision apart. The table gives
-its fields and their values in releases 1.0 and 1.1.
+its fields and their values in releases 1.0, 1.1 and 1.2.
 
-=======  ===============  ========  ========  ====================================
-Bits     Field            1.0       1.1       Changed by
-=======  ===============  ========  ========  ====================================
-31 to 8  part number      0x00B1CA  0x00B1CA  never
-7 to 4   base revision    0xC       0xD       every new mask set, by one
-3 to 0   metal revision   0x0       0x0       every metal-only change of a base
-=======  ===============  ========  ========  ====================================
+=======  ===============  ========  ========  ========  ==================================
+Bits     Field            1.0       1.1       1.2       Changed by
+=======  ===============  ========  ========  ========  ==================================
+31 to 8  part number      0x00B1CA  0x00B1CA  0x00B1CA  never
+7 to 4   base revision    0xC       0xD       0xD       every new mask set, by one
+3 to 0   metal revision   0x0       0x0       0x1       every metal-only change of a base
+=======  ===============  ========  ========  ========  ==================================
 
 Release 1.0 had no fields and read 0x00B1CAC0, which decodes as base revision
-12 and metal revision 0. Release 1.1 reads 0x00B1CAD0. The part number and
+12 and metal revision 0. Release 1.1 reads 0x00B1CAD0. Release 1.2 is the
+first metal-only change of base revision 13 and reads 0x00B1CAD1. The part number and
 base revision are constants of the logic. Each metal revision bit is driven
 by one of a pair of tie cells placed side by side, so that a metal-only
 change can set it (the specification, section 12.2).
+
+7.2 Integrator saturation flag
+------------------------------
+
+``STATUS.saturated`` (bit 2) tells the host that the PI unit has clamped an
+integrator since the bit was last cleared. Releases 1.0 and 1.1 have no such
+flag: bit 2 reads as 0 and a write to it has no effect. In release 1.2 the
+bit behaves as follows.
+
+The PI unit forms the new integrator of cantilever *c* (section 3.2) in one
+core cycle, the integrator step of *c*. The bit is set on the rising edge of
+``core_clk`` that ends the integrator step of a cantilever whose sum
+``integ[c] + ki[c] * e`` lies outside the range -2^31 to 2^31 - 1, so that
+``sat32`` clamps it. Each of the 128 cantilevers of a window for which the
+loop runs has exactly one integrator step, and no other cycle can set the bit.
+A window for which the loop does not run sets nothing. A cantilever whose
+step has passed when a discard stops the loop's window still sets the bit,
+although the window is not committed. A sum that equals a rail exactly is
+not a clamp.
+
+A STATUS read returns the bit as it stands in the core cycle in which the
+core executes the read. A write of 1 to bit 2 clears it in the cycle in which
+the core executes the write, unless an integrator step sets it in the same
+cycle, in which case the bit stays set. Writing 0 to bit 2 has no effect. A write
+of 1 to bit 0 or 1 does not change bit 2, and a write of 1 to bit 2 does not
+change bits 0 and 1. The bit is cleared by ``rst_n`` and kept by every soft reset.
+
+Seen from the ports, the integrator steps of a window lie after the first
+pair of the window's round 15 has been received and before the first byte of
+the window's readback frame leaves on ``host_tx_data``. A STATUS read that
+the host sends after it has received that readback frame therefore returns
+1 if any cantilever of the window clamped, and a read whose response the host
+has received before round 15 of the first clamping window began returns 0.
 
 8 Resets
 ========
