@@ -167,7 +167,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Chain elements that a net reaches through buffers and inverters
+# Chain elements that a net reaches through buffers, inverters and the hold
+# delay cells of a routed database
 proc chain_loads {net end_pad} {
     set found {}
     set queue [list $net]
@@ -182,8 +183,8 @@ proc chain_loads {net end_pad} {
                 ([string match "sg13g2_sdf*" $master] && $pin eq "SCD") || \
                 ([regexp {^sg13g2_dl(lrq|hq)_} $master] && $pin eq "D")} {
                 lappend found $inst
-            } elseif {[regexp {^sg13g2_(buf|inv)_} $master] && $pin eq "A"} {
-                set output [$inst findITerm [expr {[string match "*buf*" $master] ? "X" : "Y"}]]
+            } elseif {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} $master] && $pin eq "A"} {
+                set output [$inst findITerm [expr {[string match "*inv*" $master] ? "Y" : "X"}]]
                 if {[$output getNet] ne "NULL"} {
                     lappend queue [$output getNet]
                 }
