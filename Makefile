@@ -74,11 +74,12 @@ CTS_KEY     := $(call key_of,$(CTS_FILES),$(PLACE_KEY))
 GRT_KEY     := $(call key_of,$(GRT_FILES),$(CTS_KEY))
 ROUTE_KEY   := $(call key_of,$(ROUTE_FILES),$(GRT_KEY))
 FINAL_KEY   := $(call key_of,$(FINAL_FILES),$(ROUTE_KEY))
+FINAL_AFTER := $(ROUTE_DIR)/key
 GDS_KEY     := $(call key_of,$(GDS_FILES),$(FINAL_KEY))
 EQ_KEY      := $(call key_of,$(EQUIV_TOOL_FILES) flow/equivalence_netlist.tcl,$(PLACE_KEY))
 PIC_KEY     := $(call key_of,flow/picture.tcl,$(PLACE_KEY))
 
-.PHONY: synth floorplan place cts groute route finish gds picture layout-picture equivalence early function check-reset ci signoff clean FORCE
+.PHONY: synth floorplan place cts groute route finish gds picture layout-picture equivalence early function check-reset ci signoff signoff-level clean FORCE
 FORCE:
 
 synth:       $(SYNTH_DIR)/key
@@ -228,7 +229,7 @@ $(ROUTE_DIR)/key: $(call stale,$(ROUTE_KEY),$(ROUTE_DIR)/key) | $(GRT_DIR)/key
 # Final database, netlists, parasitics and timing
 # ----------------------------------------------------------------------------
 
-$(FINAL_DIR)/key: $(call stale,$(FINAL_KEY),$(FINAL_DIR)/key) | $(ROUTE_DIR)/key
+$(FINAL_DIR)/key: $(call stale,$(FINAL_KEY),$(FINAL_DIR)/key) | $(FINAL_AFTER)
 	rm -f $@
 	mkdir -p $(FINAL_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/final.tcl) FINAL_DIR=$(abspath $(FINAL_DIR)) \
@@ -287,7 +288,8 @@ LAYOUT_PICTURE := $(BUILD)/$(DESIGN)_layout.png
 
 layout-picture: $(GDS_DIR)/key
 	$(KLAYOUT_KIT) -r scripts/gds_picture.py -rd input=$(FINAL_GDS) -rd picture=$(LAYOUT_PICTURE) \
-	    -rd width=1200 -rd height=480 -rd spares=$(PLACE_DIR)/spare_cells.rpt
+	    -rd width=1200 -rd height=480 -rd spares=$(PLACE_DIR)/spare_cells.rpt \
+	    $(if $(USED_SPARES),-rd used=$(USED_SPARES))
 
 $(dir $(PICTURE))key: $(call stale,$(PIC_KEY),$(dir $(PICTURE))key) | $(PLACE_DIR)/key
 	rm -f $@
@@ -407,12 +409,105 @@ SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
 SIGNOFF_CORES ?= 8
 IR_TITLE      ?= make signoff
 
-signoff: prerequisites gds views check-reset checks
+signoff: prerequisites
+	$(MAKE) --no-print-directory signoff-level
+	$(MAKE) --no-print-directory eco
+	$(ECO_MAKE) signoff-level
+
+signoff-level: gds views check-reset checks
 	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map.png \
 	    --title "$(IR_TITLE)"
 	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def | tee $(BUILD)/ir_hotspots.txt
 	$(MAKE) --no-print-directory check-em
+
+# ----------------------------------------------------------------------------
+# Metal revision 1: a metal-only change on the final database
+# ----------------------------------------------------------------------------
+
+# The changed RTL, model and testbench are a patch on a copy of the sources,
+# whose file list is moved to the copy. The change itself is made on the
+# final database of the base, in a flow folder of its own, and the later
+# stages and checks run on it by a second make with that level's folders.
+ECO_LEVEL     := biwa_cac_m1
+ECO_BUILD     := build/$(ECO_LEVEL)
+ECO_PATCH     := eco/$(ECO_LEVEL).patch
+ECO_SPARES    := eco/used_spares.txt
+ECO_SOURCES   := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
+ECO_SRC       := $(ECO_BUILD)/src
+ECO_RESULTS   := $(ECO_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/base
+ECO_FINAL     := $(ECO_BUILD)/final
+ECO_FLOW_MAKE  = $(subst WORK_HOME=$(abspath $(FLOW_WORK)),WORK_HOME=$(abspath $(ECO_BUILD)/flow),$(FLOW_MAKE))
+
+ECO_SRC_KEY   := $(call key_of,$(ECO_PATCH) $(ECO_SOURCES),$(ECO_LEVEL))
+ECO_KEY       := $(call key_of,flow/eco_saturated.tcl $(ECO_SPARES) $(PLACE_FILES) flow/def_to_odb.tcl \
+                 flow/stage_report.tcl,$(FINAL_KEY))
+ECO_MAKE       = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_KEY=$(ECO_KEY) FINAL_AFTER= ECO_AT=1 \
+                 RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" LIMITS=signoff/$(ECO_LEVEL).toml \
+                 CHECKS_DIR=$(ECO_BUILD)/checks SIGNOFF_OUT=build/signoff/$(ECO_LEVEL) \
+                 USED_SPARES=$(ECO_SPARES) IR_TITLE="make signoff, $(ECO_LEVEL)"
+
+# The second make, which runs on the change's folders, leaves these rules out
+ifndef ECO_AT
+
+# make eco-at-TARGET runs TARGET of this Makefile on the change's layout,
+# e.g. eco-at-gds or eco-at-check-scan
+.PHONY: eco eco-src eco-synth
+eco:       $(ECO_FINAL)/key
+eco-at-%: eco
+	$(ECO_MAKE) $*
+eco-src:   $(ECO_SRC)/key
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+$(ECO_SRC)/key: $(call stale,$(ECO_SRC_KEY),$(ECO_SRC)/key)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	sed -i -E 's#"(rtl|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
+	echo $(ECO_SRC_KEY) > $@
+
+# The synthesized netlist of the patched RTL is the one that the equivalence
+# check compares the changed layout with
+$(ECO_FINAL)/key: $(call stale,$(ECO_KEY),$(ECO_FINAL)/key) | $(FINAL_DIR)/key eco-synth
+	rm -f $@
+	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_BUILD)/place
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/3_place.sdc $(ECO_RESULTS)/
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_saturated.tcl) ECO_DIR=$(abspath $(ECO_FINAL)) \
+	    RUN_LOG_NAME_STEM=7_1_eco
+	cp $(ECO_FINAL)/$(DESIGN).def $(ECO_RESULTS)/6_final.def
+	$(call def_to_odb,$(ECO_FINAL))
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) PLACE_ODB=6_final.odb \
+	    PLACE_DIR=$(abspath $(ECO_BUILD))/place USED_SPARES_FILE=$(abspath $(ECO_SPARES)) \
+	    RUN_LOG_NAME_STEM=7_2_chain_report
+	cp $(PLACE_DIR)/spare_cells.rpt $(ECO_BUILD)/place/
+	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) STAGE_ODB=6_final.odb \
+	    STAGE_SDC=5_route.sdc STAGE_PARASITICS=extraction STAGE_DIR=$(abspath $(ECO_FINAL))/timing \
+	    RUN_LOG_NAME_STEM=7_3_eco_report
+	echo $(ECO_KEY) > $@
+
+# Slack of the touched paths before and after the change, with each level's
+# sign-off extraction, at every corner in both modes, one timer a corner and
+# mode, six at once
+ECO_PATHS     := eco/touched_paths.txt
+ECO_PATHS_DIR := $(ECO_BUILD)/checks/paths
+eco_paths      = env LIBS="$(call corner_libs,$(3))" ODB_FILE=$(2) ROOT=$(CURDIR) \
+                 SDC_FILE=constraints/$(4).sdc SPEF_FILE=build/signoff/$(1)/parasitics/$(3).spef \
+                 PATHS="$$(grep -v '^\#' $(ECO_PATHS))" MODE=$(4) CORNER=$(3) \
+                 OUT_FILE=$(ECO_PATHS_DIR)/$(1)_$(4)_$(3).tsv \
+                 openroad -no_init -threads 1 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$(1)_$(4)_$(3).log 2>&1
+
+.PHONY: check-eco-paths
+check-eco-paths:
+	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
+	$(foreach level,$(DESIGN) $(ECO_LEVEL),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	    ($(call eco_paths,$(level),$(if $(filter $(DESIGN),$(level)),$(FINAL_DIR),$(ECO_FINAL))/$(DESIGN).odb,$(corner),$(mode)) \
+	    || echo $(level)_$(mode)_$(corner) >> $(ECO_PATHS_DIR)/failed) &)) wait;)
+	@! test -f $(ECO_PATHS_DIR)/failed || { cat $(ECO_PATHS_DIR)/failed; exit 1; }
+	scripts/eco_paths.py $(ECO_PATHS_DIR) --base $(DESIGN) --change $(ECO_LEVEL) | tee $(ECO_PATHS_DIR)/paths.rst
+
+endif
 
 clean:
 	rm -rf $(BUILD)

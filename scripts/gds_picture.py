@@ -13,6 +13,7 @@ import pya
 SHOWN = {(126, 0), (134, 0), (9, 0), (39, 0)}
 OUTLINE = (255, 0)
 SPARES = (254, 0)
+USED = (253, 0)
 
 view = pya.LayoutView()
 view.load_layout(input, False)
@@ -30,6 +31,12 @@ for instance in top.each_inst():
 # Spare clusters from the placement's report, each as a red box 15 um wider
 # than its cells on every side, since single cells vanish at this size
 clusters = {}
+used_boxes = []
+used_names = set()
+used_list = globals().get("used", "")
+if used_list:
+    with open(used_list) as lines:
+        used_names = {line.strip() for line in lines if line.strip() and not line.startswith("#")}
 report = globals().get("spares", "")
 if report:
     with open(report) as lines:
@@ -44,9 +51,18 @@ if report:
                             float(y) + cell.dbbox().height())
             cluster = name.rsplit("_", 1)[0]
             clusters[cluster] = clusters.get(cluster, pya.DBox()) + spot
+            if name in used_names:
+                used_boxes.append(spot)
+                used_names.discard(name)
     marks = layout.layer(*SPARES)
     for cluster in clusters.values():
         top.shapes(marks).insert(cluster.enlarged(15, 15))
+    # Used spares as blue boxes 8 um wider than the cell on every side
+    used_marks = layout.layer(*USED)
+    for spot in used_boxes:
+        top.shapes(used_marks).insert(spot.enlarged(8, 8))
+if used_names:
+    raise SystemExit(f"gds_picture: used spares not in the placement report: {', '.join(sorted(used_names))}")
 properties = view.begin_layers()
 while not properties.at_end():
     node = properties.current()
@@ -65,9 +81,11 @@ def solid_layer(layer, fill, frame):
 
 
 solid_layer(OUTLINE, 0x808080, 0x202020)
+if used_boxes:
+    solid_layer(USED, 0x2040e0, 0x001080)
 if clusters:
     solid_layer(SPARES, 0xd02020, 0x800000)
 view.max_hier()
 view.zoom_fit()
 view.save_image(picture, int(width), int(height))
-print(f"gds_picture: wrote {picture} with {len(clusters)} spare clusters")
+print(f"gds_picture: wrote {picture} with {len(clusters)} spare clusters and {len(used_boxes)} used spares")
