@@ -184,6 +184,11 @@ def segments(statement):
     return re.split(r" (?=NEW |\+ ROUTED |\+ FIXED |\+ COVER |\+ SHIELD |\+ USE )", statement)
 
 
+def list_minus(a, b):
+    b = set(b)
+    return [s for s in a if s not in b]
+
+
 def net_differences(base, eco):
     lines = []
     for net in sorted(set(base) | set(eco)):
@@ -191,8 +196,8 @@ def net_differences(base, eco):
             lines.append(f"{net}: only in the {'base' if net in base else 'ECO'} DEF")
         elif base[net] != eco[net]:
             a, b = segments(base[net]), segments(eco[net])
-            gone = [s for s in a if s not in set(b)]
-            new = [s for s in b if s not in set(a)]
+            gone = list_minus(a, b)
+            new = list_minus(b, a)
             if not gone and not new:
                 lines.append(f"{net}: the same segments in another order")
             else:
@@ -338,7 +343,7 @@ print(f"mask_list: {len(keys)} layers, {len(changed_masks)} changed, special net
       f"{'equal' if not nets else 'differ on ' + str(len(nets)) + ' nets'}, "
       f"{time.time() - start:.0f} s, report {args.report}")
 if disallowed or nets:
-    print(f"mask_list: FAIL, disallowed changes on {', '.join(disallowed) or 'no layer'}"
-          f"{', special nets differ' if nets else ''}")
+    print("mask_list: FAIL, " + "; ".join(filter(None, [
+        disallowed and "disallowed changes on " + ", ".join(disallowed), nets and "special nets differ"])))
     sys.exit(1)
 print("mask_list: PASS, only Metal1 to Metal5 and Via1 to Via4 changed")
