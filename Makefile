@@ -413,6 +413,7 @@ signoff: prerequisites
 	$(MAKE) --no-print-directory signoff-level
 	$(MAKE) --no-print-directory eco
 	$(ECO_MAKE) signoff-level
+	$(MAKE) --no-print-directory check-eco-paths check-masks
 
 signoff-level: gds views check-reset checks
 	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
@@ -446,6 +447,13 @@ ECO_MAKE       = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_KEY=$(ECO
                  RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" LIMITS=signoff/$(ECO_LEVEL).toml \
                  CHECKS_DIR=$(ECO_BUILD)/checks SIGNOFF_OUT=build/signoff/$(ECO_LEVEL) \
                  USED_SPARES=$(ECO_SPARES) IR_TITLE="make signoff, $(ECO_LEVEL)"
+
+# Mask list of the change against the base: GDS layers and supply nets
+MASKS_DIR     := $(ECO_BUILD)/masks
+MASK_BASE_GDS := $(FINAL_GDS)
+MASK_BASE_DEF := $(FINAL_DIR)/$(DESIGN).def
+MASK_ECO_GDS  := $(ECO_FINAL)/$(DESIGN).gds
+MASK_ECO_DEF  := $(ECO_FINAL)/$(DESIGN).def
 
 # The second make, which runs on the change's folders, leaves these rules out
 ifndef ECO_AT
@@ -507,6 +515,7 @@ check-eco-paths:
 	@! test -f $(ECO_PATHS_DIR)/failed || { cat $(ECO_PATHS_DIR)/failed; exit 1; }
 	scripts/eco_paths.py $(ECO_PATHS_DIR) --base $(DESIGN) --change $(ECO_LEVEL) | tee $(ECO_PATHS_DIR)/paths.rst
 
+include scripts/masks.mk
 endif
 
 clean:
