@@ -272,3 +272,70 @@ metal-only change found five faults.
        scripts with ``SPARE_CELLS = 0``, and the change from release 1.0 is
        shown apart.
      - The run record of release 1.1.
+
+4 Findings on the plan of release 1.2
+=====================================
+
+The plan of release 1.2 makes a metal-only change with the spares of 1.1.
+Reading it against the repository and the sign-off command found five
+faults. Each is fixed in the plan and covered as the table states.
+
+.. list-table:: Findings M1 to M5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The stitch, the chain report, the floorplan check and the scan shift
+       test fail on any spare flop on the chain and take no length, so the
+       stitched flag flop fails them all.
+     - high
+     - Each takes the used spares from the change table as an option that
+       defaults to none, so that a used flop counts in the chain of 4,729
+       and any other spare on the chain still fails.
+     - The change's chain report, ``check-scan``, ``check-layout`` and
+       ``check-spares-used-fault``.
+   * - M2
+     - The read-back gate and the set gates sit on the two tightest paths,
+       far apart, so a flag flop at the wrong end leaves a long wire on one
+       of them.
+     - medium
+     - The flag and its set gates stand in the cluster beside ``v_q``, the
+       read-back and clear gates in the cluster beside ``data_q[2]``, and
+       only registered signals cross.
+     - The touched paths before and after in the run record
+       (``check-eco-paths``).
+   * - M3
+     - The clamp select alone sets the flag in idle cycles and on the flush
+       slots, which read no integrator row.
+     - high
+     - The set is qualified by ``stage_valid[13]`` and ``~slot2[7]``.
+     - The testbench's flush-slot and idle cases, each seen to fail on RTL
+       without its term.
+   * - M4
+     - ``make signoff`` signed off the base level only, and ``--record``
+       compares nothing, so the rebuilt 1.1 was never held to its recorded
+       figures.
+     - high
+     - ``make signoff`` signs off ``biwa_cac`` and then ``biwa_cac_m1``, and
+       the release bar of each level runs on a clean checkout.
+     - Both release bars.
+   * - M5
+     - A chain joint next to a host link flop misses shift hold by more than
+       a spare delay cell mends, since the host receive clock arrives about
+       2 ns after a core leaf.
+     - medium
+     - The flag joins between two flops of one core clock leaf inside the
+       core segment.
+     - Shift hold at the fast corner in the change's sign-off.
+
+The plan's lesser notes were taken in as well. The mask list covers every
+layer but Metal1 to Metal5 and Via1 to Via4, and the supply grid's special
+nets. A set in the same cycle as a write of 1 leaves the bit set. The reset
+and scan enable leaves that the flag joins stay within the fanout limit. The
+base configuration is not included whole, and its shared settings stand in a
+file of their own.

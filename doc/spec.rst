@@ -1481,3 +1481,95 @@ on the changed database, and ``check-spares`` with the used spares taken
 out of its count. A comparison of the changed GDS with the base GDS must
 find no difference on any layer below Metal1 and on the top metals.
 
+
+12.4 Metal revision 1
+---------------------
+
+Release 1.2 is the first metal-only change of base revision 13. It adds the
+sticky integrator saturation flag, ``STATUS.saturated`` (interface
+description, section 7.2), and raises the metal revision to 1. The flag is
+set by ``stage_valid[13] & ~slot2[7] & (v_full[32] != v_full[31])`` in the
+PI unit, held in a flop on the ungated core clock with the reset of the
+STATUS flops, and cleared by a write of 1 to bit 2. The change uses 11 of
+the 561 spares, in two clusters. The flag and its set gates stand in cluster
+26, 20 um from the integrator's clamp logic, and the clear and read-back
+gates in cluster 17, 40 um from ``data_q[2]``. Only the flag's output and
+the clear decode, which comes from registers, cross the 650 um between
+them.
+
+In the base netlist the clamp select of ``v_q`` is the AND of two nets, one
+low on each rail's overflow (``_07613_`` for a positive and ``_07637_`` for
+a negative sum past the rail), and no net carries ``v_full[31]`` itself.
+``stage_valid[13]`` reaches the set gates inverted, through ``net2005``.
+``_21553_`` is the register write decode and ``_05058_`` the STATUS address
+decode, which together clear bits 0 and 1 in 1.1, and ``_05105_`` is bit 2 of
+the register value before the read-back gate ``_26834_``. The table lists
+every spare used, its function, the nets it joins (inputs, then output) and
+the design pins moved to it.
+
+==================  =====================  ===================================  ==============================
+Spare               Function               Nets                                 Design pins moved
+==================  =====================  ===================================  ==============================
+``spare_26_nand0``  overflow               ``_07613_``, ``_07637_`` to          none
+                                           ``eco_overflow``
+``spare_26_or0``    idle cycle or flush    ``slot2[7]``, ``net2005`` to         none
+                    slot                   ``eco_idle``
+``spare_26_inv0``   cantilever step        ``eco_idle`` to ``eco_live``         none
+``spare_26_and0``   set                    ``eco_overflow``, ``eco_live`` to    none
+                                           ``eco_set``
+``spare_26_nor0``   keep the flag          ``eco_saturated_n``, ``eco_clear``   none
+                                           to ``eco_keep``
+``spare_26_mux0``   next state, set wins   S ``eco_set``, A0 ``eco_keep``, A1   none
+                                           ``eco_set`` to ``eco_next``
+``spare_26_flop0``  ``STATUS.saturated``   D ``eco_next``, RESET_B ``net4882``  ``u_param.addr[3]`` SCD, from
+                                           (reset of ``status_discard_q``),     ``addr[5]`` Q to
+                                           SCE ``net6064``, SCD ``addr[5]``     ``eco_saturated``
+                                           Q, to ``eco_saturated`` and
+                                           ``eco_saturated_n``
+``spare_17_nand0``  write of 1 to bit 2    ``_21553_``, ``data_q[2]`` to        none
+                                           ``eco_write2_n``
+``spare_17_inv0``   other address          ``_05058_`` to                       none
+                                           ``eco_other_address``
+``spare_17_nor0``   clear                  ``eco_write2_n``,                    none
+                                           ``eco_other_address`` to
+                                           ``eco_clear``
+``spare_17_mux0``   read-back              S ``_05058_``, A0 ``_05105_``, A1    ``_26834_`` A2, from
+                                           ``eco_saturated`` to                 ``_05105_`` to
+                                           ``eco_status_bit2``                  ``eco_status_bit2``
+==================  =====================  ===================================  ==============================
+
+Metal revision bit 0 moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high`` in
+Metal1 and Metal2, and the tie-low cell's output is left open. The flag
+joins the scan chain between ``u_param.addr[5]`` and ``u_param.addr[3]``,
+two consecutive flops of the parameter table's address register on core
+clock leaf ``clknet_leaf_70_clock_core_tap_3_net``. The flag's own leaf is
+``clknet_leaf_18_clock_core_tap_3_net`` of the same tap. The joint lies 68
+flops from ``scan_in``, far from a lockup latch, a synchronizer and the
+host link, and the chain holds 4,729 flops. Every touched net stays within
+the fanout limit of 8 (``net4882`` 6, ``net6064`` 7, ``_05058_`` 6).
+
+The change is made by ``flow/eco_saturated.tcl`` on the final database of
+release 1.1, which make builds again from the base commit's scripts. The
+script lifts the dont_touch mark of the used spares and their tie nets for
+the edit and sets it again, moves the pins, removes the wires of the 32
+nets whose pins changed (the cluster tie nets that lost a pin among them)
+and routes them again on Metal2 to Metal5 by incremental global and
+detailed routing. It runs no repair, tap, fill or diode insertion, and no
+antenna fault was found. The router added 2,438 um of wire (R22). The set
+path has 1.21 ns of slack at the slow corner (R22), so the condition is not
+registered a cycle earlier.
+
+The change taught the following about this flow.
+
+* The placement's chain walk followed buffers and inverters only, and
+  stopped at the first hold delay cell of the routed database. It now
+  follows the delay cells too, so that the chain report can be written from
+  the changed database.
+* The spares and their tie nets are dont_touch, which the database refuses
+  to edit. The mark must be lifted for the change and set again.
+* The RTL's signals are not all nets of the netlist. The set condition was
+  built from the two overflow nets of the clamp select, found by tracing
+  the fan-in of ``v_q``, and its function rests on the equivalence check.
+* Rerouting the 32 nets took under a second and the whole stage under a
+  minute, against the 6 to 12 minutes that a detailed route of the whole
+  block takes.
