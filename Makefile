@@ -9,7 +9,8 @@ MAC_LANES     ?= 4
 THREADS       ?= 8
 SEED          ?= 1
 
-RTL_FILES     ?= $(sort $(wildcard rtl/*.sv))
+RTL_DIR       ?= rtl
+RTL_FILES     ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_SDC      ?= constraints/func.sdc
 LIMITS        ?= signoff/$(DESIGN).toml
 FLOOR_CHECK   ?= scripts/check_floorplan.py
@@ -432,7 +433,7 @@ signoff-level: gds views check-reset checks
 # stages and checks run on it by a second make with that level's folders.
 ECO_LEVEL     := biwa_cac_m1
 ECO_BUILD     := build/$(ECO_LEVEL)
-ECO_PATCH     := eco/$(ECO_LEVEL).patch
+ECO_PATCHES   := eco/$(ECO_LEVEL)_rtl.patch eco/$(ECO_LEVEL)_bench.patch
 ECO_SPARES    := eco/used_spares.txt
 ECO_SOURCES   := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
 ECO_SRC       := $(ECO_BUILD)/src
@@ -440,11 +441,11 @@ ECO_RESULTS   := $(ECO_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/base
 ECO_FINAL     := $(ECO_BUILD)/final
 ECO_FLOW_MAKE  = $(subst WORK_HOME=$(abspath $(FLOW_WORK)),WORK_HOME=$(abspath $(ECO_BUILD)/flow),$(FLOW_MAKE))
 
-ECO_SRC_KEY   := $(call key_of,$(ECO_PATCH) $(ECO_SOURCES),$(ECO_LEVEL))
+ECO_SRC_KEY   := $(call key_of,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_LEVEL))
 ECO_KEY       := $(call key_of,flow/eco_saturated.tcl $(ECO_SPARES) $(PLACE_FILES) flow/def_to_odb.tcl \
                  flow/stage_report.tcl,$(FINAL_KEY))
 ECO_MAKE       = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_KEY=$(ECO_KEY) FINAL_AFTER= ECO_AT=1 \
-                 RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" LIMITS=signoff/$(ECO_LEVEL).toml \
+                 RTL_DIR=$(ECO_SRC)/rtl LIMITS=signoff/$(ECO_LEVEL).toml \
                  CHECKS_DIR=$(ECO_BUILD)/checks SIGNOFF_OUT=build/signoff/$(ECO_LEVEL) \
                  USED_SPARES=$(ECO_SPARES) IR_TITLE="make signoff, $(ECO_LEVEL)"
 
@@ -471,7 +472,7 @@ eco-synth: eco-src
 $(ECO_SRC)/key: $(call stale,$(ECO_SRC_KEY),$(ECO_SRC)/key)
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb design.json $(ECO_SRC)/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch);)
 	sed -i -E 's#"(rtl|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
 	echo $(ECO_SRC_KEY) > $@
 
