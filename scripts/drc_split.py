@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
 # drc_split.py
-# Kit's extra front-end DRC rules, run in groups side by side
+# Kit's extra DRC rules (front end, latch-up, back end), run in groups side by side
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -22,10 +23,11 @@ REPORT = "markers.lyrdb"
 # ----------------------------------------------------------------------------
 
 # Each group holds rule families of the design manual, named by their
-# section and matched on the rule name up to its first dot, or single rules.
-# A single rule goes to its own group before its family's, so the rules that
-# were slowest on windows of the die stand alone.
-GROUPS = [
+# section and matched on the rule name up to its first dot, or single rules,
+# or rule names with * for any part of a name. A single rule goes to its own
+# group before its family's, so the rules that were slowest on windows of the
+# die stand alone. The groups fall into the three parts of the extra rules.
+FRONT = [
     ("nwell_e",   "5.1",         ["NW.e"]),
     ("wells",     "5.1 to 5.3",  ["NW", "PWB", "NBL", "NBLB"]),
     ("activ_c",   "5.5",         ["Act.c"]),
@@ -42,6 +44,27 @@ GROUPS = [
     ("edge",      "6.9 to 6.11, 9.1", ["Pad", "Padc", "Seal", "MIM", "LBE"]),
 ]
 
+# The latch-up rules, as the sign-off command cut them for its own runs
+LATCHUP = [
+    ("lu_a",      "7.2",         ["LU.a"]),
+    ("lu_c",      "7.2",         ["LU.c", "LU.c1"]),
+    ("lu_d",      "7.2",         ["LU.d"]),
+    ("lu_d1",     "7.2",         ["LU.d1"]),
+]
+
+# The metal, via, metal filler and slit rules, the ones that a metal-only
+# change can break
+BACK = [
+    ("metal",     "5.16, 5.17",  ["M1", "M2", "M3", "M4", "M5"]),
+    ("via",       "5.19, 5.20",  ["V1", "V2", "V3", "V4"]),
+    ("mfiller",   "5.18, 5.23, 5.26", ["M1Fil", "M2Fil", "M3Fil", "M4Fil", "M5Fil", "TM1Fil", "TM2Fil"]),
+    ("slit_low",  "7.3",         ["Slt.*.M1", "Slt.h1", "Slt.*.M2", "Slt.*.M3"]),
+    ("slit_high", "7.3",         ["Slt"]),
+]
+
+PARTS = {"front": FRONT, "latchup": LATCHUP, "back": BACK}
+GROUPS = FRONT + LATCHUP + BACK
+
 
 def family(rule):
     return rule.split(".")[0].split("_")[0]
@@ -49,7 +72,7 @@ def family(rule):
 
 def group_of(rule):
     for name, _, members in GROUPS:
-        if rule in members:
+        if rule in members or any("*" in member and fnmatch.fnmatchcase(rule, member) for member in members):
             return name
     for name, _, members in GROUPS:
         if family(rule) in members:
@@ -163,15 +186,29 @@ def kit_deck(args):
 # Modes
 # ----------------------------------------------------------------------------
 
+def part_of(group):
+    return next(part for part, groups in PARTS.items() if group in [name for name, _, _ in groups])
+
+
+def chosen_groups(args):
+    parts = args.part.split(",") if args.part != "all" else list(PARTS)
+    unknown = set(parts) - set(PARTS)
+    if unknown:
+        sys.exit(f"drc_split: FAIL, no part {' '.join(sorted(unknown))}")
+    return [name for part in parts for name, _, _ in PARTS[part]]
+
+
 def show_groups(args):
     deck = read_deck(kit_deck(args))
     left = []
     for block in deck[2]:
         left += [rule for rule in block["rules"] if group_of(rule) is None]
-    print(f"{'Group':10s} {'Sections':18s} {'Derived':>7s}  Rules")
+    print(f"{'Group':10s} {'Part':8s} {'Sections':18s} {'Derived':>7s}  Rules")
     for name, sections, _ in GROUPS:
+        if name not in chosen_groups(args):
+            continue
         _, rules, derived = group_deck(deck, name)
-        print(f"{name:10s} {sections:18s} {derived:7d}  {len(rules)}: {' '.join(rules)}")
+        print(f"{name:10s} {part_of(name):8s} {sections:18s} {derived:7d}  {len(rules)}: {' '.join(rules)}")
     print(f"outside the groups: {len(left)}: {' '.join(left)}")
 
 
@@ -210,7 +247,7 @@ def start(args):
     if not gds.is_file():
         sys.exit(f"drc_split: FAIL, no GDS at {gds}")
     deck = read_deck(kit_deck(args))
-    names = args.only.split(",") if args.only else [name for name, _, _ in GROUPS]
+    names = args.only.split(",") if args.only else chosen_groups(args)
     unknown = set(names) - {name for name, _, _ in GROUPS}
     if unknown:
         sys.exit(f"drc_split: FAIL, no group {' '.join(sorted(unknown))}")
@@ -229,17 +266,19 @@ def start(args):
         (folder / "rules.txt").write_text("\n".join(rules) + "\n")
         (folder / "threads").write_text(f"{per_group}\n")
     (out / "plan").write_text(f"gds {gds}\nbudget {args.threads}\nper_group {per_group}\n"
-                              f"mode {args.mode}\ngroups {' '.join(names)}\n")
+                              f"mode {args.mode}\ntimeout {args.timeout or 'none'}\ngroups {' '.join(names)}\n")
 
     command = [sys.executable, os.path.abspath(__file__), "queue", str(out), str(gds),
                "--threads", str(args.threads), "--mode", args.mode, "--topcell", args.topcell]
+    if args.timeout:
+        command += ["--timeout", str(args.timeout)]
     if args.no_recommended:
         command.append("--no-recommended")
     with open(out / "queue.log", "a") as log:
         queue = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
     (out / "queue.pid").write_text(f"{queue.pid}\n")
     print(f"drc_split: {len(names)} groups in {out}, {per_group} threads each, at most {args.threads} in all, "
-          f"queue pid {queue.pid}")
+          f"{f'at most {args.timeout} min each' if args.timeout else 'no time limit'}, queue pid {queue.pid}")
 
 
 def queue(args):
@@ -256,7 +295,9 @@ def queue(args):
     while waiting or running:
         for name, process in list(running.items()):
             if process.poll() is not None:
-                print(f"{stamp()} {name} exited {process.returncode}", flush=True)
+                code = out / name / "rc"
+                print(f"{stamp()} {name} exited, KLayout "
+                      f"{'exit ' + code.read_text().strip() if code.is_file() else 'left no exit code'}", flush=True)
                 del running[name]
         while waiting and len(running) < slots:
             name = waiting.pop(0)
@@ -265,8 +306,10 @@ def queue(args):
                        f"-rd log={folder / 'deck.log'} -rd topcell={args.topcell} "
                        f"-rd threads={per_group} -rd run_mode={args.mode} "
                        f"-rd no_recommended={'true' if args.no_recommended else 'false'}")
+            # timeout ends KLayout with exit 124 after the group's time
+            limit = f"timeout --kill-after=60 {args.timeout * 60} " if args.timeout else ""
             shell = (f"date -u +%FT%TZ > start; echo $$ > pid; "
-                     f"env time -v -o time.txt {klayout} > run.log 2>&1; "
+                     f"env time -v -o time.txt {limit}{klayout} > run.log 2>&1; "
                      f"echo $? > rc; date -u +%FT%TZ > end")
             running[name] = subprocess.Popen(["bash", "-c", shell], cwd=folder, start_new_session=True)
             print(f"{stamp()} {name} started, pid {running[name].pid}", flush=True)
@@ -350,12 +393,14 @@ def summary(args):
     if not folders:
         sys.exit(f"drc_split: FAIL, no group folder in {out}")
     now = datetime.now(timezone.utc)
+    plan = dict(line.split(" ", 1) for line in (out / "plan").read_text().splitlines()) if (out / "plan").is_file() else {}
+    limit = int(plan["timeout"]) if plan.get("timeout", "none").isdigit() else None
     broken = False
     unfinished = []
     unreadable = []
     found = {}
 
-    print(f"{'Group':10s} {'State':22s} {'Time':>9s} {'Memory':>14s} {'Rules':>5s} {'Markers':>8s}")
+    print(f"{'Group':10s} {'Part':8s} {'State':22s} {'Time':>9s} {'Memory':>14s} {'Rules':>5s} {'Markers':>8s}")
     for folder in folders:
         name = folder.name
         rules = (folder / "rules.txt").read_text().split()
@@ -367,13 +412,15 @@ def summary(args):
         if begun is None:
             state, seconds = "not started", 0
         elif code is None:
-            state = "running" if alive(folder) else "stopped, no end"
+            state = "running" if alive(folder) else "failed, no end"
             seconds = ((now if alive(folder) else datetime.fromtimestamp(
                 (folder / "run.log").stat().st_mtime, timezone.utc)) - begun).total_seconds()
+        elif code == "124" or code == "137" and limit and (ended - begun).total_seconds() >= limit * 60:
+            state, seconds = f"timed out, exit {code}", (ended - begun).total_seconds()
         elif code != "0":
-            state, seconds = f"stopped, exit {code}", (ended - begun).total_seconds()
+            state, seconds = f"failed, exit {code}", (ended - begun).total_seconds()
         elif "completed in" not in log:
-            state, seconds = "exit 0, no end in log", (ended - begun).total_seconds()
+            state, seconds = "failed, exit 0, no end", (ended - begun).total_seconds()
         else:
             state, seconds = "ended", (ended - begun).total_seconds()
 
@@ -391,7 +438,8 @@ def summary(args):
             broken = True
             print(f"drc_split: {report}: {error}", file=sys.stderr)
 
-        print(f"{name:10s} {state:22s} {duration(seconds):>9s} {peak_memory(folder):>14s} "
+        part = part_of(name) if name in order else "-"
+        print(f"{name:10s} {part:8s} {state:22s} {duration(seconds):>9s} {peak_memory(folder):>14s} "
               f"{len(rules):5d} {total if state == 'ended' else '-':>8}")
         if state != "ended":
             unfinished.append((name, state, seconds, "the queue" if begun is None else busy_with(folder)))
@@ -419,8 +467,10 @@ def summary(args):
         print("Markers by rule, in the groups that ended:")
         for rule, count in sorted(found.items()):
             print(f"  {rule:20s} {count}")
-    else:
+    elif ended:
         print("No marker in the groups that ended.")
+    else:
+        print("No group ended, so no rule has a verdict.")
     for name in unreadable:
         print(f"NO DATABASE {name}: no readable {REPORT}, so its rules have no verdict")
     for name, state, seconds, step in unfinished:
@@ -436,13 +486,15 @@ def summary(args):
 # ----------------------------------------------------------------------------
 
 parser = argparse.ArgumentParser(
-    description="Run the kit's extra front-end DRC rules in groups, each in its own folder, and summarize them.",
+    description="Run the kit's extra DRC rules (front end, latch-up and back end) in groups, each in its own "
+                "folder, and summarize them.",
     epilog="summary exits 0 when every group ended with no marker, 1 when every group ended and markers "
            "were found, and 2 when a group has not ended or its folder holds no readable marker database.")
 parser.add_argument("--deck", help="the kit's maximal deck, by default the one under $PDK_ROOT")
 modes = parser.add_subparsers(dest="mode_name", required=True)
 
 listing = modes.add_parser("groups", help="list the groups, their rules and derived layers")
+listing.add_argument("--part", default="all", help="comma-separated parts: front, latchup, back, or all")
 listing.set_defaults(run=show_groups)
 
 clip = modes.add_parser("window", help="cut a window from a GDS")
@@ -462,9 +514,13 @@ for mode, action in (("start", start), ("queue", queue)):
     launch.add_argument("--mode", choices=["deep", "flat"], default="deep")
     launch.add_argument("--topcell", default="biwa_cac")
     launch.add_argument("--no-recommended", action="store_true")
+    launch.add_argument("--timeout", type=int, help="minutes after which a group is ended and counted as timed out")
     if mode == "start":
         launch.add_argument("--per-group", type=int, help="threads of each group, by default the budget shared")
-        launch.add_argument("--only", help="comma-separated groups")
+        launch.add_argument("--part", default="front",
+                            help="comma-separated parts of the extra rules: front, latchup, back, or all "
+                                 "(default front)")
+        launch.add_argument("--only", help="comma-separated groups, in place of --part")
     launch.set_defaults(run=action)
 
 report = modes.add_parser("summary", help="state, time, memory and markers by rule of every group")
