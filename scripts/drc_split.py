@@ -335,8 +335,10 @@ def alive(folder):
 
 
 def markers(path):
+    """{rule: markers}, and {rule: {cell: markers}} for the markers in cells below the top cell"""
     root = ET.parse(path).getroot()
-    counts = {}
+    top = root.findtext("top-cell")
+    counts, below = {}, {}
     for category in root.iter("category"):
         name = category.findtext("name")
         if name:
@@ -347,7 +349,11 @@ def markers(path):
     for item in items.findall("item"):
         name = (item.findtext("category") or "").strip("'")
         counts[name] = counts.get(name, 0) + 1
-    return counts
+        cell = item.findtext("cell") or top
+        if cell != top:
+            below.setdefault(name, {})
+            below[name][cell] = below[name].get(cell, 0) + 1
+    return counts, below
 
 
 def duration(seconds):
@@ -399,6 +405,7 @@ def summary(args):
     unfinished = []
     unreadable = []
     found = {}
+    inside = {}
 
     print(f"{'Group':10s} {'Part':8s} {'State':22s} {'Time':>9s} {'Memory':>14s} {'Rules':>5s} {'Markers':>8s}")
     for folder in folders:
@@ -428,7 +435,7 @@ def summary(args):
         # counts of a group that has not ended are never read as clean
         report = folder / REPORT
         try:
-            counts = markers(report)
+            counts, below = markers(report)
             total = sum(counts.values())
         except FileNotFoundError:
             counts, total = None, "none"
@@ -456,6 +463,8 @@ def summary(args):
             for rule, count in counts.items():
                 if count:
                     found[rule] = found.get(rule, 0) + count
+            for rule, cells in below.items():
+                inside.setdefault(rule, {}).update(cells)
 
     print()
     ended = len(folders) - len(unfinished)
@@ -466,7 +475,10 @@ def summary(args):
     if found:
         print("Markers by rule, in the groups that ended:")
         for rule, count in sorted(found.items()):
-            print(f"  {rule:20s} {count}")
+            cells = inside.get(rule, {})
+            where = (f"  ({sum(cells.values())} of them in {len(cells)} {'cell' if len(cells) == 1 else 'cells'} below the top, once for each cell "
+                     f"however often it is placed)" if cells else "")
+            print(f"  {rule:20s} {count}{where}")
     elif ended:
         print("No marker in the groups that ended.")
     else:
