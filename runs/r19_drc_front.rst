@@ -50,8 +50,10 @@ Pad.kR   144     recommended: TopVia2 under the passivation opening
 Both are recommended rules inside or between the kit's bond pad and I/O
 cells as the platform places them, the same rules that the window probes of
 R12 and R16 found. Those probes counted 13,248 Pad.kR markers over 28
-overlapping windows with the whole deck, against 144 here on the whole die;
-the difference was not studied. No well, Activ, GatPoly, implant, contact,
+overlapping windows with the whole deck, against 144 here on the whole die.
+R22 found the cause: this run's deep mode counts the 144 TopVia2 of the one
+bond pad cell once, and the probes' flat mode counts them at each of its 92
+placements (144 x 92 = 13,248). No well, Activ, GatPoly, implant, contact,
 filler, device or seal ring rule has a marker, so the GatPoly filler fix of
 R11 (GFil.c) now has a verdict on the whole die.
 
@@ -60,5 +62,5 @@ The slowest groups were the contact rules (Cnt.f first among them, 25 min,
 starts ran it in flat mode in one process, where the Activ and contact steps
 grow two to five times with the area, or ran the whole deck, which derives
 every layer before its first rule. The other parts of the extra rules
-(latch-up, which ended clean in R10, and the four back-end parts, which
-ended with no counted marker in R10 and R11) were not run again on this GDS.
+(the four latch-up parts, which ended clean in R10, and the back-end part,
+which ended with no counted marker in R10 and R11) were not run again on this GDS.
