@@ -149,14 +149,15 @@ recommended rules on and a limit of 240 min a group::
     scripts/drc_split.py summary lb11
 
 The queue started at 10:50:33 UTC. The five back-end groups had all ended
-by 10:56:03, and three of the four latch-up groups by 11:12:08. The summary
-is listed below, as read at 11:47 UTC.
+by 10:56:03, three of the four latch-up groups by 11:12:08, and the last,
+lu_c, at 12:38:08, 1 h 47 min 35 s after the start. Every group ended, so
+every rule has a verdict. The summary is listed below.
 
 ==========  ========  ===============  =======  ======  =====  =======
 Group       Part      State            Time     Memory  Rules  Markers
 ==========  ========  ===============  =======  ======  =====  =======
 lu_a        latch-up  ended            21:33    2.9 GB  1      0
-lu_c        latch-up  running          56:09+   2.0 GB  2      \-
+lu_c        latch-up  ended            1:47:33  3.9 GB  2      0
 lu_d        latch-up  ended            15:13    5.6 GB  1      0
 lu_d1       latch-up  ended            14:18    2.6 GB  1      0
 metal       back end  ended            2:38     2.1 GB  15     0
@@ -166,24 +167,30 @@ slit_low    back end  ended            0:53     1.3 GB  18     0
 slit_high   back end  ended            0:26     0.7 GB  26     0
 ==========  ========  ===============  =======  ======  =====  =======
 
-Every back-end rule has a verdict on the 1.1 GDS, the first since R11's
-earlier layout, and none has a marker; the five groups took 5 min 19 s
-together. A rule with no marker in deep mode has none in flat mode either
-(section 1). The slowest steps were M1.c1 (61 s), LU.a (17 min), the
+The summary exits 0: no latch-up or back-end rule has a marker on the 1.1
+GDS. These are the first verdicts of these parts since R10 and R11, on an
+earlier layout. The five back-end groups took 5 min 19 s together. A rule
+with no marker in deep mode has none in flat mode either (section 1). The slowest steps were M1.c1 (61 s), LU.a (17 min), the
 derived layer size_Cont of LU.d (12 min) and LU.d1 (12 min).
 
-The group lu_c (LU.c and LU.c1) had not ended. After 3 min it began to
-derive Abut_PWell_Tie_NAct, the n+ Activ that touches an abutted substrate
-tie (``NAct.ext_interacting(Abut_PWell_Tie)``), and it was still on that
-step 53 min later, at 2.0 GB. In R10 the sign-off command's LU.c part,
-flat, was its longest, and the latch-up parts took 2 h 29 min. Two more
-runs of lu_c alone were started at 11:38 UTC to see whether flat mode or
-three threads end it sooner, each with a limit of 240 min::
+The group lu_c (LU.c and LU.c1) held the run for 1 h 38 min of its
+1 h 48 min in one step: the derived layer Abut_PWell_Tie_NAct, the n+ Activ
+that touches an abutted substrate tie (``NAct.ext_interacting(Abut_PWell_Tie)``),
+at 2.0 GB. LU.c and LU.c1 themselves took 5 min and 2 min. In R10 the
+sign-off command's LU.c part, flat, was its longest, and the latch-up parts
+took 2 h 29 min. Two more runs of lu_c alone, each with a limit of 240 min,
+were started at 11:38 UTC to see whether flat mode or three threads end it
+sooner::
 
     scripts/drc_split.py start final11.gds luc_flat --only lu_c --mode flat --threads 1 --per-group 1 --timeout 240
     scripts/drc_split.py start final11.gds luc_deep3 --only lu_c --threads 3 --per-group 3 --timeout 240
 
-Their outcome, and that of lu_c in the queue above, is to be filled in.
+With three threads lu_c ended clean after 1 h 57 min, 10 min later than
+with one. The flat run spent 1 h 51 min on the same derived layer, at
+7.3 GB, and was stopped by hand at 2 h 1 min, at 7.9 GB, before LU.c; the summary
+reports it as failed (exit 1) and counts none of its rules. Deep mode with
+one thread is therefore kept for lu_c, and the latch-up part needs about
+1 h 50 min of a 1.2 run, whatever the other groups take beside it.
 
 4. Release 1.2
 ==============
@@ -214,7 +221,7 @@ contact     front     25:18       0
 device      front     3:14        0
 edge        front     2:39        316
 lu_a        latch-up  21:33       0
-lu_c        latch-up  not ended   \-
+lu_c        latch-up  1:47:33     0
 lu_d        latch-up  15:13       0
 lu_d1       latch-up  14:18       0
 metal       back end  2:38        0
