@@ -23,10 +23,20 @@ PADS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
 # ----------------------------------------------------------------------------
 
 
-def sources(config):
+def power_sources(config):
+    """power.sources of a configuration and the files it includes, paths from the project root."""
     with open(config, "rb") as stream:
-        power = tomllib.load(stream).get("power", {})
-    found = {net: power.get("sources", {}).get(net, []) for net in PADS}
+        settings = tomllib.load(stream)
+    found = dict(settings.get("power", {}).get("sources", {}))
+    included = settings.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        found.update(power_sources(name))
+    return found
+
+
+def sources(config):
+    power_points = power_sources(config)
+    found = {net: power_points.get(net, []) for net in PADS}
     for net, points in found.items():
         if not points:
             sys.exit(f"pad_currents: FAIL, {config} lists no power.sources for {net}")
