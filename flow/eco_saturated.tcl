@@ -214,15 +214,18 @@ join_pin $readback_gate A2 $status_bit2
 set revision_low  {u_core.u_config_regs.u_metal_revision.g_bit\[0\].u_low}
 set revision_high {u_core.u_config_regs.u_metal_revision.g_bit\[0\].u_high}
 set revision_net  [pin_net $revision_low L_LO]
-set open_high     [[[inst_of $revision_high] findITerm L_HI] getNet]
-release [inst_of $revision_low]
-release $revision_net
-[[inst_of $revision_low] findITerm L_LO] disconnect
-join_pin $revision_high L_HI $revision_net
-if {$open_high ne "NULL" && [llength [$open_high getITerms]] == 0} {
-    odb::dbNet_destroy $open_high
-    set ::touched [lsearch -all -inline -not -exact $::touched $open_high]
+set open_net      [[[inst_of $revision_high] findITerm L_HI] getNet]
+
+# The tie-low cell takes over the open net of the tie-high cell, so that
+# both cells stay connected as in the base
+if {$open_net eq "NULL"} {
+    set open_net [new_net eco_revision0_open]
 }
+release [inst_of $revision_high]
+release $open_net
+[[inst_of $revision_high] findITerm L_HI] disconnect
+join_pin $revision_high L_HI $revision_net
+join_pin $revision_low L_LO $open_net
 
 foreach object $::held {
     $object setDoNotTouch 1
