@@ -1543,9 +1543,9 @@ Metal1 and Metal2, and the tie-low cell's output is left open. The flag
 joins the scan chain between ``u_param.addr[5]`` and ``u_param.addr[3]``,
 two consecutive flops of the parameter table's address register on core
 clock leaf ``clknet_leaf_70_clock_core_tap_3_net``. The flag's own leaf is
-``clknet_leaf_18_clock_core_tap_3_net`` of the same tap. The joint lies 68
-flops from ``scan_in``, far from a lockup latch, a synchronizer and the
-host link, and the chain holds 4,729 flops. Every touched net stays within
+``clknet_leaf_18_clock_core_tap_3_net`` of the same tap. The joint lies inside
+the core segment, away from its ends, the lockup latches, the synchronizers
+and the host link, and the chain holds 4,729 flops. Every touched net stays within
 the fanout limit of 8 (``net4882`` 6, ``net6064`` 7, ``_05058_`` 6).
 
 The change is made by ``flow/eco_saturated.tcl`` on the final database of
@@ -1573,3 +1573,11 @@ The change taught the following about this flow.
 * Rerouting the 32 nets took under a second and the whole stage under a
   minute, against the 6 to 12 minutes that a detailed route of the whole
   block takes.
+
+The picture shows the GDS of metal revision 1 from run R22, drawn by
+``scripts/gds_picture.py`` (``make eco-at-layout-picture``), with the spare
+clusters in red and the 11 used spares in blue, in cluster 26 above the
+centre and cluster 17 to its right.
+
+.. image:: biwa_cac_m1_layout.png
+   :width: 100%

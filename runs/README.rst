@@ -31,6 +31,9 @@ R18   2026-12-23   3e77813     SIGNOFF PASS     +0.121    0.000      +0.132     
 R19   2026-12-23   3e77813     extra DRC, FEOL  n/a       n/a        n/a        n/a       316    n/a              ``r19_drc_front.rst``
 R20   2026-12-23   560759c     SIGNOFF PASS     +0.121    0.000      +0.132     0         0      56.9% of core    ``r20_release.rst``
 R21   2026-12-23   29d57ac     SIGNOFF PASS     n/a       n/a        n/a        0         0      n/a              ``r21_rebuild_1p0.rst``
+R22   2026-12-23   4983403     change checks    +0.404    0.000      +0.119     n/a       0      56.9% of core    ``r22_metal_revision.rst``
+R23   2026-12-23   ae949a2     extra DRC, 1.1   n/a       n/a        n/a        n/a       0      n/a              ``r23_drc_extra.rst``
+R24   2026-12-23   d2c6fbf     1.1 PASS, 1.2    +0.121    0.000      +0.132     0         0      56.9% of core    ``r24_release.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -62,6 +65,16 @@ and every figure equals R18's. R21 rebuilt release 1.0 from 29d57ac with
 ``make signoff`` (SIGNOFF PASS, figures equal to R16's); it ran only the
 sign-off command's checks and the IR map, so its row gives no flow slack or
 utilization.
+
+R22 built metal revision 1 (``biwa_cac_m1``) on R20's final database in the
+working tree and ran its checks one by one; its slack is the sign-off
+command's, and its DRC count the mask list's disallowed changes. R23 ran
+the latch-up and back-end parts of the extra DRC rules on the release 1.1
+GDS and found why R19 and the window probes counted Pad.kR differently; the
+1.2 GDS was not run. R24 is the release run of 1.2 from a clean checkout:
+the base level passed sign-off and its release bar with every recorded
+figure equal to 1.1's, and the change's level had not ended when the
+session closed (see its record).
 
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no

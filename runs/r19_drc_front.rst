@@ -51,7 +51,7 @@ Both are recommended rules inside or between the kit's bond pad and I/O
 cells as the platform places them, the same rules that the window probes of
 R12 and R16 found. Those probes counted 13,248 Pad.kR markers over 28
 overlapping windows with the whole deck, against 144 here on the whole die.
-R22 found the cause: this run's deep mode counts the 144 TopVia2 of the one
+R23 found the cause: this run's deep mode counts the 144 TopVia2 of the one
 bond pad cell once, and the probes' flat mode counts them at each of its 92
 placements (144 x 92 = 13,248). No well, Activ, GatPoly, implant, contact,
 filler, device or seal ring rule has a marker, so the GatPoly filler fix of

@@ -1,11 +1,11 @@
 ===========================================
-R22: extra DRC rules on the release 1.2 GDS
+R23: extra DRC rules on the release 1.2 GDS
 ===========================================
 
-**Draft.** The release 1.2 GDS has not been run yet. Sections 1 to 3 are
-done; the figures of section 4 are to be filled in.
+The release 1.2 GDS was not run. Sections 1 to 3 were run on the release 1.1
+GDS. Section 4 gives what is missing and why.
 
-Run R22 checks all of the kit's extra DRC rules (the maximal deck's front-end,
+Run R23 was to check all of the kit's extra DRC rules (the maximal deck's front-end,
 latch-up and back-end parts) on the final GDS of release 1.2, a metal-only
 change, outside sign-off, in groups side by side as R19 ran the front-end
 part. Before it, this record settles why R19 and the window probes counted
@@ -195,18 +195,18 @@ one thread is therefore kept for lu_c, and the latch-up part needs about
 4. Release 1.2
 ==============
 
-To be filled in when the 1.2 GDS is given: its path and SHA-256, then all
-three parts on it, with the 1.1 figures beside them.
+The extra rules were not run on the release 1.2 GDS. The start of the 21
+shorter groups on a copy of the change's development GDS failed on a wrong
+argument, and with the latch-up group lu_c at about 1 h 50 min there was no
+time left in the session to run the 22 groups to an end. No group of the
+extra rules has a verdict on 1.2. The metal that changed is judged by the
+sign-off command's main rules, density rules included, in the release run,
+and by nothing beyond them. The table gives the 1.1 figures that a 1.2 run
+is compared with.
 
-* Front end, 13 groups: R19's command with the 1.2 GDS. 1.1: every group
-  ended in 29 min 15 s with six at a time; Pad.d1R 172 and Pad.kR 144
-  (one bond pad cell, 13,248 over its 92 placements), no other marker.
-* Latch-up, four groups, and back end, five groups: the command of section
-  3 with the 1.2 GDS. 1.1: section 3.
-
-==========  ========  ==========  ===========  ==========  ===========
-Group       Part      1.1 time    1.1 markers  1.2 time    1.2 markers
-==========  ========  ==========  ===========  ==========  ===========
+==========  ========  ==========  ===========
+Group       Part      1.1 time    1.1 markers
+==========  ========  ==========  ===========
 nwell_e     front     1:15        0
 wells       front     4:55        0
 activ_c     front     0:17        0
@@ -229,7 +229,7 @@ via         back end  1:07        0
 mfiller     back end  0:15        0
 slit_low    back end  0:53        0
 slit_high   back end  0:26        0
-==========  ========  ==========  ===========  ==========  ===========
+==========  ========  ==========  ===========
 
 The 1.1 markers of edge are Pad.d1R 172 and Pad.kR 144. The front-end
 times are R19's, with six groups at a time; the others are section 3's,
