@@ -249,7 +249,6 @@ set_thread_count $::env(NUM_CORES)
 detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -or_seed 1 -verbose 1
 
-check_antennas -report_file $out/antenna.rpt
 set antenna_nets [check_antennas -report_file $out/antenna.rpt]
 if {$antenna_nets > 0} {
     utl::error FLW 976 "$antenna_nets nets break the antenna rule after the change"
