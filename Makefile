@@ -420,7 +420,8 @@ signoff-level: gds views check-reset checks
 	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
 	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map.png \
 	    --title "$(IR_TITLE)"
-	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def | tee $(BUILD)/ir_hotspots.txt
+	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def > $(BUILD)/ir_hotspots.txt; \
+	    status=$$?; cat $(BUILD)/ir_hotspots.txt; exit $$status
 	$(MAKE) --no-print-directory check-em
 
 # ----------------------------------------------------------------------------
@@ -514,7 +515,35 @@ check-eco-paths:
 	    ($(call eco_paths,$(level),$(if $(filter $(DESIGN),$(level)),$(FINAL_DIR),$(ECO_FINAL))/$(DESIGN).odb,$(corner),$(mode)) \
 	    || echo $(level)_$(mode)_$(corner) >> $(ECO_PATHS_DIR)/failed) &)) wait;)
 	@! test -f $(ECO_PATHS_DIR)/failed || { cat $(ECO_PATHS_DIR)/failed; exit 1; }
-	scripts/eco_paths.py $(ECO_PATHS_DIR) --base $(DESIGN) --change $(ECO_LEVEL) | tee $(ECO_PATHS_DIR)/paths.rst
+	scripts/eco_paths.py $(ECO_PATHS_DIR) --base $(DESIGN) --change $(ECO_LEVEL) > $(ECO_PATHS_DIR)/paths.rst; \
+	    status=$$?; cat $(ECO_PATHS_DIR)/paths.rst; exit $$status
+
+# The table script fails on a touched path that misses after the change, on
+# an unreadable line and on a missing corner. Its input here is a made-up set
+# of slack files, one path at every corner and mode of two levels, so it
+# needs no layout.
+ECO_PATHS_FAULT := $(BUILD)/checks/eco_paths_fault
+eco_paths_case   = for level in before after; do for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    printf 'joint\t%s\t%s\tmax\t1.000\ta\tb\njoint\t%s\t%s\tmin\t0.100\ta\tb\n' \
+	        $$mode $$corner $$mode $$corner > $(1)/$${level}_$${mode}_$${corner}.tsv; done; done; done
+
+.PHONY: check-eco-paths-fault
+check-eco-paths-fault:
+	rm -rf $(ECO_PATHS_FAULT)
+	mkdir -p $(ECO_PATHS_FAULT)/good $(ECO_PATHS_FAULT)/late $(ECO_PATHS_FAULT)/cut $(ECO_PATHS_FAULT)/gone
+	$(foreach case,good late cut gone,$(call eco_paths_case,$(ECO_PATHS_FAULT)/$(case));)
+	sed -i 's/\tmin\t0.100/\tmin\t-0.010/' $(ECO_PATHS_FAULT)/late/after_shift_fast_1p32V_m40C.tsv
+	sed -i '2s/\tb$$//' $(ECO_PATHS_FAULT)/cut/after_func_typ_1p20V_25C.tsv
+	rm $(ECO_PATHS_FAULT)/gone/before_func_slow_1p08V_125C.tsv
+	scripts/eco_paths.py $(ECO_PATHS_FAULT)/good --base before --change after > $(ECO_PATHS_FAULT)/good.txt
+	grep -Eq "^joint +shift +fast +\+1\.000 +\+0\.100 +\+1\.000 +\+0\.100$$" $(ECO_PATHS_FAULT)/good.txt
+	grep -q "^eco_paths: PASS, 1 paths, 6 rows$$" $(ECO_PATHS_FAULT)/good.txt
+	$(foreach case,late cut gone,! scripts/eco_paths.py $(ECO_PATHS_FAULT)/$(case) --base before --change after \
+	    > $(ECO_PATHS_FAULT)/$(case).txt 2>&1;)
+	grep -q "^eco_paths: joint misses by -0.010 ns (shift, fast_1p32V_m40C)$$" $(ECO_PATHS_FAULT)/late.txt
+	grep -q "^eco_paths: FAIL, unreadable line in .*after_func_typ_1p20V_25C.tsv" $(ECO_PATHS_FAULT)/cut.txt
+	grep -q "^eco_paths: FAIL, cannot read .*before_func_slow_1p08V_125C.tsv" $(ECO_PATHS_FAULT)/gone.txt
+	@echo "check-eco-paths-fault: PASS, the table script failed on a late path, a cut line and a missing corner"
 
 include scripts/masks.mk
 endif

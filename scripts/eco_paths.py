@@ -65,7 +65,7 @@ def main():
                         faults.append(f"{label} misses by {value:.3f} ns ({mode}, {corner})")
                 rows.append([label, mode, corner.split("_")[0]] + [shown(value) for value in values])
 
-    print(table(["Path", "Mode", "Corner", "Setup before", "Hold before", "Setup after", "Hold after"], rows))
+    print("\n".join(table(["Path", "Mode", "Corner", "Setup before", "Hold before", "Setup after", "Hold after"], rows)))
     for fault in faults:
         print(f"eco_paths: {fault}")
     print(f"eco_paths: {'FAIL' if faults else 'PASS'}, {len(labels)} paths, {len(rows)} rows")
