@@ -298,7 +298,7 @@ faults. Each is fixed in the plan and covered as the table states.
        defaults to none, so that a used flop counts in the chain of 4,729
        and any other spare on the chain still fails.
      - The change's chain report, ``check-scan``, ``check-layout`` and
-       ``check-spares-used-fault``.
+       ``check-spares-used-fault`` (R22, R25: 4,729 of 4,729 flops).
    * - M2
      - The read-back gate and the set gates sit on the two tightest paths,
        far apart, so a flag flop at the wrong end leaves a long wire on one
@@ -308,7 +308,8 @@ faults. Each is fixed in the plan and covered as the table states.
        read-back and clear gates in the cluster beside ``data_q[2]``, and
        only registered signals cross.
      - The touched paths before and after in the run record
-       (``check-eco-paths``).
+       (``check-eco-paths``, R25: set +0.952 ns, read-back +4.599 ns at the
+       slow corner).
    * - M3
      - The clamp select alone sets the flag in idle cycles and on the flush
        slots, which read no integrator row.
@@ -323,7 +324,7 @@ faults. Each is fixed in the plan and covered as the table states.
      - high
      - ``make signoff`` signs off ``biwa_cac`` and then ``biwa_cac_m1``, and
        the release bar of each level runs on a clean checkout.
-     - Both release bars.
+     - Both release bars (R25 build, and a second clean checkout in R27).
    * - M5
      - A chain joint next to a host link flop misses shift hold by more than
        a spare delay cell mends, since the host receive clock arrives about
@@ -331,7 +332,8 @@ faults. Each is fixed in the plan and covered as the table states.
      - medium
      - The flag joins between two flops of one core clock leaf inside the
        core segment.
-     - Shift hold at the fast corner in the change's sign-off.
+     - Shift hold at the fast corner in the change's sign-off (R25: the
+       joints into and out of the flag +0.323 and +0.260 ns).
 
 The plan's lesser notes were taken in as well. The mask list covers every
 layer but Metal1 to Metal5 and Via1 to Via4, and the supply grid's special

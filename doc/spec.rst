@@ -1538,8 +1538,10 @@ Spare               Function               Nets                                 
                                            ``eco_status_bit2``                  ``eco_status_bit2``
 ==================  =====================  ===================================  ==============================
 
-Metal revision bit 0 moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high`` in
-Metal1 and Metal2, and the tie-low cell's output is left open. The flag
+Metal revision bit 0 moves from ``g_bit[0].u_low`` to ``g_bit[0].u_high``.
+Section 12.3 allows Metal1 and Metal2 for it; the router made the join in
+Via1 and Metal2, and Metal1 came out unchanged (mask list, R25). The
+tie-low cell's output takes the tie-high cell's former open net. The flag
 joins the scan chain between ``u_param.addr[5]`` and ``u_param.addr[3]``,
 two consecutive flops of the parameter table's address register on core
 clock leaf ``clknet_leaf_70_clock_core_tap_3_net``. The flag's own leaf is
@@ -1555,9 +1557,12 @@ the edit and sets it again, moves the pins, removes the wires of the 32
 nets whose pins changed (the cluster tie nets that lost a pin among them)
 and routes them again on Metal2 to Metal5 by incremental global and
 detailed routing. It runs no repair, tap, fill or diode insertion, and no
-antenna fault was found. The router added 2,438 um of wire (R22). The set
-path has 1.21 ns of slack at the slow corner (R22), so the condition is not
-registered a cycle earlier.
+antenna fault was found. The router added 2,438 um of wire (R22, R25). The
+set path has +1.210 ns of slack at the slow corner with the flow's
+extraction (R22) and +0.952 ns with sign-off's (R25), so the condition is
+not registered a cycle earlier. The touched paths at every corner in both
+modes, before and after, are in the R25 record; none misses, and the worst
+setup of the design moved by 0.2 ps (+0.405 to +0.404 ns).
 
 The change taught the following about this flow.
 
@@ -1572,9 +1577,17 @@ The change taught the following about this flow.
   the fan-in of ``v_q``, and its function rests on the equivalence check.
 * Rerouting the 32 nets took under a second and the whole stage under a
   minute, against the 6 to 12 minutes that a detailed route of the whole
-  block takes.
+  block takes. The sign-off of the change, with its own synthesis, views
+  and checks, still takes as long as that of the base: ``make signoff``
+  of both levels took 1 h 28 min from a clean checkout (R25).
+* The tie-low cell of the revision bit, left with its output on no net,
+  counts as a removed cell in the frozen check. A cell that a change frees
+  keeps a net.
+* The set path reads 0.26 ns less slack with the sign-off extraction than
+  with the flow's, so a change's paths are judged with sign-off's.
 
-The picture shows the GDS of metal revision 1 from run R22, drawn by
+The picture shows the GDS of metal revision 1 from run R25 (byte for byte
+the picture of R22), drawn by
 ``scripts/gds_picture.py`` (``make eco-at-layout-picture``), with the spare
 clusters in red and the 11 used spares in blue, in cluster 26 above the
 centre and cluster 17 to its right.

@@ -34,6 +34,9 @@ R21   2026-12-23   29d57ac     SIGNOFF PASS     n/a       n/a        n/a        
 R22   2026-12-23   4983403     change checks    +0.404    0.000      +0.119     n/a       0      56.9% of core    ``r22_metal_revision.rst``
 R23   2026-12-23   ae949a2     extra DRC, 1.1   n/a       n/a        n/a        n/a       0      n/a              ``r23_drc_extra.rst``
 R24   2026-12-23   d2c6fbf     1.1 PASS, 1.2    +0.121    0.000      +0.132     0         0      56.9% of core    ``r24_release.rst``
+R25   2026-12-23   ffa25f9     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r25_release.rst``
+R26   2026-12-23   ffa25f9     extra DRC, 1.2   n/a       n/a        n/a        n/a       316    n/a              ``r23_drc_extra.rst``
+R27   2026-12-23   9830edb     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r25_release.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -75,6 +78,16 @@ GDS and found why R19 and the window probes counted Pad.kR differently; the
 the base level passed sign-off and its release bar with every recorded
 figure equal to 1.1's, and the change's level had not ended when the
 session closed (see its record).
+
+R25 is the release run of 1.2 that R24 did not finish: ``make signoff`` on a
+clean checkout of ffa25f9 gave SIGNOFF PASS for ``biwa_cac`` with the 1.1
+figures and for ``biwa_cac_m1``; its row gives the sign-off command's slack
+of the change's level, as R22's does, and its overflow is the base's. R26 ran all 22 groups of the extra DRC rules on
+the 1.2 GDS; its DRC count is the recommended pad rules' markers, as on 1.1.
+R27 ran ``make signoff`` again on a second clean checkout of the release
+commit 9830edb, which holds the change's recorded figures, and both release
+bars on its build: all SIGNOFF PASS, with ``runs/signoff.csv`` written
+unchanged.
 
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no

@@ -1,9 +1,9 @@
-===========================================
-R23: extra DRC rules on the release 1.2 GDS
-===========================================
+====================================================
+R23 and R26: extra DRC rules on releases 1.1 and 1.2
+====================================================
 
-The release 1.2 GDS was not run. Sections 1 to 3 were run on the release 1.1
-GDS. Section 4 gives what is missing and why.
+Sections 1 to 3 are run R23, on the release 1.1 GDS. Section 4 is run R26,
+which ran all of the extra rules on the release 1.2 GDS.
 
 Run R23 was to check all of the kit's extra DRC rules (the maximal deck's front-end,
 latch-up and back-end parts) on the final GDS of release 1.2, a metal-only
@@ -192,45 +192,57 @@ reports it as failed (exit 1) and counts none of its rules. Deep mode with
 one thread is therefore kept for lu_c, and the latch-up part needs about
 1 h 50 min of a 1.2 run, whatever the other groups take beside it.
 
-4. Release 1.2
-==============
+4. Release 1.2 (R26)
+====================
 
-The extra rules were not run on the release 1.2 GDS. The start of the 21
-shorter groups on a copy of the change's development GDS failed on a wrong
-argument, and with the latch-up group lu_c at about 1 h 50 min there was no
-time left in the session to run the 22 groups to an end. No group of the
-extra rules has a verdict on 1.2. The metal that changed is judged by the
-sign-off command's main rules, density rules included, in the release run,
-and by nothing beyond them. The table gives the 1.1 figures that a 1.2 run
-is compared with.
+Run R26 ran all 22 groups of the extra rules on the 1.2 GDS in deep mode,
+with one thread each, five at a time, the recommended rules on and a limit
+of 240 min a group::
 
-==========  ========  ==========  ===========
-Group       Part      1.1 time    1.1 markers
-==========  ========  ==========  ===========
-nwell_e     front     1:15        0
-wells       front     4:55        0
-activ_c     front     0:17        0
-activ       front     2:35        0
-gatpoly     front     4:31        0
-filler      front     0:14        0
-psd_d       front     15:17       0
-psd_e       front     5:50        0
-implant     front     7:00        0
-cont_b1     front     1:20        0
-contact     front     25:18       0
-device      front     3:14        0
-edge        front     2:39        316
-lu_a        latch-up  21:33       0
-lu_c        latch-up  1:47:33     0
-lu_d        latch-up  15:13       0
-lu_d1       latch-up  14:18       0
-metal       back end  2:38        0
-via         back end  1:07        0
-mfiller     back end  0:15        0
-slit_low    back end  0:53        0
-slit_high   back end  0:26        0
-==========  ========  ==========  ===========
+    scripts/drc_split.py start dev12.gds all --part all --threads 5 --per-group 1 --timeout 240
+    scripts/drc_split.py summary all
 
-The 1.1 markers of edge are Pad.d1R 172 and Pad.kR 144. The front-end
-times are R19's, with six groups at a time; the others are section 3's,
-with five.
+The GDS is the change's final GDS of the working tree, built from commit
+ffa25f9 (SHA-256 9181a520...be35d1f03, the checksum covering its time
+stamps). The mask list compared it with the 1.2 GDS of the release run R25:
+57 layers read and 0 changed, and the two DEF files are byte for byte equal
+(``r25_release.rst``), so the verdicts hold for R25's GDS.
+
+The queue started at 15:47:44 UTC and the last group, lu_c, ended at
+18:28:53, 2 h 31 min after its own start at 15:57:44. It ran beside two
+``make signoff`` runs (R25 and R27), which is why it took 44 min longer than
+on 1.1. Every group ended, so every rule has a verdict. The summary exits 1,
+since the edge group has markers:
+
+==========  ========  ==========  ===========  ==========  ===========
+Group       Part      1.1 time    1.1 markers  1.2 time    1.2 markers
+==========  ========  ==========  ===========  ==========  ===========
+nwell_e     front     1:15        0            1:18        0
+wells       front     4:55        0            5:18        0
+activ_c     front     0:17        0            0:14        0
+activ       front     2:35        0            2:55        0
+gatpoly     front     4:31        0            4:55        0
+filler      front     0:14        0            0:14        0
+psd_d       front     15:17       0            16:18       0
+psd_e       front     5:50        0            6:12        0
+implant     front     7:00        0            6:59        0
+cont_b1     front     1:20        0            1:18        0
+contact     front     25:18       0            25:48       0
+device      front     3:14        0            3:11        0
+edge        front     2:39        316          2:57        316
+lu_a        latch-up  21:33       0            29:26       0
+lu_c        latch-up  1:47:33     0            2:31:09     0
+lu_d        latch-up  15:13       0            20:54       0
+lu_d1       latch-up  14:18       0            18:46       0
+metal       back end  2:38        0            3:03        0
+via         back end  1:07        0            1:23        0
+mfiller     back end  0:15        0            0:16        0
+slit_low    back end  0:53        0            1:01        0
+slit_high   back end  0:26        0            0:29        0
+==========  ========  ==========  ===========  ==========  ===========
+
+The markers are those of 1.1, rule by rule: Pad.d1R 172 and Pad.kR 144,
+both recommended rules inside the kit's pad cells (section 1). No rule of
+the front-end, latch-up or back-end parts has a marker that 1.1 did not
+have, and the back-end groups, which judge the metal that changed, have
+none.

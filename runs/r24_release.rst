@@ -35,3 +35,6 @@ the session closed, and its sign-off run, ``check-eco-paths`` and
 signed off. The second clean checkout with both bars was not made.
 
 ``.ci/run`` passed in a clean clone with an empty HOME on c7a5fb9.
+
+Run R25 repeated the whole ``make signoff`` from a clean checkout of
+ffa25f9 and ended, with both levels signed off (``r25_release.rst``).
