@@ -526,20 +526,23 @@ ECO_PATHS_FAULT := $(BUILD)/checks/eco_paths_fault
 eco_paths_case   = for level in before after; do for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    printf 'joint\t%s\t%s\tmax\t1.000\ta\tb\njoint\t%s\t%s\tmin\t0.100\ta\tb\n' \
 	        $$mode $$corner $$mode $$corner > $(1)/$${level}_$${mode}_$${corner}.tsv; done; done; done
+eco_paths_table  = scripts/eco_paths.py $(ECO_PATHS_FAULT)/$(1) --base before --change after \
+                   > $(ECO_PATHS_FAULT)/$(1).txt 2>&1
 
 .PHONY: check-eco-paths-fault
 check-eco-paths-fault:
-	rm -rf $(ECO_PATHS_FAULT)
-	mkdir -p $(ECO_PATHS_FAULT)/good $(ECO_PATHS_FAULT)/late $(ECO_PATHS_FAULT)/cut $(ECO_PATHS_FAULT)/gone
-	$(foreach case,good late cut gone,$(call eco_paths_case,$(ECO_PATHS_FAULT)/$(case));)
+	rm -rf $(ECO_PATHS_FAULT) && mkdir -p $(ECO_PATHS_FAULT)/good
+	$(call eco_paths_case,$(ECO_PATHS_FAULT)/good)
+	for case in late cut gone; do cp -r $(ECO_PATHS_FAULT)/good $(ECO_PATHS_FAULT)/$$case; done
 	sed -i 's/\tmin\t0.100/\tmin\t-0.010/' $(ECO_PATHS_FAULT)/late/after_shift_fast_1p32V_m40C.tsv
 	sed -i '2s/\tb$$//' $(ECO_PATHS_FAULT)/cut/after_func_typ_1p20V_25C.tsv
 	rm $(ECO_PATHS_FAULT)/gone/before_func_slow_1p08V_125C.tsv
-	scripts/eco_paths.py $(ECO_PATHS_FAULT)/good --base before --change after > $(ECO_PATHS_FAULT)/good.txt
+	$(call eco_paths_table,good)
 	grep -Eq "^joint +shift +fast +\+1\.000 +\+0\.100 +\+1\.000 +\+0\.100$$" $(ECO_PATHS_FAULT)/good.txt
 	grep -q "^eco_paths: PASS, 1 paths, 6 rows$$" $(ECO_PATHS_FAULT)/good.txt
-	$(foreach case,late cut gone,! scripts/eco_paths.py $(ECO_PATHS_FAULT)/$(case) --base before --change after \
-	    > $(ECO_PATHS_FAULT)/$(case).txt 2>&1;)
+	! $(call eco_paths_table,late)
+	! $(call eco_paths_table,cut)
+	! $(call eco_paths_table,gone)
 	grep -q "^eco_paths: joint misses by -0.010 ns (shift, fast_1p32V_m40C)$$" $(ECO_PATHS_FAULT)/late.txt
 	grep -q "^eco_paths: FAIL, unreadable line in .*after_func_typ_1p20V_25C.tsv" $(ECO_PATHS_FAULT)/cut.txt
 	grep -q "^eco_paths: FAIL, cannot read .*before_func_slow_1p08V_125C.tsv" $(ECO_PATHS_FAULT)/gone.txt
