@@ -76,7 +76,7 @@
             "+test=overflow",
             "+test=tables",
             "+test=iq_readout",
-            "+test=saturation",
+            "+test=saturation,saturation_flag",
             "+test=host_framing"
         ]
     },

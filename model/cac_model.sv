@@ -38,7 +38,7 @@ package cac_model;
     // ID register fields
     localparam logic [23:0] PART_NUMBER    = 24'h00B1CA;
     localparam logic [3:0]  BASE_REVISION  = 4'hD;
-    localparam logic [3:0]  METAL_REVISION = 4'h0;
+    localparam logic [3:0]  METAL_REVISION = 4'h1;
     localparam logic [31:0] CHIP_ID        = {PART_NUMBER, BASE_REVISION, METAL_REVISION};
 
     // events returned by one ADC cycle
@@ -345,6 +345,21 @@ package cac_model;
         bit          status_underrun;
         int          windows;
 
+        // STATUS.saturated (bit 2). A loop window may clamp an integrator
+        // from the start of its round 15 until its readback frame has been
+        // received; until then a READ may return the bit either way. One
+        // entry per loop window that is still open in that sense.
+        bit          status_saturated;
+        bit          saturated_known;
+        int          sat_event;
+        int          sat_serial [$];
+        bit          sat_decided [$];
+        bit          sat_clamp [$];
+        bit          sat_cleared [$];
+        int          sat_open_at [$];
+        int          sat_close_at [$];
+        bit          loop_clamped;
+
         // readback
         int          sequence_number;
         bit          flag_setpoint_drop;
@@ -450,6 +465,15 @@ package cac_model;
             loop_enable = 1'b0;
             status_discard = 1'b0;
             status_underrun = 1'b0;
+            status_saturated = 1'b0;
+            saturated_known = 1'b1;
+            sat_event = 0;
+            sat_serial.delete();
+            sat_decided.delete();
+            sat_clamp.delete();
+            sat_cleared.delete();
+            sat_open_at.delete();
+            sat_close_at.delete();
             windows = 0;
             sequence_number = 0;
             flag_setpoint_drop = 1'b0;
@@ -486,6 +510,7 @@ package cac_model;
         // capture keeps its lock. The loss is reported by the first pair after
         // the reset, unless that pair is round 0, index 0.
         function void core_reset();
+            saturation_cut();
             in_window = 1'b0;
             discard_pending = 1'b0;
             readout_reset();
@@ -499,6 +524,7 @@ package cac_model;
         endfunction
 
         function void adc_reset();
+            saturation_cut();
             discard_pending = in_window;
             in_window = 1'b0;
             locked = 1'b0;
@@ -514,6 +540,7 @@ package cac_model;
         // A window that loses a pair changes nothing but STATUS.discard
         function void discard_window();
             if (in_window) begin
+                saturation_cut();
                 in_window = 1'b0;
                 flag_discard();
             end
@@ -620,6 +647,7 @@ package cac_model;
         // Loop decision and setpoint take at the start of round 15
         function void round15();
             loop_runs = loop_enable;
+            if (loop_runs) saturation_open();
             if (loop_runs && offered) begin
                 setpoint_active = setpoint_offered;
                 offered = 1'b0;
@@ -646,6 +674,7 @@ package cac_model;
             drive_read_bank = drive;
             read_bank_known = integ_valid;
             run_loop();
+            saturation_decide(loop_clamped);
             loop_commits++;
             integ_valid = 1'b1;
             integ_bank = integ_bank ^ 1;
@@ -674,6 +703,7 @@ package cac_model;
 
         function void run_loop();
             longint d, e, p, v, u, sum, full;
+            loop_clamped = 1'b0;
             for (int c = 0; c < CANTILEVERS; c++) begin
                 full = (acc_i[c] * longint'(gain_of(c))) >>> 16;
                 d = sat16(full);
@@ -691,6 +721,7 @@ package cac_model;
                 v = sat32(full);
                 if (full > v) saturations[SAT_V_HIGH]++;
                 if (full < v) saturations[SAT_V_LOW]++;
+                if (full != v) loop_clamped = 1'b1;
 
                 full = p + (v >>> 16);
                 u = sat16(full);
@@ -715,6 +746,124 @@ package cac_model;
                 if (full > corrected[c]) saturations[SAT_W_HIGH]++;
                 if (full < corrected[c]) saturations[SAT_W_LOW]++;
             end
+        endfunction
+
+        // --------------------------------------------------------------------
+        // STATUS.saturated
+        // --------------------------------------------------------------------
+
+        // Interface section 3.2 clamps v = sat32(integ + ki * e) of each
+        // cantilever; a clamp of any cantilever in a window for which the loop
+        // ran sets the bit. At the pins the bit is surely clear for a READ
+        // answered before round 15 of the first clamping window began, and
+        // surely set for a READ sent after that window's readback frame has
+        // been received. sat_event counts the openings and closings of the
+        // windows in between, so a READ can tell which ones it overlapped.
+
+        function int saturation_find(int window_serial);
+            for (int k = 0; k < sat_serial.size(); k++) begin
+                if (sat_serial[k] == window_serial && sat_close_at[k] < 0) return k;
+            end
+            return -1;
+        endfunction
+
+        function void saturation_open();
+            // closed entries older than any READ in flight are dropped
+            while (sat_serial.size() > 32 && sat_close_at[0] >= 0) begin
+                void'(sat_serial.pop_front());
+                void'(sat_decided.pop_front());
+                void'(sat_clamp.pop_front());
+                void'(sat_cleared.pop_front());
+                void'(sat_open_at.pop_front());
+                void'(sat_close_at.pop_front());
+            end
+            sat_event++;
+            sat_serial.push_back(serial);
+            sat_decided.push_back(1'b0);
+            sat_clamp.push_back(1'b0);
+            sat_cleared.push_back(1'b0);
+            sat_open_at.push_back(sat_event);
+            sat_close_at.push_back(-1);
+        endfunction
+
+        function void saturation_close(int k);
+            sat_event++;
+            sat_close_at[k] = sat_event;
+        endfunction
+
+        // At commit the window's clamps are known. A window with none closes.
+        function void saturation_decide(bit clamped);
+            int k;
+            k = saturation_find(serial);
+            if (k < 0) return;
+            sat_decided[k] = 1'b1;
+            sat_clamp[k] = clamped;
+            if (!clamped) saturation_close(k);
+        endfunction
+
+        // The readback frame of the window has been received
+        function void saturation_resolve(int window_serial);
+            int k;
+            k = saturation_find(window_serial);
+            if (k < 0) return;
+            if (sat_clamp[k]) begin
+                // a clear written while the window could still clamp leaves
+                // the bit either way
+                if (sat_cleared[k]) saturated_known = 1'b0;
+                else status_saturated = 1'b1;
+            end
+            saturation_close(k);
+        endfunction
+
+        // The loop of a window stopped by a discard or a reset before its
+        // commit may have clamped some cantilevers before it stopped. Unless
+        // no cantilever can clamp with any error, the bit is unknown.
+        function void saturation_cut();
+            longint base, reach, ki;
+            bit could;
+            for (int k = 0; k < sat_serial.size(); k++) begin
+                if (sat_close_at[k] >= 0 || sat_decided[k]) continue;
+                could = 1'b0;
+                for (int c = 0; c < CANTILEVERS; c++) begin
+                    base = integ_valid ? longint'(integ[c]) : 64'sd0;
+                    ki = longint'(ki_of(c));
+                    reach = 64'sd32768 * (ki < 0 ? -ki : ki);
+                    if (base + reach > 64'sd2147483647) could = 1'b1;
+                    if (base - reach < -64'sd2147483648) could = 1'b1;
+                end
+                if (could) saturated_known = 1'b0;
+                saturation_close(k);
+            end
+        endfunction
+
+        // Readback frames that will not be sent (host link reset): the bit
+        // stays unknown until the next clear
+        function void saturation_orphan();
+            for (int k = 0; k < sat_serial.size(); k++) begin
+                if (sat_close_at[k] >= 0) continue;
+                if (!sat_decided[k] || sat_clamp[k]) saturated_known = 1'b0;
+                saturation_close(k);
+            end
+        endfunction
+
+        // Writing 1 to bit 2 clears the bit. A window that may still clamp can
+        // set it again at once, which a READ may or may not see.
+        function void saturation_clear();
+            status_saturated = 1'b0;
+            saturated_known = 1'b1;
+            for (int k = 0; k < sat_serial.size(); k++) begin
+                if (sat_close_at[k] < 0) sat_cleared[k] = 1'b1;
+            end
+        endfunction
+
+        // Whether a clamp could have set the bit between a READ sent at event
+        // count sent_event and now
+        function bit saturation_may_set(int sent_event);
+            for (int k = 0; k < sat_serial.size(); k++) begin
+                if (sat_close_at[k] >= 0 && sat_close_at[k] <= sent_event) continue;
+                if (!sat_decided[k] || sat_clamp[k]) return 1'b1;
+            end
+            return 1'b0;
         endfunction
 
         // --------------------------------------------------------------------
@@ -762,6 +911,7 @@ package cac_model;
                         discard_known = 1'b1;
                     end
                         if (data[1]) status_underrun = 1'b0;
+                        if (data[2]) saturation_clear();
                     end
                 end
                 default: ;
@@ -801,7 +951,7 @@ package cac_model;
             case (address)
                 REG_ID:         return CHIP_ID;
                 REG_CONTROL:    return {31'd0, loop_enable};
-                REG_STATUS:     return {30'd0, status_underrun, status_discard};
+                REG_STATUS:     return {29'd0, status_saturated, status_underrun, status_discard};
                 REG_WINDOWS:    return 32'(windows & 16'hFFFF);
                 REG_LOOP_STATE: return {29'd0, setpoint_valid, integ_valid, 1'(integ_bank)};
                 default:        return 32'd0;
@@ -841,6 +991,7 @@ package cac_model;
                     data = 64'(register_value(address));
                     if (address == REG_LOOP_STATE && !integ_bank_known) mask[0] = 1'b0;
                     if (address == REG_STATUS && !discard_known) mask[0] = 1'b0;
+                    if (address == REG_STATUS && !saturated_known) mask[2] = 1'b0;
                 end
                 default: mask = '0;
             endcase

@@ -301,6 +301,7 @@ module cac_core #(
     logic        loop_enable;
     logic        evt_discard;
     logic        evt_underrun;
+    logic        evt_saturate;
     logic [15:0] window_count;
     logic        integ_bank;
     logic        integ_valid;
@@ -332,6 +333,7 @@ module cac_core #(
         .loop_enable    (loop_enable),
         .evt_discard    (evt_discard),
         .evt_underrun   (evt_underrun),
+        .evt_saturate   (evt_saturate),
         .window_count   (window_count),
         .integ_bank     (integ_bank),
         .integ_valid    (integ_valid),
@@ -408,6 +410,7 @@ module cac_core #(
         .loop_enable    (loop_enable),
         .evt_discard    (evt_discard),
         .evt_underrun   (evt_underrun),
+        .evt_saturate   (evt_saturate),
         .window_count   (window_count),
         .integ_bank     (integ_bank),
         .integ_valid    (integ_valid),

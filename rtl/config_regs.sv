@@ -30,6 +30,7 @@ module config_regs (
     output logic        loop_enable,
     input  logic        evt_discard,
     input  logic        evt_underrun,
+    input  logic        evt_saturate,
     input  logic [15:0] window_count,
     input  logic        integ_bank,
     input  logic        integ_valid,
@@ -143,6 +144,7 @@ module config_regs (
 
     logic       status_discard_q;
     logic       status_underrun_q;
+    logic       status_saturated_q;
     logic       soft_core_q;
     logic       soft_adc_q;
     logic       soft_host_q;
@@ -159,9 +161,10 @@ module config_regs (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            loop_enable       <= 1'b0;
-            status_discard_q  <= 1'b0;
-            status_underrun_q <= 1'b0;
+            loop_enable        <= 1'b0;
+            status_discard_q   <= 1'b0;
+            status_underrun_q  <= 1'b0;
+            status_saturated_q <= 1'b0;
         end else begin
             if (control_write) begin
                 loop_enable <= data_q[0];
@@ -175,6 +178,11 @@ module config_regs (
                 status_underrun_q <= 1'b1;
             end else if (status_write && data_q[1]) begin
                 status_underrun_q <= 1'b0;
+            end
+            if (evt_saturate) begin
+                status_saturated_q <= 1'b1;
+            end else if (status_write && data_q[2]) begin
+                status_saturated_q <= 1'b0;
             end
         end
     end
@@ -224,7 +232,7 @@ module config_regs (
     logic [3:0] metal_value;
 
     metal_revision #(
-        .VALUE (4'h0)
+        .VALUE (4'h1)
     ) u_metal_revision (
         .revision (metal_value)
     );
@@ -241,7 +249,7 @@ module config_regs (
         case (addr_q)
             ADDR_ID:         register_value = {PART_NUMBER, BASE_REVISION, metal_value};
             ADDR_CONTROL:    register_value = {31'd0, loop_enable};
-            ADDR_STATUS:     register_value = {30'd0, status_underrun_q, status_discard_q};
+            ADDR_STATUS:     register_value = {29'd0, status_saturated_q, status_underrun_q, status_discard_q};
             ADDR_WINDOWS:    register_value = {16'd0, window_count};
             ADDR_LOOP_STATE: register_value = {29'd0, setpoint_valid, integ_valid, integ_bank};
             default:         register_value = '0;

@@ -32,6 +32,7 @@ module pi_unit (
     output logic        drive_valid,
     output logic [15:0] drive_out,
     output logic [15:0] deflection_out,
+    output logic        saturate,
     // host reads of the integrator table
     input  logic        host_request,
     input  logic [7:0]  host_addr,
@@ -242,6 +243,10 @@ module pi_unit (
             end
         end
     end
+
+    // A clamp of a cantilever's integrator. The sum is live in idle cycles and
+    // in the flush slots, which read no integrator row, so both are masked.
+    assign saturate = stage_valid[13] & ~slot2[7] & (v_full[32] != v_full[31]);
 
     assign early_valid = stage_valid[13];
     assign early_slot = slot2;
