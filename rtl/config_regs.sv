@@ -47,7 +47,7 @@ module config_regs (
 );
 
     localparam logic [23:0] PART_NUMBER   = 24'h00B1CA;
-    localparam logic [3:0]  BASE_REVISION = 4'hD;
+    localparam logic [3:0]  BASE_REVISION = 4'hE;
 
     localparam logic [7:0] ADDR_ID         = 8'd0;
     localparam logic [7:0] ADDR_CONTROL    = 8'd1;
@@ -232,7 +232,7 @@ module config_regs (
     logic [3:0] metal_value;
 
     metal_revision #(
-        .VALUE (4'h1)
+        .VALUE (4'h0)
     ) u_metal_revision (
         .revision (metal_value)
     );
