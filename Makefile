@@ -412,9 +412,6 @@ IR_TITLE      ?= make signoff
 
 signoff: prerequisites
 	$(MAKE) --no-print-directory signoff-level
-	$(MAKE) --no-print-directory eco
-	$(ECO_MAKE) signoff-level
-	$(MAKE) --no-print-directory check-eco-paths check-masks
 
 signoff-level: gds views check-reset checks
 	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
@@ -425,131 +422,10 @@ signoff-level: gds views check-reset checks
 	$(MAKE) --no-print-directory check-em
 
 # ----------------------------------------------------------------------------
-# Metal revision 1: a metal-only change on the final database
+# Mask list of a metal-only change against its base
 # ----------------------------------------------------------------------------
 
-# The changed RTL, model and testbench are a patch on a copy of the sources,
-# whose file list is moved to the copy. The change itself is made on the
-# final database of the base, in a flow folder of its own, and the later
-# stages and checks run on it by a second make with that level's folders.
-ECO_LEVEL     := biwa_cac_m1
-ECO_BUILD     := build/$(ECO_LEVEL)
-ECO_PATCHES   := eco/$(ECO_LEVEL)_rtl.patch eco/$(ECO_LEVEL)_bench.patch
-ECO_SPARES    := eco/used_spares.txt
-ECO_SOURCES   := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv) design.json
-ECO_SRC       := $(ECO_BUILD)/src
-ECO_RESULTS   := $(ECO_BUILD)/flow/results/ihp-sg13g2/$(DESIGN)/base
-ECO_FINAL     := $(ECO_BUILD)/final
-ECO_FLOW_MAKE  = $(subst WORK_HOME=$(abspath $(FLOW_WORK)),WORK_HOME=$(abspath $(ECO_BUILD)/flow),$(FLOW_MAKE))
-
-ECO_SRC_KEY   := $(call key_of,$(ECO_PATCHES) $(ECO_SOURCES),$(ECO_LEVEL))
-ECO_KEY       := $(call key_of,flow/eco_saturated.tcl $(ECO_SPARES) $(PLACE_FILES) flow/def_to_odb.tcl \
-                 flow/stage_report.tcl,$(FINAL_KEY))
-ECO_MAKE       = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) FINAL_KEY=$(ECO_KEY) FINAL_AFTER= ECO_AT=1 \
-                 RTL_DIR=$(ECO_SRC)/rtl LIMITS=signoff/$(ECO_LEVEL).toml \
-                 CHECKS_DIR=$(ECO_BUILD)/checks SIGNOFF_OUT=build/signoff/$(ECO_LEVEL) \
-                 USED_SPARES=$(ECO_SPARES) IR_TITLE="make signoff, $(ECO_LEVEL)"
-
-# Mask list of the change against the base: GDS layers and supply nets
-MASKS_DIR     := $(ECO_BUILD)/masks
-MASK_BASE_GDS := $(FINAL_GDS)
-MASK_BASE_DEF := $(FINAL_DIR)/$(DESIGN).def
-MASK_ECO_GDS  := $(ECO_FINAL)/$(DESIGN).gds
-MASK_ECO_DEF  := $(ECO_FINAL)/$(DESIGN).def
-
-# The second make, which runs on the change's folders, leaves these rules out
-ifndef ECO_AT
-
-# make eco-at-TARGET runs TARGET of this Makefile on the change's layout,
-# e.g. eco-at-gds or eco-at-check-scan
-.PHONY: eco eco-src eco-synth
-eco:       $(ECO_FINAL)/key
-eco-at-%: eco
-	$(ECO_MAKE) $*
-eco-src:   $(ECO_SRC)/key
-eco-synth: eco-src
-	$(ECO_MAKE) synth
-
-$(ECO_SRC)/key: $(call stale,$(ECO_SRC_KEY),$(ECO_SRC)/key)
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl model tb design.json $(ECO_SRC)/
-	$(foreach patch,$(ECO_PATCHES),patch -p1 -s -d $(ECO_SRC) < $(patch);)
-	sed -i -E 's#"(rtl|model|tb)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json
-	echo $(ECO_SRC_KEY) > $@
-
-# The synthesized netlist of the patched RTL is the one that the equivalence
-# check compares the changed layout with
-$(ECO_FINAL)/key: $(call stale,$(ECO_KEY),$(ECO_FINAL)/key) | $(FINAL_DIR)/key eco-synth
-	rm -f $@
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(ECO_FINAL) $(ECO_BUILD)/place
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/3_place.sdc $(ECO_RESULTS)/
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco_saturated.tcl) ECO_DIR=$(abspath $(ECO_FINAL)) \
-	    RUN_LOG_NAME_STEM=7_1_eco
-	cp $(ECO_FINAL)/$(DESIGN).def $(ECO_RESULTS)/6_final.def
-	$(call def_to_odb,$(ECO_FINAL))
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) PLACE_ODB=6_final.odb \
-	    PLACE_DIR=$(abspath $(ECO_BUILD))/place USED_SPARES_FILE=$(abspath $(ECO_SPARES)) \
-	    RUN_LOG_NAME_STEM=7_2_chain_report
-	cp $(PLACE_DIR)/spare_cells.rpt $(ECO_BUILD)/place/
-	$(ECO_FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) STAGE_ODB=6_final.odb \
-	    STAGE_SDC=5_route.sdc STAGE_PARASITICS=extraction STAGE_DIR=$(abspath $(ECO_FINAL))/timing \
-	    RUN_LOG_NAME_STEM=7_3_eco_report
-	echo $(ECO_KEY) > $@
-
-# Slack of the touched paths before and after the change, with each level's
-# sign-off extraction, at every corner in both modes, one timer a corner and
-# mode, six at once
-ECO_PATHS     := eco/touched_paths.txt
-ECO_PATHS_DIR := $(ECO_BUILD)/checks/paths
-eco_paths      = env LIBS="$(call corner_libs,$(3))" ODB_FILE=$(2) ROOT=$(CURDIR) \
-                 SDC_FILE=constraints/$(4).sdc SPEF_FILE=build/signoff/$(1)/parasitics/$(3).spef \
-                 PATHS="$$(grep -v '^\#' $(ECO_PATHS))" MODE=$(4) CORNER=$(3) \
-                 OUT_FILE=$(ECO_PATHS_DIR)/$(1)_$(4)_$(3).tsv \
-                 openroad -no_init -threads 1 -exit scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$(1)_$(4)_$(3).log 2>&1
-
-.PHONY: check-eco-paths
-check-eco-paths:
-	rm -rf $(ECO_PATHS_DIR) && mkdir -p $(ECO_PATHS_DIR)
-	$(foreach level,$(DESIGN) $(ECO_LEVEL),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
-	    ($(call eco_paths,$(level),$(if $(filter $(DESIGN),$(level)),$(FINAL_DIR),$(ECO_FINAL))/$(DESIGN).odb,$(corner),$(mode)) \
-	    || echo $(level)_$(mode)_$(corner) >> $(ECO_PATHS_DIR)/failed) &)) wait;)
-	@! test -f $(ECO_PATHS_DIR)/failed || { cat $(ECO_PATHS_DIR)/failed; exit 1; }
-	scripts/eco_paths.py $(ECO_PATHS_DIR) --base $(DESIGN) --change $(ECO_LEVEL) > $(ECO_PATHS_DIR)/paths.rst; \
-	    status=$$?; cat $(ECO_PATHS_DIR)/paths.rst; exit $$status
-
-# The table script fails on a touched path that misses after the change, on
-# an unreadable line and on a missing corner. Its input here is a made-up set
-# of slack files, one path at every corner and mode of two levels, so it
-# needs no layout.
-ECO_PATHS_FAULT := $(BUILD)/checks/eco_paths_fault
-eco_paths_case   = for level in before after; do for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	    printf 'joint\t%s\t%s\tmax\t1.000\ta\tb\njoint\t%s\t%s\tmin\t0.100\ta\tb\n' \
-	        $$mode $$corner $$mode $$corner > $(1)/$${level}_$${mode}_$${corner}.tsv; done; done; done
-eco_paths_table  = scripts/eco_paths.py $(ECO_PATHS_FAULT)/$(1) --base before --change after \
-                   > $(ECO_PATHS_FAULT)/$(1).txt 2>&1
-
-.PHONY: check-eco-paths-fault
-check-eco-paths-fault:
-	rm -rf $(ECO_PATHS_FAULT) && mkdir -p $(ECO_PATHS_FAULT)/good
-	$(call eco_paths_case,$(ECO_PATHS_FAULT)/good)
-	for case in late cut gone; do cp -r $(ECO_PATHS_FAULT)/good $(ECO_PATHS_FAULT)/$$case; done
-	sed -i 's/\tmin\t0.100/\tmin\t-0.010/' $(ECO_PATHS_FAULT)/late/after_shift_fast_1p32V_m40C.tsv
-	sed -i '2s/\tb$$//' $(ECO_PATHS_FAULT)/cut/after_func_typ_1p20V_25C.tsv
-	rm $(ECO_PATHS_FAULT)/gone/before_func_slow_1p08V_125C.tsv
-	$(call eco_paths_table,good)
-	grep -Eq "^joint +shift +fast +\+1\.000 +\+0\.100 +\+1\.000 +\+0\.100$$" $(ECO_PATHS_FAULT)/good.txt
-	grep -q "^eco_paths: PASS, 1 paths, 6 rows$$" $(ECO_PATHS_FAULT)/good.txt
-	! $(call eco_paths_table,late)
-	! $(call eco_paths_table,cut)
-	! $(call eco_paths_table,gone)
-	grep -q "^eco_paths: joint misses by -0.010 ns (shift, fast_1p32V_m40C)$$" $(ECO_PATHS_FAULT)/late.txt
-	grep -q "^eco_paths: FAIL, unreadable line in .*after_func_typ_1p20V_25C.tsv" $(ECO_PATHS_FAULT)/cut.txt
-	grep -q "^eco_paths: FAIL, cannot read .*before_func_slow_1p08V_125C.tsv" $(ECO_PATHS_FAULT)/gone.txt
-	@echo "check-eco-paths-fault: PASS, the table script failed on a late path, a cut line and a missing corner"
-
 include scripts/masks.mk
-endif
 
 clean:
 	rm -rf $(BUILD)

@@ -18,22 +18,3 @@ biwa_cac,setup_slack_ns,0
 biwa_cac,synth_cells,26561
 biwa_cac,timed_endpoints,24802
 biwa_cac,wire_length_um,2.08716e+06
-biwa_cac_m1,bench_first_word_cycles,14
-biwa_cac_m1,bench_last_word_cycles,522
-biwa_cac_m1,bench_loop_end_ns,164557
-biwa_cac_m1,bench_loop_start_ns,62107
-biwa_cac_m1,bench_window_cycles,1403
-biwa_cac_m1,cell_area_um2,633371
-biwa_cac_m1,core_area_um2,2.51285e+06
-biwa_cac_m1,die_area_um2,6.0463e+06
-biwa_cac_m1,excepted_endpoints,613
-biwa_cac_m1,exceptions,17
-biwa_cac_m1,hold_slack_ns,0.118705
-biwa_cac_m1,max_delays_ns,57.299
-biwa_cac_m1,multicycles,6
-biwa_cac_m1,period_ns,7.299
-biwa_cac_m1,power_mw,113.5
-biwa_cac_m1,setup_slack_ns,0
-biwa_cac_m1,synth_cells,26605
-biwa_cac_m1,timed_endpoints,24807
-biwa_cac_m1,wire_length_um,2.08959e+06

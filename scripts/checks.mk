@@ -32,7 +32,7 @@ libs_typ        = $(TYP_LIBS)
 libs_fast       = $(FAST_LIBS)
 
 # The spare cells that a metal-only change uses, in a file of one name a line
-# with '#' comments (eco/used_spares.txt in release 1.2). They are passed to
+# with '#' comments, as release 1.2 listed its change's. They are passed to
 # the floorplan, scan and spare checks only when set, and a spare flip-flop
 # among them then counts on the chain; unset, every spare must be unused.
 USED_SPARES     ?=
