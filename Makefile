@@ -15,6 +15,12 @@ FLOW_SDC      ?= constraints/func.sdc
 LIMITS        ?= signoff/$(DESIGN).toml
 FLOOR_CHECK   ?= scripts/check_floorplan.py
 
+# Core period of the flow, the views and the project's timing scripts, in ns,
+# which func.sdc reads from the environment: the 137 MHz grade's, whose layout
+# is signed off. Each sign-off configuration gives its level's own period.
+CORE_PERIOD_NS ?= 7.299
+export CORE_PERIOD_NS
+
 SYNTH_DIR     := $(BUILD)/synth
 FLOW_WORK     := $(BUILD)/flow
 RESULTS       := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
@@ -68,7 +74,7 @@ FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.t
 GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
 
 SYNTH_KEY   := $(call key_of,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),\
-               $(DESIGN) $(MAC_LANES) $(SEED) $(RTL_FILES) $(MAKEOVERRIDES) $(TOOL_VERSIONS))
+               $(DESIGN) $(MAC_LANES) $(SEED) $(CORE_PERIOD_NS) $(RTL_FILES) $(MAKEOVERRIDES) $(TOOL_VERSIONS))
 FLOOR_KEY   := $(call key_of,$(FLOOR_FILES),$(SYNTH_KEY))
 PLACE_KEY   := $(call key_of,$(PLACE_FILES),$(FLOOR_KEY))
 CTS_KEY     := $(call key_of,$(CTS_FILES),$(PLACE_KEY))
@@ -333,7 +339,7 @@ check-reset:
 	! $(call run_sim,reset_x_tb,$(RESET_DIR)/no_reset.log,$(RTL_FILES) tb/reset_x_tb.sv,+no_reset)
 	grep "RESET_X FAIL" $(RESET_DIR)/no_reset.log
 
-ci: function check-reset synth place equivalence early
+ci: function function-150 check-reset synth place equivalence early early-150
 	$(FLOOR_CHECK) --settings flow/config.mk $(PLACE_DIR)/$(DESIGN).def
 
 # ----------------------------------------------------------------------------
@@ -380,8 +386,9 @@ $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(addprefix $(VIEWS_DIR)/,gds lef lib netlist spef sdc scratch)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/gds/
-	cp $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) $(VIEWS_DIR)/sdc/
-	$(foreach mode,$(VIEW_MODES),grep -v '^set_driving_cell' constraints/$(mode).sdc \
+	$(foreach mode,$(VIEW_MODES),sed 's/\$$::env(CORE_PERIOD_NS)/$(CORE_PERIOD_NS)/' constraints/$(mode).sdc \
+	    > $(VIEWS_DIR)/sdc/$(mode).sdc;)
+	$(foreach mode,$(VIEW_MODES),grep -v '^set_driving_cell' $(VIEWS_DIR)/sdc/$(mode).sdc \
 	    > $(VIEWS_DIR)/scratch/$(mode)_model.sdc;)
 	env DESIGN_NAME=$(DESIGN) FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb RCX_RULES=$(VIEW_RCX_RULES) \
 	    SPEF_DIR=$(VIEWS_DIR)/scratch \
@@ -420,6 +427,30 @@ signoff-level: gds views check-reset checks
 	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def > $(BUILD)/ir_hotspots.txt; \
 	    status=$$?; cat $(BUILD)/ir_hotspots.txt; exit $$status
 	$(MAKE) --no-print-directory check-em
+
+# ----------------------------------------------------------------------------
+# The 150 MHz speed grade
+# ----------------------------------------------------------------------------
+
+# The grade signs off the same synthesis, database and GDS as biwa_cac, with
+# a design file whose core clock is this grade's, so that its bench and
+# gate-level runs are at 6.666 ns. Its constraints are func.sdc and
+# shift.sdc, whose core period its configuration gives.
+LEVEL_150        := biwa_cac_150
+LEVEL_150_PERIOD := 6.666
+LEVEL_150_DESIGN := build/$(LEVEL_150)/design.json
+LIMITS_150       := signoff/$(LEVEL_150).toml
+
+.PHONY: level-150 function-150 early-150 signoff-150
+level-150:
+	mkdir -p $(dir $(LEVEL_150_DESIGN))
+	scripts/level_design.py design.json $(LEVEL_150_DESIGN) --core-period-ns $(LEVEL_150_PERIOD)
+
+function-150: level-150
+	signoff run $(LIMITS_150) --only lock,design,bench --out $(BUILD)/signoff/function_150 -j 4
+
+early-150: level-150 $(PLACE_DIR)/key
+	signoff run $(LIMITS_150) --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early_150
 
 # ----------------------------------------------------------------------------
 # Mask list of a metal-only change against its base

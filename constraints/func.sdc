@@ -16,7 +16,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Clocks
 # ----------------------------------------------------------------------------
 
-set core_period 7.299
+# The core period is the level's: 7.299 ns for the 137 MHz grade and 6.666 ns
+# for the 150 MHz grade. Each sign-off configuration gives it to this mode as
+# CORE_PERIOD_NS, and make gives it to the flow, the views and the project's
+# timing scripts. There is no default, so a tool that lacks it stops here.
+# The DAC clock below is divided from the core clock and follows it.
+set core_period $::env(CORE_PERIOD_NS)
 
 create_clock -name core_clk    -period $core_period [get_ports core_clk]
 create_clock -name adc_clk     -period 10.0         [get_ports adc_clk]
