@@ -73,8 +73,12 @@ ROUTE_FILES := $(addprefix flow/,route_repair.tcl route_report.tcl)
 FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.tcl stage_report.tcl)
 GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
 
+# Settings given on make's command line count in the keys, except those that
+# only choose a report, a sign-off level or a check's inputs
+REPORT_VARS := RETIME_% GAP_% MASK_% SIGNOFF_% IR_TITLE=% LIMITS=% USED_SPARES=% CHECKS_DIR=%
 SYNTH_KEY   := $(call key_of,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),\
-               $(DESIGN) $(MAC_LANES) $(SEED) $(CORE_PERIOD_NS) $(RTL_FILES) $(MAKEOVERRIDES) $(TOOL_VERSIONS))
+               $(DESIGN) $(MAC_LANES) $(SEED) $(CORE_PERIOD_NS) $(RTL_FILES) \
+               $(filter-out $(REPORT_VARS),$(MAKEOVERRIDES)) $(TOOL_VERSIONS))
 FLOOR_KEY   := $(call key_of,$(FLOOR_FILES),$(SYNTH_KEY))
 PLACE_KEY   := $(call key_of,$(PLACE_FILES),$(FLOOR_KEY))
 CTS_KEY     := $(call key_of,$(CTS_FILES),$(PLACE_KEY))
@@ -246,6 +250,27 @@ $(FINAL_DIR)/key: $(call stale,$(FINAL_KEY),$(FINAL_DIR)/key) | $(FINAL_AFTER)
 	    STAGE_SDC=5_route.sdc STAGE_PARASITICS=extraction STAGE_DIR=$(abspath $(FINAL_DIR))/timing \
 	    RUN_LOG_NAME_STEM=6_2_final_report
 	echo $(FINAL_KEY) > $@
+
+# Timing of a stage at another core period, to compare a layout made for one
+# speed grade with one made for the other at the same stage, e.g.
+#   make retime RETIME_STAGE=final RETIME_PERIOD=6.666
+# modes.tcl reads func.sdc again under its own mode, at that period.
+RETIME_STAGE  ?= cts
+RETIME_PERIOD ?= 6.666
+RETIME_DIR    := $(BUILD)/retime/$(RETIME_STAGE)_$(RETIME_PERIOD)
+retime_cts    := 4_cts.odb 4_cts.sdc placement
+retime_final  := 6_final.odb 5_route.sdc extraction
+retime_args    = $(retime_$(RETIME_STAGE))
+
+.PHONY: retime
+retime: $(if $(filter cts,$(RETIME_STAGE)),$(CTS_DIR)/key,$(FINAL_DIR)/key)
+	@test -n "$(retime_args)" || { echo "RETIME_STAGE is cts or final"; exit 1; }
+	rm -rf $(RETIME_DIR)
+	env CORE_PERIOD_NS=$(RETIME_PERIOD) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) \
+	    STAGE_ODB=$(word 1,$(retime_args)) STAGE_SDC=$(word 2,$(retime_args)) \
+	    STAGE_PARASITICS=$(word 3,$(retime_args)) STAGE_DIR=$(abspath $(RETIME_DIR)) \
+	    RUN_LOG_NAME_STEM=7_retime_$(RETIME_STAGE) > /dev/null
+	cat $(RETIME_DIR)/summary.rpt
 
 # ----------------------------------------------------------------------------
 # GDS: cell layouts, seal ring, metal fill and picture
@@ -451,6 +476,35 @@ function-150: level-150
 
 early-150: level-150 $(PLACE_DIR)/key
 	signoff run $(LIMITS_150) --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early_150
+
+# Trial of what the flow's repair alone recovers: the unchanged RTL placed,
+# given its clock tree and routed for this grade's period, then timed by the
+# sign-off command at that period. The sign-off layout stays the 137 MHz one.
+# The command's verdict is only a report here, so a timing miss (exit 1)
+# does not stop make, but a configuration it cannot read (exit 2) does.
+TRIAL_150     := build/trial150
+
+.PHONY: trial-150
+trial-150: level-150
+	$(MAKE) --no-print-directory BUILD=$(TRIAL_150) CORE_PERIOD_NS=$(LEVEL_150_PERIOD) finish
+	sed 's#build/$(DESIGN)/#$(TRIAL_150)/#' $(LIMITS_150) > $(TRIAL_150)/$(LEVEL_150).toml
+	signoff run $(TRIAL_150)/$(LEVEL_150).toml --only timing --out build/signoff/$(LEVEL_150)_trial -j 4; \
+	    test $$? -le 1
+
+# Setup paths of the final layout within GAP_SLACK of failing at this grade's
+# period, with the sign-off extraction of the slow corner, grouped by cause
+GAP_DIR       := $(BUILD)/gap_$(LEVEL_150)
+GAP_SPEF      ?= build/signoff/$(LEVEL_150)/parasitics/slow_1p08V_125C.spef
+GAP_SLACK     ?= 0.5
+
+.PHONY: gap-paths
+gap-paths: $(FINAL_DIR)/key
+	rm -rf $(GAP_DIR) && mkdir -p $(GAP_DIR)
+	env CORE_PERIOD_NS=$(LEVEL_150_PERIOD) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/gap_paths.tcl) \
+	    SPEF_FILE=$(abspath $(GAP_SPEF)) GAP_FILE=$(abspath $(GAP_DIR))/paths.tsv SLACK_MAX=$(GAP_SLACK) \
+	    RUN_LOG_NAME_STEM=7_gap_paths > /dev/null
+	scripts/gap_groups.py $(GAP_DIR)/paths.tsv --period $(LEVEL_150_PERIOD) > $(GAP_DIR)/groups.rst; \
+	    status=$$?; cat $(GAP_DIR)/groups.rst; exit $$status
 
 # ----------------------------------------------------------------------------
 # Mask list of a metal-only change against its base
