@@ -412,7 +412,7 @@ lists the register addresses.
 =======  ============  ======  ===========================================
 Address  Name          Access  Content
 =======  ============  ======  ===========================================
-0        ID            R       0x00B1CAD1 (section 7.1)
+0        ID            R       0x00B1CAE0 (section 7.1)
 1        CONTROL       R/W     bit 0 ``loop_enable``; bit 1 core soft
                                reset; bit 2 ADC soft reset; bit 3 host
                                link soft reset
@@ -439,19 +439,23 @@ frame.
 ---------------
 
 The ID register tells the part and its mask revision apart. The table gives
-its fields and their values in releases 1.0, 1.1 and 1.2.
+its fields and their values in releases 1.0, 1.1 and 1.2, and in base
+revision E (release 2.0).
 
-=======  ===============  ========  ========  ========  ==================================
-Bits     Field            1.0       1.1       1.2       Changed by
-=======  ===============  ========  ========  ========  ==================================
-31 to 8  part number      0x00B1CA  0x00B1CA  0x00B1CA  never
-7 to 4   base revision    0xC       0xD       0xD       every new mask set, by one
-3 to 0   metal revision   0x0       0x0       0x1       every metal-only change of a base
-=======  ===============  ========  ========  ========  ==================================
+=======  ===============  ========  ========  ========  ========  ==================================
+Bits     Field            1.0       1.1       1.2       2.0       Changed by
+=======  ===============  ========  ========  ========  ========  ==================================
+31 to 8  part number      0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  never
+7 to 4   base revision    0xC       0xD       0xD       0xE       every new mask set, by one
+3 to 0   metal revision   0x0       0x0       0x1       0x0       every metal-only change of a base
+=======  ===============  ========  ========  ========  ========  ==================================
 
 Release 1.0 had no fields and read 0x00B1CAC0, which decodes as base revision
 12 and metal revision 0. Release 1.1 reads 0x00B1CAD0. Release 1.2 is the
-first metal-only change of base revision 13 and reads 0x00B1CAD1. The part number and
+first metal-only change of base revision 13 and reads 0x00B1CAD1. Base
+revision E is a new set of all layers, so its metal revision starts again
+at 0 and it reads 0x00B1CAE0. Both of its speed grades (137 MHz and 150 MHz)
+read the same value. The part number and
 base revision are constants of the logic. Each metal revision bit is driven
 by one of a pair of tie cells placed side by side, so that a metal-only
 change can set it (the specification, section 12.2).
@@ -461,8 +465,9 @@ change can set it (the specification, section 12.2).
 
 ``STATUS.saturated`` (bit 2) tells the host that the PI unit has clamped an
 integrator since the bit was last cleared. Releases 1.0 and 1.1 have no such
-flag: bit 2 reads as 0 and a write to it has no effect. In release 1.2 the
-bit behaves as follows.
+flag: bit 2 reads as 0 and a write to it has no effect. Release 1.2 added it
+by a metal-only change, and base revision E carries it as part of the logic.
+In both the bit behaves as follows.
 
 The PI unit forms the new integrator of cantilever *c* (section 3.2) in one
 core cycle, the integrator step of *c*. The bit is set on the rising edge of
