@@ -38,21 +38,24 @@ Figure                              Value
 ==================================  ==========================================
 Cantilevers                         128, in two groups of 64
 Core clock                          137 MHz (7.299 ns), slow corner 1.08 V,
-                                    125 C
+                                    125 C. A 150 MHz grade (6.666 ns) of
+                                    the same die is planned (section 13)
 ADC input                           2 x 14 bits at 100 MS/s, one forwarded
                                     clock
 Window                              1,024 ADC cycles, 10.24 us, 1,402.9 core
-                                    cycles
+                                    cycles (1,536.2 at 150 MHz)
 First heater word                   at most 24 core cycles after the window's
                                     last sample
 Last heater word                    at most 540 core cycles after it
 Host link                           8 bits in and 8 bits out at 100 MHz SDR
-Heater DAC port                     16 bits at core clock / 4 (34.25 MHz)
+Heater DAC port                     16 bits at core clock / 4 (34.25 MHz,
+                                    37.5 MHz at 150 MHz)
 Static IR drop                      at most 2% of 1.2 V (24 mV) per rail at
                                     1.25 x power-virus power
 Pads                                74 signal, 12 core supply, 6 I/O supply
 Standard cells                      about 32,000 (estimate)
 SRAMs                               9 macros, 0.796 mm2
+Revision                            base revision E, ID 0x00B1CAE0
 ==================================  ==========================================
 
 1.2 Data flow
@@ -181,6 +184,10 @@ Clock            Source                    Period     Clocks
                  ``host_rx_clk`` / 1                  board
 ``scan_clk``     port ``scan_clk``         50.0 ns    every flip-flop in shift
 ===============  ========================  =========  =========================
+
+The 150 MHz grade times ``core_clk`` at 6.666 ns and ``dac_clk`` at
+26.664 ns, and every other clock as listed. The functional constraints take
+the core period from the sign-off level, so one file serves both grades.
 
 Setup uncertainty is 0.22 ns and hold uncertainty 50 ps for every clock in
 every mode, with 5% OCV derates on cells and nets. Hold is also checked at
@@ -1550,8 +1557,9 @@ the core segment, away from its ends, the lockup latches, the synchronizers
 and the host link, and the chain holds 4,729 flops. Every touched net stays within
 the fanout limit of 8 (``net4882`` 6, ``net6064`` 7, ``_05058_`` 6).
 
-The change is made by ``flow/eco_saturated.tcl`` on the final database of
-release 1.1, which make builds again from the base commit's scripts. The
+The change was made by the ECO stage ``flow/eco_saturated.tcl`` of commit
+9830edb on the final database of release 1.1, which make built again from
+the base commit's scripts. The
 script lifts the dont_touch mark of the used spares and their tie nets for
 the edit and sets it again, moves the pins, removes the wires of the 32
 nets whose pins changed (the cluster tie nets that lost a pin among them)
@@ -1588,9 +1596,153 @@ The change taught the following about this flow.
 
 The picture shows the GDS of metal revision 1 from run R25 (byte for byte
 the picture of R22), drawn by
-``scripts/gds_picture.py`` (``make eco-at-layout-picture``), with the spare
+``scripts/gds_picture.py`` at commit 9830edb, with the spare
 clusters in red and the 11 used spares in blue, in cluster 26 above the
 centre and cluster 17 to its right.
 
 .. image:: biwa_cac_m1_layout.png
    :width: 100%
+
+12.5 Base revision E
+--------------------
+
+Base revision E is a new set of all layers. The saturation flag of section
+12.4 is part of its RTL (``status_saturated_q`` in ``config_regs``, set by
+``evt_saturate`` from the PI unit with the condition of section 12.4), so it
+is synthesized, placed and stitched like every other flip-flop. The metal
+revision returns to 0 on the tie pairs, and the base revision reads 0xE, so
+ID reads 0x00B1CAE0. The 33 spare clusters keep the recipe and grid of
+section 12.1, and all 561 spares are free again. The chain holds 4,729
+flip-flops, the 4,728 of release 1.1 and the flag.
+
+13 The 150 MHz speed grade
+==========================
+
+Base revision E is sold in two speed grades from one die, 137 MHz (7.299 ns)
+and 150 MHz (6.666 ns). Both grades sign off the same database and GDS, the
+first as ``biwa_cac`` and the second as ``biwa_cac_150``, whose limits differ
+only in the core and DAC periods and the window goal of 1,537 core cycles.
+The latency limits stay 24 and 540 core cycles at both grades, so the loop
+is 3.60 us long at 150 MHz against 3.94 us at 137 MHz. The layout of base
+revision E is built for 137 MHz. This section gives its timing at 6.666 ns
+and the plan that closes the faster grade.
+
+13.1 Period budget
+------------------
+
+The grade is set by the SRAM reads. At the slow corner the SRAMs' Liberty
+gives a clock-to-output of 4.96 ns (256x16) to 5.57 ns (256x32 and 256x48)
+over its slew and load range, about 5.35 ns at an ordinary point. The table
+builds up the time that a read needs before its capture flop.
+
+=========================================  =========
+Part                                       Time (ns)
+=========================================  =========
+Clock-to-output at an ordinary point       5.35
+Late derate, 5% of it                      0.27
+Setup of the capturing scan flop           0.31
+Setup uncertainty                          0.22
+Total before wire, clock skew and derate   6.15
+=========================================  =========
+
+At 7.299 ns a read keeps 1.15 ns for wire and clock skew, and at 6.666 ns
+about 0.5 ns. Every SRAM read is already captured by a flop with no logic
+in front of it (``integ_q``, ``read_a_*``, ``read_b_*``), so the grade is met
+by keeping those flops at the macro pins and the clock skew between them
+small. At 160 MHz a read would keep about 0.1 ns, less than the clock skew
+alone, which is why the faster grade is 150 MHz.
+
+13.2 Timing of base revision E at 6.666 ns
+------------------------------------------
+
+Run R30 timed the 137 MHz layout of base revision E at 6.666 ns with the
+sign-off command (``biwa_cac_150``, timing checks only). Only setup in
+``func`` at the slow corner fails, on 5 of 9,993 endpoints, with a worst
+slack of -0.269 ns and a total of -0.698 ns. Setup at the typical and fast
+corners, every hold check (worst +0.112 ns, fast corner) and the ``shift``
+mode pass. The table groups the setup endpoints of ``func`` at the slow
+corner that lie within 1.5 ns of failing, with the sign-off extraction
+(``make gap-paths``, R30).
+
+==================================  =========  =======  ========  ========
+Group                               Endpoints  Missing  WNS (ns)  TNS (ns)
+==================================  =========  =======  ========  ========
+Register read-back                  60         5        -0.269    -0.698
+Other core paths                    80         0        +0.034    0
+Accumulators, MACs and multipliers  468        0        +0.111    0
+SRAM read into its capture flop     464        0        +0.198    0
+Integrator add and saturate         32         0        +0.503    0
+Reset recovery                      40         0        +0.816    0
+Host and ADC paths                  5          0        +0.881    0
+``scan_out`` bound in ``func``      1          0        +1.206    0
+DAC port                            0          0        none      0
+==================================  =========  =======  ========  ========
+
+The failing paths run from the register address (``target_q``) through the
+read multiplexer to the response word (``data_q``), the worst path of the
+1.x sign-off as well. The worst of the other core paths lies in the PI unit
+(``p_q`` into ``u_q``). ``rst_n`` keeps about 3 ns in ``func`` and the DAC
+outputs 6.4 ns at 6.666 ns, because they are timed against the forwarded
+``dac_clk``, whose pad delay cancels that of the data pads.
+
+In the same run the flow built the unchanged RTL again with its core clock
+at 6.666 ns (``make trial-150``). Placement, the clock tree and routing with
+the flow's own repair met every setup and hold check of the sign-off
+command at 6.666 ns, with a worst setup of +0.341 ns in ``func`` at the slow
+corner (an accumulator read, ``acc_q0`` into ``read_a_q[2]``) and a worst
+hold of +0.108 ns. It used 4,584 repair buffers against 5,310 in the
+137 MHz layout. Only the timing checks were run on that layout.
+
+13.3 Plan
+---------
+
+The faster grade changes the flow's core period to 6.666 ns, and both
+levels then sign off that one layout. The table gives the fix of each group
+of section 13.2 and the margin it must keep.
+
+==================================  =========================================
+Group                               Fix
+==================================  =========================================
+Register read-back                  The flow's repair at 6.666 ns (R30
+                                    trial). If margin is needed, a second
+                                    cycle from the address register to the
+                                    response word, since the read-back is
+                                    no latency target.
+SRAM reads                          Capture flops at the macro pins, placed
+                                    by the floorplan's macro rules, and
+                                    clock tree work inside the 0.6 ns skew
+                                    limit. A clock offset at the SRAM pins
+                                    is not planned, because the enables'
+                                    setups are positive (up to 0.97 ns) and
+                                    would pay for it.
+Integrator add and saturate         Stays one cycle from registered
+                                    operands, with 0.5 ns in hand.
+Accumulators and MACs               Repair. An accumulator lane returns to
+                                    its row only 64 samples later, so its
+                                    read-modify-write may take a stage more.
+Other core paths (PI unit)          Repair, or one stage after the gain
+                                    multiply, which counts against the
+                                    latency budget of section 6.2.
+Reset recovery, host, ADC, DAC      No change. The bounds of ``rst_n`` and
+and ``scan_out``                    ``scan_out`` follow the core period.
+Hold                                No change. Hold does not depend on the
+                                    period.
+==================================  =========================================
+
+Each stage added between the window's last sample and the DAC port adds
+one cycle to both heater latencies, and at most 8 may be added (section
+6.2). The testbench and the reference model hold the latencies to the
+bounds of section 6.2 for the period they run at, at 6.666 ns and 7.299 ns
+alike.
+
+13.4 Board
+----------
+
+At 150 MHz the board gives a 150 MHz ``core_clk`` with the same share of the
+0.22 ns uncertainty, and the DAC is clocked at 37.5 MHz by ``dac_clk``. The
+chip still changes ``dac_data`` and ``dac_frame`` only in the core cycle
+after a rising edge of ``dac_clk`` and keeps the 12 ns output budget, so the
+DAC sees 8.0 ns of the three-cycle window less that budget, against 9.9 ns
+at 137 MHz. The ADC, the host link and the window of 10.24 us do not change.
+Core power rises with the clock by about 10%. At the 1.x drop of 0.36% of
+VDD and an EM ratio of 0.271, both stay far inside their limits.
