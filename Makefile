@@ -477,6 +477,12 @@ function-150: level-150
 early-150: level-150 $(PLACE_DIR)/key
 	signoff run $(LIMITS_150) --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early_150
 
+# Every check of the sign-off command on the signed-off layout at 6.666 ns.
+# The grade is not closed on this layout, so its misses stand in
+# signoff/pending and the verdict is SIGNOFF OPEN.
+signoff-150: level-150 gds views
+	signoff run $(LIMITS_150) --out build/signoff/$(LEVEL_150) -j $(SIGNOFF_CORES)
+
 # Trial of what the flow's repair alone recovers: the unchanged RTL placed,
 # given its clock tree and routed for this grade's period, then timed by the
 # sign-off command at that period. The sign-off layout stays the 137 MHz one.
