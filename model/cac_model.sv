@@ -194,11 +194,18 @@ package cac_model;
     // Reset timing
     // ========================================================================
 
-    localparam int  SOFT_RESET_CYCLES  = 16;
-    localparam int  COMMAND_HOST_EDGES = 2;
-    localparam int  COMMAND_CORE_EDGES = 3;
-    localparam real CROSSING_NS        = 7.3;
-    localparam real ROWS_WRITTEN_NS    = 600.0;
+    localparam int  SOFT_RESET_CYCLES   = 16;
+    localparam int  COMMAND_HOST_EDGES  = 2;
+    localparam int  COMMAND_CORE_EDGES  = 3;
+    localparam int  ROWS_WRITTEN_CYCLES = 82;
+
+    // The constraints bound every crossing by the core period of the grade,
+    // so the bench sets it from the run's period before the first reset
+    real crossing_ns = 7.299;
+
+    function automatic void set_core_period(real period);
+        crossing_ns = period;
+    endfunction
 
     // Port boundaries, in edges of the port's clock after the reset ends
     localparam int  CAPTURE_FIRST_EDGE = 3;
@@ -217,10 +224,10 @@ package cac_model;
     endfunction
 
     // A change that crosses into a clock is taken by the first edge after it,
-    // or by the first that comes at least CROSSING_NS after it. An edge at
+    // or by the first that comes at least crossing_ns after it. An edge at
     // the same instant may already take it.
     function automatic real taking_edge(real t, real offset, real period, bit late);
-        if (late) return edge_at_or_after(t + CROSSING_NS, offset, period);
+        if (late) return edge_at_or_after(t + crossing_ns, offset, period);
         return edge_at_or_after(t - 0.01, offset, period);
     endfunction
 
@@ -492,7 +499,7 @@ package cac_model;
             end
         endfunction
 
-        // A reset within ROWS_WRITTEN_NS of a window's last pair can cut the
+        // A reset within ROWS_WRITTEN_CYCLES of a window's last pair can cut the
         // writes of its last rows
         function void readout_cut();
             bank_known[read_bank] = 1'b0;
