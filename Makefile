@@ -35,6 +35,7 @@ PICTURE       := $(BUILD)/picture/$(DESIGN).png
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/bench.mk
 
 # ----------------------------------------------------------------------------
 # Kit views
