@@ -932,27 +932,58 @@ integrator add.
 
 The latency is measured at the pins, from the ``adc_clk`` edge that samples
 the window's last pair to the ``dac_clk`` edge at which the word is sampled.
-The budget is built up step by step below, in core cycles.
+It is counted in core cycles, so the steps on the ADC and pad side weigh
+more at the faster grade. The budget of both grades is built up step by step
+below. The 150 MHz work may add pipeline stages on the path from the last
+pair to the DAC port, and the table holds the most that it may add.
 
-===========================================================  ===========
-Step                                                         Core cycles
-===========================================================  ===========
-ADC input register and FIFO write, one ADC cycle             1.4
-Gray pointer synchronizer and FIFO read                      3
-Last-pair event to the heater port                           1
-``readback`` read and output register                        2
-Wait for the next ``dac_clk`` cycle                          0 to 3
-Launch one core cycle after ``dac_clk`` rises, sampled at    4
-the next rising edge
-``dac_clk`` pad delay, about 4 ns at the slow corner         0.6
-First word, total                                            at most 15
-Last word, 127 DAC cycles (508 core cycles) later            at most 523
-===========================================================  ===========
+====================================================  =======  =======
+Step, in core cycles                                  137 MHz  150 MHz
+====================================================  =======  =======
+ADC input register and FIFO write, one ADC cycle      1.37     1.50
+Gray pointer synchronizer and FIFO read               3        3
+Last-pair event to the heater port                    1        1
+``readback`` read and output register                 2        2
+Wait for the next ``dac_clk`` cycle                   0 to 3   0 to 3
+Launch after a ``dac_clk`` rise, sampled at the next  4        4
+Stages added for 150 MHz, at most                     8        8
+First word at the core edge                           22.37    22.50
+``dac_clk`` pad delay, about 4 ns at the slow corner  0.55     0.60
+First word at the pins                                22.92    23.10
+Last word, 508 core cycles later, at the pins         530.92   531.10
+====================================================  =======  =======
 
-The limits are 24 and 540 core cycles, so the margins are 9 and 17 cycles.
-Heater frames are spaced one window apart, 1,402.9 core cycles on average,
-and a frame of 512 core cycles ends long before the next one starts. The
-testbench measures all three figures at the pins (section 11).
+The limits are 24 and 540 core cycles at either grade. Without added stages
+the first word reaches the pins after 14.92 and 15.10 cycles, so 9.08 and
+8.90 cycles remain, and 8 whole stages fit at both grades. With all 8 the
+margins are 1.08 and 0.90 cycles on the first word and 9.08 and 8.90 cycles
+on the last. Heater frames are spaced one window apart, 1,402.9 core cycles
+at 137 MHz and 1,536.2 at 150 MHz on average, and a frame of 512 core cycles
+ends long before the next one starts.
+
+The testbench measures the latency at the core edge, with no pad delay, in
+whole core cycles rounded up. It computes its limits from this table at the
+period of the run: the first word at the core edge rounded up, and the last
+word 508 cycles after that. Both grades give 23 and 531 cycles, which stay
+within the limits once the pad delay is added. The design as built measures
+14 and 522 cycles at both grades (R28).
+
+The stages that the 150 MHz work may add elsewhere, in the accumulator
+read-modify-write, the PI pipeline and the register read-back, move other
+events of the loop schedule (section 6.1). The testbench takes each of them
+as a bound in core cycles, as listed below.
+
+=====================================================  ======  ======================
+Event                                                  Cycles  Counted from
+=====================================================  ======  ======================
+Last accumulator rows written                          82      the window's last pair
+Loop state and integrators settled, READs allowed      575     the next window start
+Readback handover made, core reset allowed             616     the next window start
+=====================================================  ======  ======================
+
+The port timings after a reset are those of the interface description,
+section 8.1, at either grade, and the speed work must keep them. A clock
+crossing is bounded by one core period of the grade, 7.299 or 6.666 ns.
 
 7 Floorplan
 ===========
@@ -1315,6 +1346,13 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
    * - ``saturation``
      - saturation of the deflection, the error, the integrator, the drive and
        the corrected word
+   * - ``saturation_flag``
+     - ``STATUS.saturated`` set by an integrator clamp, left clear by the
+       flush slots' sums, and cleared by a write of 1. In three loop windows READs
+       of integrator row 127 run from the end of the previous readback frame
+       to the start of the loop's own, each window starting them 7 core
+       cycles after the one before, so that a host READ loads the integrator
+       operand of a flush slot at any core period
    * - ``host_framing``
      - bit-7 framing, abandoned and unknown packets, a setpoint frame dropped
        while the free bank is still offered, a host reset in mid-packet
@@ -1325,8 +1363,16 @@ interface description, section 7.1. A mismatch names each field that differs
 bits are on tie cells that a metal-only change moves and are the likeliest
 to be wrong in a netlist.
 
-The limits hold the mean window to 1,403 core cycles and the first and last
-word to 24 and 540 cycles over every run. The same runs are repeated on the
+Each run takes the core period from ``+period_ns``, which the sign-off
+command sets for its level, and derives every core-side time from it: the
+heater word limits and loop schedule bounds of section 6.2, and the crossing
+bound of one core period. Host and ADC events are placed in the window's own
+time or on the loop's events, such as the start of a readback frame, and
+never in nanoseconds tuned to one grade. ``make check-bench-periods`` runs
+every run of the sign-off list at 6.666, 6.8, 7.0 and 7.299 ns with seeds 1
+to 3, six at a time, and fails if any run fails. The sign-off limits hold the
+mean window to 1,403 core cycles at 137 MHz and 1,537 at 150 MHz, and the
+first and last word to the limits of section 6.2 over every run. The same runs are repeated on the
 netlists. The project's own scripts add a scan shift simulation of the
 routed netlist that flushes 0011 and random patterns through the chain, a
 four-state simulation in which no control output is unknown after reset, the
