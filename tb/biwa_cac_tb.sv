@@ -80,10 +80,11 @@ module biwa_cac_tb;
     localparam real FIRST_WORD_PIN_MAX  = 24.0;
     localparam real LAST_WORD_PIN_MAX   = 540.0;
 
-    // Loop schedule bounds in core cycles after the window start
+    // Loop schedule, in core cycles after the window start
     localparam int  STATE_SETTLED_CYCLES = 575;
-    localparam int  LOOP_STREAM_CYCLES   = 260;
     localparam int  HANDOVER_CYCLES      = 616;
+    localparam int  LOOP_STREAM_CYCLES   = 260;
+    localparam int  ROW127_STEP_CYCLES   = 7;
 
     // A pair sampled at an ADC edge is in the sample FIFO two edges later
     localparam int  SAMPLE_WRITE_EDGE = 2;
@@ -2194,8 +2195,8 @@ module biwa_cac_tb;
         // them.
         //
         // The READs follow one another at the pace of their responses, so
-        // each window of a series starts them 7 core cycles later than the
-        // one before, after the previous readback frame has left the link.
+        // each window of a series starts them ROW127_STEP_CYCLES later than
+        // the one before, after the previous readback frame has left the link.
         // Three windows then place a READ within the 14 cycles between the
         // loop's read of row 127 and the last flush slot at any period. The
         // stream ends when this loop's readback frame starts, which the loop
@@ -2209,7 +2210,7 @@ module biwa_cac_tb;
             start = gen_window_start;
             stop = start + real'(STATE_SETTLED_CYCLES) * core_period;
             while ((tx_in_packet || outstanding_reads > 0) && $realtime < stop) @(posedge host_rx_clk);
-            #(real'(7 * step) * core_period);
+            #(real'(ROW127_STEP_CYCLES * step) * core_period);
             sent = 0;
             while (readback_head_at < start && $realtime < stop) begin
                 if (outstanding_reads < READ_LIMIT - 1) begin
