@@ -105,7 +105,12 @@ Period      Window        First word   Last word   All 12 runs, one seed
 ``make check-bench-periods`` took 22.5 s on six cores, the build
 included. Run with the 1.2 bench and model from a scratch folder in place
 of the bench files, it failed with 141 of 144 runs passed and the three
-watchdog failures above, so the check fails on a bad input. The sign-off
+watchdog failures above, so the check fails on a bad input. The bench's
+two new checks were each seen to fail once on a scratch copy: with the
+budget cut to 13 cycles, ``sustained`` failed on its first heater word of
+14 cycles, and with the stream's end moved to 300 core cycles,
+``saturation_flag`` failed because no readback frame had ended the READs
+of row 127. The sign-off
 command's bench group passed 18 of 18 at both levels, in 12.1 s
 (``biwa_cac``, 7.299 ns) and 12.5 s (``biwa_cac_150``, 6.666 ns).
 
@@ -118,13 +123,18 @@ and 18 of 20 in release 1.2::
     note: survivor 97 (control): rtl/heater_port.sv:135: 'loop_start || start_prefetched' stuck at 1
           as the condition of 'row0_prefetched <= 1'b0;'
 
-Both mutants take away the prefetch of heater row 0, so that word 0 leaves
-one DAC cycle (4 core cycles) later and every word after it as well. The
-values and the frame are unchanged, so only the latency shows it, and 4
-cycles lie within the 8 stages that the 150 MHz work may add. The 1.2 bench
-caught them with its limit of 15 cycles. No test at the pins can tell this
-delay from added stages, so they are left as misses. The two control
-survivors of release 1.2 (survivors 104 and 107, R13) remain.
+Both mutants take away the prefetch of heater row 0, so that a frame starts
+at phase 3 of the DAC divider instead of phase 2 and word 0 can leave one
+DAC cycle later. The values and the frame are unchanged and only the
+latency shows it. Run with sign-off's mutant bench, ``sustained`` gave a
+largest first word of 17 cycles and last word of 525 at 7.299 ns, and 15
+and 523 at 6.666 ns, against 14 and 522 without the mutant. This lies
+within the 8 stages that the 150 MHz work may add, and no test at the pins
+can tell it from added stages, so both are left as misses. The 1.2 bench
+caught them with its limits of 15 and 523 cycles at 7.299 ns only, and
+would have missed them at 6.666 ns. The two control survivors of release
+1.2 (survivors 104 and 107, R13) remain. A second run of both groups on the
+head of this change gave the same figures and survivors.
 
 Not checked
 ===========
