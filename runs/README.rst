@@ -37,7 +37,7 @@ R24   2026-12-23   d2c6fbf     1.1 PASS, 1.2    +0.121    0.000      +0.132     
 R25   2026-12-23   ffa25f9     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r25_release.rst``
 R26   2026-12-23   ffa25f9     extra DRC, 1.2   n/a       n/a        n/a        n/a       316    n/a              ``r23_drc_extra.rst``
 R27   2026-12-23   9830edb     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r25_release.rst``
-R28   2026-12-23   26b6fde     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r28_bench_periods.rst``
+R28   2026-12-23   6f83e45     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r28_bench_periods.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,

@@ -7,7 +7,7 @@ and the testbench and the model are locked before the RTL is changed for
 150 MHz. R28 ran every bench run at 6.666, 6.8, 7.0 and 7.299 ns with seeds
 1 to 3 on the RTL of base revision E, first with the release 1.2 bench and
 model (commit 4e4e01a) and then with the bench of this change (commits
-2ac0149 and 26b6fde). The runs were built with Verilator as in sign-off and
+2ac0149 to 6f83e45). The runs were built with Verilator as in sign-off and
 run six at a time by ``make check-bench-periods``.
 
 Cause of the hang
@@ -90,7 +90,10 @@ Heater word limits, this bench      23, 531     23, 531     23, 531     23, 531
 Results
 =======
 
-With this bench all 144 runs pass. The figures of ``sustained`` are the same
+With this bench all 144 runs pass. As a further probe the same 12 runs
+passed with seeds 1 to 3 at 6.25, 6.7, 6.9, 7.1 and 7.2 ns (180 runs), and
+the row 127 READs loaded the operand of 3 to 8 of the 9 flush slots at each
+of 16 periods from 6.25 to 7.299 ns. The figures of ``sustained`` are the same
 before and after, and the same for every seed.
 
 ==========  ============  ===========  ==========  =====================
@@ -102,7 +105,7 @@ Period      Window        First word   Last word   All 12 runs, one seed
 7.299 ns    1,403         14           522         3.6 to 3.9 s
 ==========  ============  ===========  ==========  =====================
 
-``make check-bench-periods`` took 22.5 s on six cores, the build
+``make check-bench-periods`` took 20 to 23 s on six cores, the build
 included. Run with the 1.2 bench and model from a scratch folder in place
 of the bench files, it failed with 141 of 144 runs passed and the three
 watchdog failures above, so the check fails on a bad input. The bench's
@@ -111,8 +114,12 @@ budget cut to 13 cycles, ``sustained`` failed on its first heater word of
 14 cycles, and with the stream's end moved to 300 core cycles,
 ``saturation_flag`` failed because no readback frame had ended the READs
 of row 127. The sign-off
-command's bench group passed 18 of 18 at both levels, in 12.1 s
-(``biwa_cac``, 7.299 ns) and 12.5 s (``biwa_cac_150``, 6.666 ns).
+command's lock, design and bench groups passed at both levels on 6f83e45,
+with 18 of 18 bench items, in 14.9 s (``biwa_cac``, 7.299 ns) and 13.6 s
+(``biwa_cac_150``, 6.666 ns)::
+
+    figures: bench_window_cycles=1403 bench_first_word_cycles=14 bench_last_word_cycles=522
+    figures: bench_window_cycles=1536 bench_first_word_cycles=14 bench_last_word_cycles=522
 
 The coverage and mutant groups took 2 min 50 s with four jobs. Coverage is
 99.827% of lines and 99.633% of branches, as in release 1.2. Mutants are
