@@ -23,7 +23,7 @@ until a window time of 3300 ns, with at most three in flight. A response
 waits behind a readback frame, and the loop hands a readback frame to the
 host link once it has written row 127 of ``readback``, 445 core cycles after
 the last pair enters the core (section 6.1 of the specification). That is
-3,300 ns into the window at 7.299 ns but only about 3,000 ns at 6.666 ns.
+about 3,300 ns into the window at 7.299 ns but only about 3,000 ns at 6.666 ns.
 With a probe line in a scratch copy of the bench, the READs at 6.666 ns went
 out every 140 ns up to a window time of 3244.8 ns. The next free slot came
 only when the frame of 7.71 us had left the link, past the window end,
@@ -43,7 +43,7 @@ responses, 19 to 22 core cycles apart, while the flush slots take the
 operand that was read last in a gap of 6 to 14 cycles after the loop's read
 of row 127. The stream therefore starts after the previous readback frame
 has left the link, 7 core cycles later in each of the three windows, so
-that one of them places a READ in that gap at any period. The integrator
+that one of them places a READ in that gap at every period tried. The integrator
 stream of the other runs ran to a window time of 1900 ns and now runs 260
 core cycles, with its end fixed on entry.
 
