@@ -365,7 +365,7 @@ check-reset:
 	! $(call run_sim,reset_x_tb,$(RESET_DIR)/no_reset.log,$(RTL_FILES) tb/reset_x_tb.sv,+no_reset)
 	grep "RESET_X FAIL" $(RESET_DIR)/no_reset.log
 
-ci: function function-150 check-reset synth place equivalence early early-150
+ci: function function-150 check-bench-periods check-reset synth place equivalence early early-150
 	$(FLOOR_CHECK) --settings flow/config.mk $(PLACE_DIR)/$(DESIGN).def
 
 # ----------------------------------------------------------------------------

@@ -208,16 +208,22 @@ latency is measured at the pins from the rising edge of ``adc_clk`` that
 samples the window's last pair to the rising edge of ``dac_clk`` at which the
 word is sampled.
 
-=====================================  ======  =======  ==============
-Figure                                 Design  Limit    Unit
-=====================================  ======  =======  ==============
-First word (word 0)                    15      24       core cycles
-Last word (word 127)                   523     540      core cycles
-Mean spacing of heater frames          1,403   1,403    core cycles
-=====================================  ======  =======  ==============
+=====================================  ===============  ===============  ===========
+Figure                                 Design, 137 MHz  Design, 150 MHz  Limit
+=====================================  ===============  ===============  ===========
+First word (word 0)                    14.9             15.1             24
+Last word (word 127)                   522.9            523.1            540
+Mean spacing of heater frames          1,402.9          1,536.2          1,403 and
+                                                                         1,537
+=====================================  ===============  ===============  ===========
 
-The design column is the latency budget of the specification, which the
-testbench holds the chip to. The limit column is the requirement.
+Every figure is in core cycles of the grade. The design columns are the
+latency budget of base revision E in the specification, section 6.2, and the
+limit column is the requirement at either grade (the mean spacing limit is
+1,403 cycles at 137 MHz and 1,537 at 150 MHz). The testbench holds the chip
+to the budget plus the pipeline stages that a design declares on the drive
+path, at most 8, which keeps both latencies within their limits at the
+pins.
 
 If the heater port reads a word that the loop has not written yet, it sends
 that row's old content and sets ``STATUS.underrun``. This does not happen at

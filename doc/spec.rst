@@ -970,10 +970,16 @@ ends long before the next one starts.
 
 The testbench measures the latency at the core edge, with no pad delay, in
 whole core cycles rounded up. It computes its limits from this table at the
-period of the run: the first word at the core edge rounded up, and the last
-word 508 cycles after that. Both grades give 23 and 531 cycles, which stay
-within the limits once the pad delay is added. The design as built measures
-14 and 522 cycles at both grades (R28).
+period of the run, with the number of stages that the design declares as
+added (the bench setting ``+added_stages=N``, 0 when absent, and a run that
+declares more than 8 fails): the first word at the core edge rounded up,
+and the last word 508 cycles after that. Base revision E declares none,
+which gives 15 and 523 cycles at both grades. With all 8 declared, both
+grades give 23 and 531 cycles, which stay within the limits once the pad
+delay is added. A stage that the speed work adds must therefore be declared
+in the design's bench settings, and a change that adds latency without
+declaring it fails every run with a heater frame. The design as built
+measures 14 and 522 cycles at both grades (R28).
 
 The stages that the 150 MHz work may add elsewhere, in the accumulator
 read-modify-write, the PI pipeline and the register read-back, move other

@@ -152,7 +152,33 @@ Not checked
 * The row 127 placement was shown only at the four periods. After the
   150 MHz work moves the PI pipeline, the share of flush slots that take a
   host READ's operand can change, and nothing at the pins shows it.
-* The interface description, section 4, still gives the 1.x design figures
-  of 15 and 523 cycles as the budget that the testbench holds the chip to.
-  It was outside this change and now disagrees with section 6.2 of the
-  specification.
+* The heater latency check is exact only for the stages that a design
+  declares. A design that declares stages it does not add passes with up
+  to that many cycles of extra latency, within the limits at the pins.
+
+Declared stages
+===============
+
+The two survivors above were then caught by tightening the limits rather
+than the design. The stages on the drive path are no longer assumed at 8
+in every run. The bench adds the number that the design declares in its
+bench settings (``+added_stages=N``, 0 when absent) to the budget of
+section 6.2, and fails a run that declares more than 8. Base revision E
+declares none, so the limits are 15 and 523 cycles at both grades, and the
+speed work must declare each stage that it adds. With 9 declared, a run
+stops at time 0 with "9 added stages declared, at most 8 allowed", and with
+8 declared at 6.666 ns ``sustained`` passes with limits of 23 and 531.
+
+On that bench ``make check-bench-periods`` passed 144 of 144 runs in 25 s,
+and the sign-off command's coverage and mutant groups gave::
+
+    PASS  mutants      2 of 2 items passed, 143 s
+    all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 2 set aside)
+    control 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+    lines 99.827 % (at least 90), 1152 of 1154 covered
+    branches 99.633 % (at least 90), 543 of 545 covered
+
+The survivors are survivors 104 and 107 of release 1.2 alone. At 6.666 ns
+the prefetch mutants give a first word of 15 cycles, within the limit of 15,
+so only the 137 MHz level catches them; the sign-off command draws its
+mutants at that level.

@@ -71,10 +71,10 @@ module biwa_cac_tb;
     localparam real ROUND_NS      = 640.0;
 
     // Heater latency budget, in core cycles at the core edge. The ADC cycle
-    // is added at the run's period, and the bench limits leave room for the
-    // stages that the 150 MHz work may add.
+    // is added at the run's period, and the stages that the design declares
+    // on the drive path (+added_stages=N) are added to the limits.
     localparam int  LATENCY_CORE_CYCLES = 13;
-    localparam int  ADDED_STAGES        = 8;
+    localparam int  MAX_ADDED_STAGES    = 8;
     localparam int  FRAME_CYCLES        = 508;
     localparam real DAC_PAD_NS          = 4.0;
     localparam real FIRST_WORD_PIN_MAX  = 24.0;
@@ -100,6 +100,7 @@ module biwa_cac_tb;
     bit          verbose     = 1'b0;
     int          error_count = 0;
     real         watchdog_ns = 400000.0;
+    int          added_stages     = 0;
     int          first_word_limit = 0;
     int          last_word_limit  = 0;
 
@@ -1049,7 +1050,11 @@ module biwa_cac_tb;
     function automatic void set_latency_limits();
         real pad_cycles;
         pad_cycles = DAC_PAD_NS / core_period;
-        first_word_limit = int'($ceil(ADC_PERIOD / core_period + real'(LATENCY_CORE_CYCLES + ADDED_STAGES) - 1.0e-6));
+        if (added_stages < 0 || added_stages > MAX_ADDED_STAGES) begin
+            fail($sformatf("%0d added stages declared, at most %0d allowed", added_stages, MAX_ADDED_STAGES));
+            added_stages = MAX_ADDED_STAGES;
+        end
+        first_word_limit = int'($ceil(ADC_PERIOD / core_period + real'(LATENCY_CORE_CYCLES + added_stages) - 1.0e-6));
         while (real'(first_word_limit) + pad_cycles > FIRST_WORD_PIN_MAX) first_word_limit--;
         last_word_limit = first_word_limit + FRAME_CYCLES;
         while (real'(last_word_limit) + pad_cycles > LAST_WORD_PIN_MAX) last_word_limit--;
@@ -2505,6 +2510,7 @@ module biwa_cac_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", core_period));
+        void'($value$plusargs("added_stages=%d", added_stages));
         keep_going = $test$plusargs("keep_going");
         verbose = $test$plusargs("verbose");
         void'($urandom(seed));
