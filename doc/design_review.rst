@@ -341,3 +341,77 @@ nets. A set in the same cycle as a write of 1 leaves the bit set. The reset
 and scan enable leaves that the flag joins stay within the fanout limit. The
 base configuration is not included whole, and its shared settings stand in a
 file of their own.
+
+5 Findings on the plan of base revision E
+=========================================
+
+The plan of base revision E moves the saturation flag into the RTL and adds
+a 150 MHz grade of the same die. Reading it against the project and the
+SRAMs' Liberty found five faults before any work. Each is fixed in the plan
+and covered as the table states.
+
+.. list-table:: Findings E1 to E5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At 160 MHz, first planned, an SRAM read leaves about 0.1 ns for wire
+       and skew, since the capturing scan flop's setup is about 0.31 ns.
+       The 1.2 capture paths, with nothing in front of the flop, would miss
+       by 0.27 and 0.16 ns before derating, more than a clock offset fits
+       under the 0.6 ns skew limit.
+     - high
+     - The grade is 150 MHz, where a read leaves about 0.5 ns
+       (specification, section 13.1).
+     - The timing of base revision E at 6.666 ns and the placement trial
+       (R30), and setup at the sign-off of ``biwa_cac_150``.
+   * - E2
+     - The testbench held the heater latencies to 15 and 523 cycles, so the
+       first stage that the speed work adds would fail every run once the
+       bench is locked.
+     - high
+     - The bench takes its limits from the specification's table at the
+       run's period, with the stages that the design declares, at most 8
+       (specification, section 6.2).
+     - ``make check-bench-periods`` and the sign-off bench of both levels
+       (R28).
+   * - E3
+     - A lock taken before the bench's fix would lock in the hang of the
+       saturation-flag run at 6.7 ns and below.
+     - high
+     - The stream of row 127 ends at its own loop's readback frame, and the
+       bench is tried at both grades' periods before the lock.
+     - ``make check-bench-periods`` at 6.666, 6.8, 7.0 and 7.299 ns with
+       seeds 1 to 3, and the bench of both levels in CI (R28).
+   * - E4
+     - The model is part of the bench, and its period-dependent constants
+       (a crossing bound of 7.3 ns) decide what the bench accepts, so a
+       bench locked without it can still be loosened.
+     - medium
+     - The model is locked with the bench. Its crossing bound is the run's
+       core period, and the loop schedule rules are bounds in core cycles
+       stated in the specification, section 6.2.
+     - The bench at every period (R28).
+   * - E5
+     - At 150 MHz the ADC-side crossing counts more core cycles and the
+       ``dac_clk`` pad about 0.6 cycles, so about 8 stages, not 10, fit in
+       the first word's 24 cycles.
+     - medium
+     - The specification derives the budget of both grades, and at most 8
+       added stages (section 6.2).
+     - The specification's table and the bench's latency limits (R28).
+
+The plan's lesser notes were taken in as well. The SRAM enables' setups are
+positive (up to 0.97 ns), so a clock offset at the SRAM pins would be paid
+there, and none is planned (specification, section 13.3). The DAC outputs
+are timed against the forwarded clock, whose pad delay cancels that of the
+data pads. The bounds of ``scan_out`` and ``rst_n`` in ``func`` follow the
+core period. After the lock a new mutant survivor can no longer get a
+better test, so the two that the first bench change let through were
+caught before it (R28). The window goal passes by about one cycle, so the
+workload runs were not shortened.
