@@ -92,6 +92,10 @@ define run_sim
 	$(SIMULATOR) sim --threads 1 --top $(1) $(SIM_FILES_KIT) $(3) $(4) > $(2) 2>&1
 endef
 
+# sim_command TOP FILES: the command line of one run, to which a script
+# appends the run's plusargs
+sim_command      = $(SIMULATOR) sim --threads 1 --top $(1) $(SIM_FILES_KIT) $(2)
+
 # Gate-level runs of the project's own checks: four states, no timing checks
 GATE_SIM         ?= poppy sim -nospecify --threads 2
 GATE_SIM_DUMP    ?= -vcd
