@@ -8,7 +8,8 @@ and the testbench and the model are locked before the RTL is changed for
 1 to 3 on the RTL of base revision E, first with the release 1.2 bench and
 model (commit 4e4e01a) and then with the bench of this change (commits
 2ac0149 to 6f83e45). The runs were built with Verilator as in sign-off and
-run six at a time by ``make check-bench-periods``.
+run six at a time by ``make check-bench-periods``, which now runs them on
+the project's simulator instead (see the last section).
 
 Cause of the hang
 =================
@@ -182,3 +183,17 @@ The survivors are survivors 104 and 107 of release 1.2 alone. At 6.666 ns
 the prefetch mutants give a first word of 15 cycles, within the limit of 15,
 so only the 137 MHz level catches them; the sign-off command draws its
 mutants at that level.
+
+Simulator
+=========
+
+``make check-bench-periods`` first built the bench once with Verilator, the
+sign-off command's simulator. The project's four-state simulator was then
+seen to run the same bench (``sustained`` at 6.666 ns in 2.8 s, compile
+included), so the check now runs every run on it through the simulator
+command of ``tools/``, six at a time, while the sign-off command's bench
+groups keep Verilator. On the head with declared stages it passed 144 of
+144 runs in 77 s. With the budget in a scratch copy cut by two cycles, all
+but the runs without a heater frame failed on "first heater word after 14
+core cycles" and the check exited 2.
+

@@ -6,26 +6,22 @@
 
 import argparse
 import json
-import re
+import shlex
 import subprocess
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-# Lines that Verilator prints after the bench has finished
-SIMULATOR_NOTE = re.compile(r"^- (Verilator:|S i m u l a t i o n|\S+:\d+: Verilog \$finish)")
-
-
 def last_line(text):
     lines = [line for line in text.splitlines() if line.strip()]
     return lines[-1] if lines else ""
 
 
-def run_one(bench, plusargs, period, seed, log_dir, timeout):
+def run_one(simulator, plusargs, period, seed, log_dir, timeout):
     name = plusargs.replace("+", "").replace(" ", "_")
     log = log_dir / f"{name}.p{period}.s{seed}.log"
-    command = [bench, f"+verilator+seed+{seed}", *plusargs.split(), f"+seed={seed}", f"+period_ns={period}"]
+    command = [*simulator, *plusargs.split(), f"+seed={seed}", f"+period_ns={period}"]
     start = time.monotonic()
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
@@ -36,8 +32,7 @@ def run_one(bench, plusargs, period, seed, log_dir, timeout):
         status = -1
     seconds = time.monotonic() - start
     log.write_text(" ".join(command) + "\n" + output)
-    bench_lines = "\n".join(line for line in output.splitlines() if not SIMULATOR_NOTE.match(line))
-    passed = status == 0 and last_line(bench_lines).strip() == "BENCH PASS" and "BENCH FAIL" not in output
+    passed = status == 0 and last_line(output).strip() == "BENCH PASS" and "BENCH FAIL" not in output
     figures = {}
     for line in output.splitlines():
         if line.startswith("FIGURE "):
@@ -50,7 +45,7 @@ def run_one(bench, plusargs, period, seed, log_dir, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--bench", required=True)
+    parser.add_argument("--command", required=True, help="the simulator's command line, without plusargs")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--periods", nargs="+", required=True)
     parser.add_argument("--seeds", nargs="+", required=True)
@@ -59,12 +54,12 @@ def main():
     parser.add_argument("--logs", required=True)
     args = parser.parse_args()
 
-    bench = str(Path(args.bench).resolve())
+    simulator = shlex.split(args.command)
     plusargs = json.loads(Path(args.design).read_text())["bench"]["plusargs"]
     log_dir = Path(args.logs)
     log_dir.mkdir(parents=True, exist_ok=True)
 
-    jobs = [(bench, p, period, seed, log_dir, args.timeout)
+    jobs = [(simulator, p, period, seed, log_dir, args.timeout)
             for p in plusargs for period in args.periods for seed in args.seeds]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda job: run_one(*job), jobs))
