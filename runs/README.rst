@@ -38,6 +38,10 @@ R25   2026-12-23   ffa25f9     SIGNOFF PASS     +0.404    0.000      +0.119     
 R26   2026-12-23   ffa25f9     extra DRC, 1.2   n/a       n/a        n/a        n/a       316    n/a              ``r23_drc_extra.rst``
 R27   2026-12-23   9830edb     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r25_release.rst``
 R28   2026-12-23   6f83e45     RTL sign-off     n/a       n/a        n/a        n/a       n/a    n/a              ``r28_bench_periods.rst``
+R29   2026-12-23   4e4e01a     GDS, base E      +0.510    0.000      +0.137     0         0      57.0% of core    ``r29_base_e.rst``
+R30   2026-12-23   4e4e01a     timing, 6.666    -0.269    -0.698     +0.112     0         n/a    57.0% of core    ``r30_gap_150.rst``
+R31   2026-12-23   a580200     SIGNOFF PASS     +0.364    0.000      +0.112     0         0      57.0% of core    ``r31_signoff.rst``
+R32   2026-12-23   9830edb     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r32_rebuild_1p2.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -89,6 +93,18 @@ R27 ran ``make signoff`` again on a second clean checkout of the release
 commit 9830edb, which holds the change's recorded figures, and both release
 bars on its build: all SIGNOFF PASS, with ``runs/signoff.csv`` written
 unchanged.
+
+R28 ran every testbench run at four core periods and three seeds, before
+and after the bench's changes for the 150 MHz grade, with the mutant and
+coverage groups. R29 built base revision E in the working tree, with the
+saturation flag in the RTL; its slack is the flow's. R30 timed that layout
+at 6.666 ns with the sign-off command (its slack row) and built the same
+RTL with the flow's clock at 6.666 ns as a trial, which met every timing
+check at that period (+0.341 ns). R31 signed off base revision E as
+``biwa_cac`` from a clean checkout, with ``--record`` and the release bar,
+on a layout equal to R29's. R32 rebuilt release 1.2 from its commit with no
+lock beside it, both levels and both release bars passing; its row gives
+the change's level, as R25's does.
 
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no
