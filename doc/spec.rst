@@ -1796,5 +1796,7 @@ chip still changes ``dac_data`` and ``dac_frame`` only in the core cycle
 after a rising edge of ``dac_clk`` and keeps the 12 ns output budget, so the
 DAC sees 8.0 ns of the three-cycle window less that budget, against 9.9 ns
 at 137 MHz. The ADC, the host link and the window of 10.24 us do not change.
-Core power rises with the clock by about 10%. At the 1.x drop of 0.36% of
-VDD and an EM ratio of 0.271, both stay far inside their limits.
+Core power rises with the clock. On the 137 MHz layout the power-virus run
+drew 114.5 mW at 6.666 ns against 113.4 mW at 7.299 ns, about half of it in
+the output pads, and the worst static drop rose from 0.34% to 0.35% (R31),
+far inside the limit of 1.6%.

@@ -102,10 +102,30 @@ of the logic band under clock tree cells.
 .. image:: r31_ir_map.png
    :width: 100%
 
+Release bar
+===========
+
+The release bar on a8981e9, with six jobs, took about 20 min and reported
+(notes left out)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS biwa_cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The 150 MHz level on this layout
 ================================
 
-The run of ``biwa_cac_150`` on the same build gave SIGNOFF OPEN. Its only
-misses are the two rows of ``signoff/pending``: setup in ``func`` at the
-slow corner (-0.269 ns on 5 endpoints, as R30 measured on the same layout)
-and the record, for which the grade has no figures yet.
+The run of ``biwa_cac_150`` on the same build, with four jobs, gave::
+
+    OPEN  slack        35 of 36 items passed, 492 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN biwa_cac_150 (not signed off): 28 passed; open: slack, record;
+    not applicable: frozen, rebuilt, levels, faults
+
+Its only misses are the two rows of ``signoff/pending``: setup in ``func``
+at the slow corner (-0.269 ns on 5 endpoints, as R30 measured on the same
+layout) and the record, for which the grade has no figures yet. Everything
+else passed at 6.666 ns, the bench and gate-level runs among them. The
+window was 1,536 cycles against the goal of 1,537, the power-virus run drew
+114.5 mW against 113.4 mW at 7.299 ns, and the worst static drop was 0.28%
+on VDD and 0.35% on VSS.
