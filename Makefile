@@ -502,7 +502,7 @@ trial-150: level-150
 # period, with the sign-off extraction of the slow corner, grouped by cause
 GAP_DIR       := $(BUILD)/gap_$(LEVEL_150)
 GAP_SPEF      ?= build/signoff/$(LEVEL_150)/parasitics/slow_1p08V_125C.spef
-GAP_SLACK     ?= 0.5
+GAP_SLACK     ?= 1.5
 
 .PHONY: gap-paths
 gap-paths: $(FINAL_DIR)/key

@@ -45,7 +45,7 @@ Paths by cause
 
 ``make gap-paths`` lists every setup endpoint of ``func`` at the slow corner
 within 1.5 ns of failing, with the sign-off command's extraction of this
-layout, and ``scripts/gap_groups.py`` groups them (``GAP_SLACK=1.5``)::
+layout, and ``scripts/gap_groups.py`` groups them::
 
     Group                               Endpoints  Missing  WNS (ns)  TNS (ns)
     SRAM read into its capture flop     464        0        +0.198    +0.000
