@@ -42,6 +42,7 @@ R29   2026-12-23   4e4e01a     GDS, base E      +0.510    0.000      +0.137     
 R30   2026-12-23   4e4e01a     timing, 6.666    -0.269    -0.698     +0.112     0         n/a    57.0% of core    ``r30_gap_150.rst``
 R31   2026-12-23   a580200     SIGNOFF PASS     +0.364    0.000      +0.112     0         0      57.0% of core    ``r31_signoff.rst``
 R32   2026-12-23   9830edb     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r32_rebuild_1p2.rst``
+R33   2026-12-24   a8981e9     extra DRC, E     n/a       n/a        n/a        n/a       312    n/a              ``r33_drc_extra_e.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -104,7 +105,9 @@ check at that period (+0.341 ns). R31 signed off base revision E as
 ``biwa_cac`` from a clean checkout, with ``--record`` and the release bar,
 on a layout equal to R29's. R32 rebuilt release 1.2 from its commit with no
 lock beside it, both levels and both release bars passing; its row gives
-the change's level, as R25's does.
+the change's level, as R25's does. R33 ran the kit's extra DRC rules on
+the R31 GDS; 21 of 22 groups ended with only the recommended pad rules
+marked, and lu_c had not ended at the stop.
 
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no
