@@ -22,10 +22,9 @@ The lock check
 The locked limits now hold ``biwa_cac_150.limits.toml``, which came after
 1.2 and which the 1.2 commit does not have, so a 1.2 checkout beside the
 lock would fail the lock check on a file that the release never had. R32
-therefore ran where no lock lies beside the checkout, and the command gave
-the lock check no verdict::
-
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+therefore ran where no lock lies beside the checkout. The command then
+reported the lock check as not applicable (N/A), with the note that it
+found no locked limits and so compared nothing.
 
 The commit's copy of the limits that 1.2 was signed off against equals the
 locked file of the same name, byte for byte::
