@@ -87,14 +87,14 @@ SIM_FILES_KIT     = +define+FUNCTIONAL \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/verilog/$(m).v)
 
-# run_sim TOP LOG FILES PLUSARGS
-define run_sim
-	$(SIMULATOR) sim --threads 1 --top $(1) $(SIM_FILES_KIT) $(3) $(4) > $(2) 2>&1
-endef
-
 # sim_command TOP FILES: the command line of one run, to which a script
 # appends the run's plusargs
 sim_command      = $(SIMULATOR) sim --threads 1 --top $(1) $(SIM_FILES_KIT) $(2)
+
+# run_sim TOP LOG FILES PLUSARGS
+define run_sim
+	$(call sim_command,$(1),$(3)) $(4) > $(2) 2>&1
+endef
 
 # Gate-level runs of the project's own checks: four states, no timing checks
 GATE_SIM         ?= poppy sim -nospecify --threads 2
