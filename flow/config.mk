@@ -48,6 +48,9 @@ export SKIP_REPORT_METRICS     =  1
 
 export CORE_UTIL_TARGET        =  0.52
 export CORE_ASPECT             =  4.0
+
+# Outline of base revision E, kept for release 2.0 within the die area goal
+export CORE_OUTLINE            =  3166.08 793.8
 export PAD_RING_DEPTH          =  320
 export CORE_RING_GAP           =  55
 
@@ -101,6 +104,10 @@ export MAX_ROUTING_LAYER       =  Metal5
 # ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
+
+# TopMetal1 straps across the SRAMs, laid on the routed database. A build
+# with SRAM_STRAPS = 0 shows the IR drop that they remove.
+export SRAM_STRAPS            ?= 1
 
 # Settings of the clock tree and routing stages live in files of their own,
 # keyed to those stages, so that a change there leaves the placement standing.

@@ -92,6 +92,16 @@ set core_h     [expr {$core_w / $aspect}]
 set core_w     [expr {ceil($core_w / $site_w) * $site_w}]
 set core_h     [expr {ceil($core_h / $row_h) * $row_h}]
 
+# A fixed outline takes the place of the sized one, because the die area,
+# the supply pads' IR sources and the spare grid are coordinates of it. The
+# sized core is still reported beside it.
+set sized_w    $core_w
+set sized_h    $core_h
+if {[info exists ::env(CORE_OUTLINE)] && [llength $::env(CORE_OUTLINE)] == 2} {
+    lassign $::env(CORE_OUTLINE) core_w core_h
+    set binding "fixed outline"
+}
+
 set margin     [expr {$::env(PAD_RING_DEPTH) + $::env(CORE_RING_GAP)}]
 set die_w      [expr {ceil($core_w + 2.0 * $margin)}]
 set die_h      [expr {ceil($core_h + 2.0 * $margin)}]
@@ -112,6 +122,7 @@ puts $report [format "%-28s %12.0f um2 (%d flip-flops)" "scan swap" $scan_extra 
 puts $report [format "%-28s %12.0f um2" "macros" $macro_area]
 puts $report [format "%-28s %12.0f um2" "total" $total]
 puts $report [format "%-28s %12.3f" "utilization target" $util]
+puts $report [format "%-28s %12.3f x %.3f um" "sized core" $sized_w $sized_h]
 puts $report [format "%-28s %12.3f x %.3f um" "core" $core_w $core_h]
 puts $report [format "%-28s %12.3f" "utilization" [expr {$total / ($core_w * $core_h)}]]
 puts $report [format "%-28s %12s" "width set by" $binding]

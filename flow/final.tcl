@@ -16,7 +16,9 @@ global_connect
 # The straps across the SRAMs lie on TopMetal1, above every routing layer, so
 # they are laid on the routed database, which keeps the placement, clock tree
 # and routes that the floorplan's grid gave
-source [file join [file dirname [info script]] sram_straps.tcl]
+if {$::env(SRAM_STRAPS)} {
+    source [file join [file dirname [info script]] sram_straps.tcl]
+}
 
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $out/$design.def
