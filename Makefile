@@ -15,10 +15,13 @@ FLOW_SDC      ?= constraints/func.sdc
 LIMITS        ?= signoff/$(DESIGN).toml
 FLOOR_CHECK   ?= scripts/check_floorplan.py
 
-# Core period of the flow, the views and the project's timing scripts, in ns,
-# which func.sdc reads from the environment: the 137 MHz grade's, whose layout
-# is signed off. Each sign-off configuration gives its level's own period.
-CORE_PERIOD_NS ?= 7.299
+# Core periods of the 137 MHz and 150 MHz speed grades, in ns. func.sdc
+# reads the period from the environment. The one layout of both grades is
+# built for the faster one, each sign-off configuration gives its level's
+# own period, and the views hold both.
+PERIOD_137     := 7.299
+PERIOD_150     := 6.666
+CORE_PERIOD_NS ?= $(PERIOD_150)
 export CORE_PERIOD_NS
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -70,13 +73,14 @@ PLACE_FILES := $(addprefix flow/,global_place_end.tcl spare_cells.tcl scan_stitc
 CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl modes.tcl stage_report.tcl def_to_odb.tcl) \
                constraints/shift.sdc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)
-ROUTE_FILES := $(addprefix flow/,route_repair.tcl route_report.tcl)
-FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.tcl stage_report.tcl)
+ROUTE_FILES := $(addprefix flow/,route_report.tcl rcx_scale.py) tools/route_repair.tcl
+FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.tcl stage_report.tcl \
+               views_spef.tcl corner_parasitics.tcl)
 GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
 
 # Settings given on make's command line count in the keys, except those that
 # only choose a report, a sign-off level or a check's inputs
-REPORT_VARS := RETIME_% GAP_% MASK_% SIGNOFF_% IR_TITLE=% LIMITS=% USED_SPARES=% CHECKS_DIR=%
+REPORT_VARS := RETIME_% GAP_% MASK_% SIGNOFF_% IR_% EM_% POWER_% LIMITS=% USED_SPARES=% CHECKS_DIR=%
 SYNTH_KEY   := $(call key_of,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),\
                $(DESIGN) $(MAC_LANES) $(SEED) $(CORE_PERIOD_NS) $(RTL_FILES) \
                $(filter-out $(REPORT_VARS),$(MAKEOVERRIDES)) $(TOOL_VERSIONS))
@@ -229,10 +233,16 @@ $(GRT_DIR)/key: $(call stale,$(GRT_KEY),$(GRT_DIR)/key) | $(CTS_DIR)/key
 # Detailed route and fill cells
 # ----------------------------------------------------------------------------
 
+# The repair after detailed routing extracts with the nominal rules'
+# capacitance scaled to the slow corner, where setup is judged.
+REPAIR_RULES  := $(ROUTE_DIR)/rcx_slow.rules
+
 $(ROUTE_DIR)/key: $(call stale,$(ROUTE_KEY),$(ROUTE_DIR)/key) | $(GRT_DIR)/key
 	rm -f $@
 	mkdir -p $(ROUTE_DIR)
-	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	flow/rcx_scale.py $(VIEW_RCX_RULES) $(REPAIR_RULES) --factor $(cap_scale_slow)
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	    REPAIR_RCX_RULES=$(abspath $(REPAIR_RULES))
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_report.tcl) ROUTE_DIR=$(abspath $(ROUTE_DIR)) \
 	    RUN_LOG_NAME_STEM=5_4_route_report
 	echo $(ROUTE_KEY) > $@
@@ -241,15 +251,27 @@ $(ROUTE_DIR)/key: $(call stale,$(ROUTE_KEY),$(ROUTE_DIR)/key) | $(GRT_DIR)/key
 # Final database, netlists, parasitics and timing
 # ----------------------------------------------------------------------------
 
+# The final timing reads the parasitics that sign-off extracts: OpenRCX on
+# the final database, with the kit's nominal rules and every capacitance
+# scaled by its corner's factor.
+FINAL_SPEF_DIR := $(FINAL_DIR)/timing
+CORNER_SCALES   = slow $(cap_scale_slow) typ $(cap_scale_typ) fast $(cap_scale_fast)
+final_spef      = $(FINAL_SPEF_DIR)/$(DESIGN)_$(1).spef
+
 $(FINAL_DIR)/key: $(call stale,$(FINAL_KEY),$(FINAL_DIR)/key) | $(FINAL_AFTER)
 	rm -f $@
 	mkdir -p $(FINAL_DIR)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/final.tcl) FINAL_DIR=$(abspath $(FINAL_DIR)) \
 	    RUN_LOG_NAME_STEM=6_1_final
 	$(call def_to_odb,$(FINAL_DIR))
+	rm -rf $(FINAL_SPEF_DIR) && mkdir -p $(FINAL_SPEF_DIR)
+	env DESIGN_NAME=$(DESIGN) FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb RCX_RULES=$(VIEW_RCX_RULES) \
+	    SPEF_DIR=$(FINAL_SPEF_DIR) CORNER_SCALES="$(CORNER_SCALES)" \
+	    openroad -no_init -threads 4 -exit flow/views_spef.tcl > $(FINAL_SPEF_DIR)/spef.log 2>&1 \
+	    || { tail -20 $(FINAL_SPEF_DIR)/spef.log; exit 1; }
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) STAGE_ODB=6_final.odb \
 	    STAGE_SDC=5_route.sdc STAGE_PARASITICS=extraction STAGE_DIR=$(abspath $(FINAL_DIR))/timing \
-	    RUN_LOG_NAME_STEM=6_2_final_report
+	    SPEF_DIR=$(abspath $(FINAL_SPEF_DIR)) RUN_LOG_NAME_STEM=6_2_final_report
 	echo $(FINAL_KEY) > $@
 
 # Timing of a stage at another core period, to compare a layout made for one
@@ -270,6 +292,7 @@ retime: $(if $(filter cts,$(RETIME_STAGE)),$(CTS_DIR)/key,$(FINAL_DIR)/key)
 	env CORE_PERIOD_NS=$(RETIME_PERIOD) $(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/stage_report.tcl) \
 	    STAGE_ODB=$(word 1,$(retime_args)) STAGE_SDC=$(word 2,$(retime_args)) \
 	    STAGE_PARASITICS=$(word 3,$(retime_args)) STAGE_DIR=$(abspath $(RETIME_DIR)) \
+	    SPEF_DIR=$(abspath $(FINAL_SPEF_DIR)) \
 	    RUN_LOG_NAME_STEM=7_retime_$(RETIME_STAGE) > /dev/null
 	cat $(RETIME_DIR)/summary.rpt
 
@@ -374,9 +397,13 @@ ci: function function-150 check-bench-periods check-reset synth place equivalenc
 
 # GDS, LEF, Liberty, netlists, SPEF and SDC of the signed-off layout, each
 # read back by the open timer. The views read the final database and GDS and
-# change neither.
+# change neither. The functional mode has constraints and models for each
+# speed grade (func at 137 MHz, func_150 at 150 MHz).
 VIEWS_DIR     := $(BUILD)/views
-VIEW_MODES    := func shift
+VIEW_MODES    := func func_150 shift
+view_sdc_func       := constraints/func.sdc $(PERIOD_137)
+view_sdc_func_150   := constraints/func.sdc $(PERIOD_150)
+view_sdc_shift      := constraints/shift.sdc -
 VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 corner_libs    = $(libs_$(firstword $(subst _, ,$(1))))
 
@@ -412,8 +439,9 @@ $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(addprefix $(VIEWS_DIR)/,gds lef lib netlist spef sdc scratch)
 	cp $(FINAL_GDS) $(VIEWS_DIR)/gds/
-	$(foreach mode,$(VIEW_MODES),sed 's/\$$::env(CORE_PERIOD_NS)/$(CORE_PERIOD_NS)/' constraints/$(mode).sdc \
-	    > $(VIEWS_DIR)/sdc/$(mode).sdc;)
+	$(foreach mode,$(VIEW_MODES),sed 's/\$$::env(CORE_PERIOD_NS)/$(word 2,$(view_sdc_$(mode)))/' \
+	    $(word 1,$(view_sdc_$(mode))) > $(VIEWS_DIR)/sdc/$(mode).sdc;)
+	! grep -n 'CORE_PERIOD_NS' $(VIEWS_DIR)/sdc/*.sdc
 	$(foreach mode,$(VIEW_MODES),grep -v '^set_driving_cell' $(VIEWS_DIR)/sdc/$(mode).sdc \
 	    > $(VIEWS_DIR)/scratch/$(mode)_model.sdc;)
 	env DESIGN_NAME=$(DESIGN) FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb RCX_RULES=$(VIEW_RCX_RULES) \
@@ -436,22 +464,28 @@ $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 # ----------------------------------------------------------------------------
 
 # The whole flow to GDS, the project's own checks of the layout, and then
-# every check of the sign-off command, whose figures are added to
-# runs/signoff.csv. The command's verdict is printed before the IR maps and
-# the EM check of the grid at the fast corner.
+# every check of the sign-off command at both speed grades, whose figures are
+# added to runs/signoff.csv. The two levels run side by side, each on its own
+# share of the cores. Each command's verdict is printed before its IR map
+# and the EM check of the grid at the fast corner.
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN)
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 IR_TITLE      ?= make signoff
 
 signoff: prerequisites
-	$(MAKE) --no-print-directory signoff-level
+	$(MAKE) --no-print-directory -j 2 signoff-level signoff-150
+
+# sign_off LIMITS OUT SUFFIX
+define sign_off
+	signoff run $(1) --record --out $(2) -j $(SIGNOFF_CORES)
+	$(PYTHON) scripts/ir_map.py $(2)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map$(3).png \
+	    --title "$(IR_TITLE)"
+	scripts/ir_hotspots.py $(2) --def $(FINAL_DIR)/$(DESIGN).def > $(BUILD)/ir_hotspots$(3).txt; \
+	    status=$$?; cat $(BUILD)/ir_hotspots$(3).txt; exit $$status
+endef
 
 signoff-level: gds views check-reset checks
-	signoff run $(LIMITS) --record --out $(SIGNOFF_OUT) -j $(SIGNOFF_CORES)
-	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map.png \
-	    --title "$(IR_TITLE)"
-	scripts/ir_hotspots.py $(SIGNOFF_OUT) --def $(FINAL_DIR)/$(DESIGN).def > $(BUILD)/ir_hotspots.txt; \
-	    status=$$?; cat $(BUILD)/ir_hotspots.txt; exit $$status
+	$(call sign_off,$(LIMITS),$(SIGNOFF_OUT),)
 	$(MAKE) --no-print-directory check-em
 
 # ----------------------------------------------------------------------------
@@ -463,7 +497,7 @@ signoff-level: gds views check-reset checks
 # gate-level runs are at 6.666 ns. Its constraints are func.sdc and
 # shift.sdc, whose core period its configuration gives.
 LEVEL_150        := biwa_cac_150
-LEVEL_150_PERIOD := 6.666
+LEVEL_150_PERIOD := $(PERIOD_150)
 LEVEL_150_DESIGN := build/$(LEVEL_150)/design.json
 LIMITS_150       := signoff/$(LEVEL_150).toml
 
@@ -478,30 +512,22 @@ function-150: level-150
 early-150: level-150 $(PLACE_DIR)/key
 	signoff run $(LIMITS_150) --early $(PLACE_DIR)/$(DESIGN).def --out $(BUILD)/signoff/early_150
 
-# Every check of the sign-off command on the signed-off layout at 6.666 ns.
-# The grade is not closed on this layout, so its misses stand in
-# signoff/pending and the verdict is SIGNOFF OPEN.
-signoff-150: level-150 gds views
-	signoff run $(LIMITS_150) --out build/signoff/$(LEVEL_150) -j $(SIGNOFF_CORES)
+# Every check of the sign-off command on the same layout at 6.666 ns, with
+# the power comparison and the EM check at this grade's period. The project's
+# layout checks that do not depend on the period run once, for biwa_cac.
+SIGNOFF_OUT_150 := build/signoff/$(LEVEL_150)
+CHECKS_150      := build/checks_150
 
-# Trial of what the flow's repair alone recovers: the unchanged RTL placed,
-# given its clock tree and routed for this grade's period, then timed by the
-# sign-off command at that period. The sign-off layout stays the 137 MHz one.
-# The command's verdict is only a report here, so a timing miss (exit 1)
-# does not stop make, but a configuration it cannot read (exit 2) does.
-TRIAL_150     := build/trial150
-
-.PHONY: trial-150
-trial-150: level-150
-	$(MAKE) --no-print-directory BUILD=$(TRIAL_150) CORE_PERIOD_NS=$(LEVEL_150_PERIOD) finish
-	sed 's#build/$(DESIGN)/#$(TRIAL_150)/#' $(LIMITS_150) > $(TRIAL_150)/$(LEVEL_150).toml
-	signoff run $(TRIAL_150)/$(LEVEL_150).toml --only timing --out build/signoff/$(LEVEL_150)_trial -j 4; \
-	    test $$? -le 1
+signoff-150: level-150 gds views check-reset
+	$(MAKE) --no-print-directory check-power POWER_DESIGN=$(LEVEL_150_DESIGN) CHECKS_DIR=$(CHECKS_150)
+	$(call sign_off,$(LIMITS_150),$(SIGNOFF_OUT_150),_150)
+	$(MAKE) --no-print-directory check-em LIMITS=$(LIMITS_150) EM_OUT=$(BUILD)/signoff/em_fast_150 \
+	    CHECKS_DIR=$(CHECKS_150)
 
 # Setup paths of the final layout within GAP_SLACK of failing at this grade's
 # period, with the sign-off extraction of the slow corner, grouped by cause
 GAP_DIR       := $(BUILD)/gap_$(LEVEL_150)
-GAP_SPEF      ?= build/signoff/$(LEVEL_150)/parasitics/slow_1p08V_125C.spef
+GAP_SPEF      ?= $(call final_spef,slow)
 GAP_SLACK     ?= 1.5
 
 .PHONY: gap-paths
@@ -512,6 +538,27 @@ gap-paths: $(FINAL_DIR)/key
 	    RUN_LOG_NAME_STEM=7_gap_paths > /dev/null
 	scripts/gap_groups.py $(GAP_DIR)/paths.tsv --period $(LEVEL_150_PERIOD) > $(GAP_DIR)/groups.rst; \
 	    status=$$?; cat $(GAP_DIR)/groups.rst; exit $$status
+
+# ----------------------------------------------------------------------------
+# IR drop without the SRAM straps
+# ----------------------------------------------------------------------------
+
+# The same layout built once more with the TopMetal1 straps across the SRAMs
+# left out, in a folder of its own, and its IR map at the 150 MHz grade's
+# power, to compare with the signed-off layout's. The sign-off command's
+# power and IR checks are a report here, so a drop over the limit (exit 1)
+# does not stop make, but a configuration it cannot read (exit 2) does.
+NO_STRAPS     := build/no_straps
+NO_STRAPS_OUT := build/signoff/no_straps
+
+.PHONY: ir-no-straps
+ir-no-straps: level-150
+	$(MAKE) --no-print-directory BUILD=$(NO_STRAPS) SRAM_STRAPS=0 finish
+	sed 's#build/$(DESIGN)/#$(NO_STRAPS)/#' $(LIMITS_150) > $(NO_STRAPS)/$(LEVEL_150).toml
+	signoff run $(NO_STRAPS)/$(LEVEL_150).toml --only power,ir --out $(NO_STRAPS_OUT) -j 4; \
+	    test $$? -le 1
+	$(PYTHON) scripts/ir_map.py $(NO_STRAPS_OUT)/ir --def $(NO_STRAPS)/final/$(DESIGN).def \
+	    --picture $(NO_STRAPS)/ir_map.png --title "$(IR_TITLE), SRAM straps left out"
 
 # ----------------------------------------------------------------------------
 # Mask list of a metal-only change against its base

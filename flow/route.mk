@@ -23,7 +23,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT  =  5
 # ----------------------------------------------------------------------------
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT  =  5
-export POST_DETAIL_ROUTE_TCL         =  $(FLOW_DIR)route_repair.tcl
+export POST_DETAIL_ROUTE_TCL         =  $(FLOW_DIR)../tools/route_repair.tcl
 
 # Plain fill only, since the decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS                    =  sg13g2_fill_2 sg13g2_fill_1

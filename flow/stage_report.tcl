@@ -21,11 +21,7 @@ source [file join [file dirname [info script]] modes.tcl]
 switch $::env(STAGE_PARASITICS) {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extraction     {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $out/$design.spef
-        read_spef $out/$design.spef
-    }
+    extraction     { source [file join [file dirname [info script]] corner_parasitics.tcl] }
 }
 
 # ----------------------------------------------------------------------------

@@ -8,17 +8,18 @@
 # (GATE_SIM_DUMP) and the synthesized cell count (SYNTH_CELLS) come from the
 # tool settings.
 
-CHECKS_DIR      := build/checks
+CHECKS_DIR      ?= build/checks
 CHECK_NETLIST   ?= $(FINAL_DIR)/$(DESIGN).v
 CHECK_DEF       ?= $(FINAL_DIR)/$(DESIGN).def
-CHECK_SPEF      ?= $(FINAL_DIR)/timing/$(DESIGN).spef
+CHECK_SPEF      ?= $(call final_spef,typ)
 CLOCK_DEF       ?= $(FINAL_DIR)/$(DESIGN).def
-CLOCK_SPEF      ?= $(FINAL_DIR)/timing/$(DESIGN).spef
+CLOCK_SPEF      ?= $(FINAL_SPEF_DIR)/$(DESIGN)_CORNER.spef
 CLOCK_FAULT_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 SPARE_SETTINGS  ?= flow/config.mk
 SPARE_REPORT    ?= $(PLACE_DIR)/spare_cells.rpt
 SCAN_REPORT     ?= $(PLACE_DIR)/scan_chain.rpt
 POWER_RUNS      ?= power_virus sustained
+POWER_DESIGN    ?= design.json
 
 TYP_LIBS        = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                   $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
@@ -85,7 +86,8 @@ check-scan-fault:
 # ----------------------------------------------------------------------------
 
 # One OpenROAD session a corner, all three at once
-clock_session   = env CORNER=$(2) LIBS="$(libs_$(2))" DEF_FILE=$(1) SPEF_FILE=$(4) $(OPENROAD_VIEWS) \
+clock_session   = env CORNER=$(2) LIBS="$(libs_$(2))" DEF_FILE=$(1) SPEF_FILE=$(subst CORNER,$(2),$(4)) \
+                  $(OPENROAD_VIEWS) \
                   openroad -no_init -threads 1 -exit scripts/clock_latency.tcl > $(3)/$(2).log 2>&1
 
 check-clock:
@@ -112,7 +114,7 @@ check-clock-fault:
 
 power_compare   = env GATE_SIM="$(GATE_SIM)" GATE_SIM_DUMP="$(GATE_SIM_DUMP)" LIBS="$(TYP_LIBS)" \
                   $(OPENROAD_VIEWS) scripts/power_compare.py --netlist $(CHECK_NETLIST) \
-                  --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --work $(2) $(1)
+                  --def $(CHECK_DEF) --spef "$(CHECK_SPEF)" --design $(POWER_DESIGN) --work $(2) $(1)
 
 check-power:
 	$(call power_compare,$(POWER_RUNS),$(CHECKS_DIR)/power)
@@ -179,7 +181,7 @@ check-spares-used-fault:
 
 check-paths:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath scripts/path_report.tcl) \
-	    SPEF_FILE=$(abspath $(FINAL_DIR))/timing/$(DESIGN).spef PATHS_DIR=$(abspath $(CHECKS_DIR))/paths \
+	    SPEF_DIR=$(abspath $(FINAL_SPEF_DIR)) PATHS_DIR=$(abspath $(CHECKS_DIR))/paths \
 	    RUN_LOG_NAME_STEM=6_3_path_report > /dev/null
 	cat $(CHECKS_DIR)/paths/rmw.rpt $(CHECKS_DIR)/paths/host_clock.rpt $(CHECKS_DIR)/paths/shift.rpt
 	scripts/worst_paths.py $(CHECKS_DIR)/paths/setup_slow.rpt

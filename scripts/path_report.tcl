@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 5_route.sdc
 source [file join [file dirname [info script]] .. flow modes.tcl]
 source [file join [file dirname [info script]] .. flow util.tcl]
-read_spef $::env(SPEF_FILE)
+source [file join [file dirname [info script]] .. flow corner_parasitics.tcl]
 set_mode func
 
 set out $::env(PATHS_DIR)

@@ -26,6 +26,8 @@ parser.add_argument("lower", help="testbench run that must draw less, such as su
 parser.add_argument("--netlist", required=True, help="gate-level netlist to simulate")
 parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same layout")
 parser.add_argument("--spef", default="", help="extracted parasitics; without them placement estimates are used")
+parser.add_argument("--design", default=str(ROOT / "design.json"),
+                    help="design file of the level, whose core clock sets the runs' period")
 parser.add_argument("--work", default="build/checks/power")
 args = parser.parse_args()
 
@@ -36,7 +38,10 @@ if not simulator or not dump_option:
 
 work = Path(args.work).resolve()
 work.mkdir(parents=True, exist_ok=True)
-design = json.loads((ROOT / "design.json").read_text())
+try:
+    design = json.loads(Path(args.design).read_text())
+except (OSError, ValueError) as error:
+    sys.exit(f"power_compare: FAIL, cannot read the design file {args.design}: {error}")
 core_period = design["clocks"][0]["period_ns"]
 
 files = gate_models.build(work / "models")
@@ -191,7 +196,7 @@ faults = [result for result in results if isinstance(result, str)]
 if faults:
     sys.exit("power_compare: FAIL, " + "; ".join(faults))
 
-print(f"typical corner, parasitics {results[0]['whole']['parasitics']}")
+print(f"typical corner, parasitics {results[0]['whole']['parasitics']}, core period {core_period} ns")
 print(f"{'run':<14} {'part':<12} {'total mW':>10} {'pads mW':>10} {'core mW':>10}")
 for test, figures in zip(runs, results):
     for part in ("whole", "loop"):
