@@ -5,10 +5,12 @@
 
 # Setup and hold are repaired again on extracted wires, which differ from the
 # global route's estimate. The SRAMs ask for about 1 ns of hold at the slow
-# corner, so their inputs keep the hold margin at both corners.
-source [file join [file dirname [info script]] modes.tcl]
+# corner, so their inputs keep the hold margin at both corners. The
+# extraction takes the slow corner's rules, whose capacitance sign-off's
+# setup reads, because the repair extracts one model for every corner.
+source [file join [file dirname [info script]] .. flow modes.tcl]
 repair_routed_timing -hold_margin $::env(ROUTE_HOLD_MARGIN) \
-    -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -extract_args [list -ext_model_file $::env(REPAIR_RCX_RULES)] \
     -design_args [list -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)]
 
 # The extraction drops the router's patches, so the route is completed again
