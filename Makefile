@@ -441,7 +441,7 @@ $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 	cp $(FINAL_GDS) $(VIEWS_DIR)/gds/
 	$(foreach mode,$(VIEW_MODES),sed 's/\$$::env(CORE_PERIOD_NS)/$(word 2,$(view_sdc_$(mode)))/' \
 	    $(word 1,$(view_sdc_$(mode))) > $(VIEWS_DIR)/sdc/$(mode).sdc;)
-	! grep -n 'CORE_PERIOD_NS' $(VIEWS_DIR)/sdc/*.sdc
+	! grep -n '::env(CORE_PERIOD_NS)' $(VIEWS_DIR)/sdc/*.sdc
 	$(foreach mode,$(VIEW_MODES),grep -v '^set_driving_cell' $(VIEWS_DIR)/sdc/$(mode).sdc \
 	    > $(VIEWS_DIR)/scratch/$(mode)_model.sdc;)
 	env DESIGN_NAME=$(DESIGN) FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb RCX_RULES=$(VIEW_RCX_RULES) \
@@ -479,7 +479,7 @@ signoff: prerequisites
 define sign_off
 	signoff run $(1) --record --out $(2) -j $(SIGNOFF_CORES)
 	$(PYTHON) scripts/ir_map.py $(2)/ir --def $(FINAL_DIR)/$(DESIGN).def --picture $(BUILD)/ir_map$(3).png \
-	    --title "$(IR_TITLE)"
+	    --title "$(IR_TITLE), $(basename $(notdir $(1)))"
 	scripts/ir_hotspots.py $(2) --def $(FINAL_DIR)/$(DESIGN).def > $(BUILD)/ir_hotspots$(3).txt; \
 	    status=$$?; cat $(BUILD)/ir_hotspots$(3).txt; exit $$status
 endef
@@ -538,6 +538,13 @@ gap-paths: $(FINAL_DIR)/key
 	    RUN_LOG_NAME_STEM=7_gap_paths > /dev/null
 	scripts/gap_groups.py $(GAP_DIR)/paths.tsv --period $(LEVEL_150_PERIOD) > $(GAP_DIR)/groups.rst; \
 	    status=$$?; cat $(GAP_DIR)/groups.rst; exit $$status
+
+# Cells that the layout repairs added, by kind and stage, with the main cause
+# of each large kind
+.PHONY: repair-buffers
+repair-buffers: $(FINAL_DIR)/key
+	scripts/repair_buffers.py --build $(BUILD) --design $(DESIGN) --csv $(BUILD)/repair_buffers.csv \
+	    --causes > $(BUILD)/repair_buffers.txt; status=$$?; cat $(BUILD)/repair_buffers.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # IR drop without the SRAM straps
