@@ -473,6 +473,7 @@ SIGNOFF_CORES ?= 7
 IR_TITLE      ?= make signoff
 
 signoff: prerequisites
+	$(MAKE) --no-print-directory gds views check-reset
 	$(MAKE) --no-print-directory -j 2 signoff-level signoff-150
 
 # sign_off LIMITS OUT SUFFIX
