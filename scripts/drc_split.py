@@ -139,7 +139,38 @@ def names_in(text):
     return set(WORD.findall(STRING.sub('""', text)))
 
 
-def group_deck(deck, group):
+# ----------------------------------------------------------------------------
+# Rewrites
+# ----------------------------------------------------------------------------
+
+# The kit selects the Activ that abuts a well tie with ext_interacting, whose
+# universal DRC step carries the whole tie polygon into the check of every
+# Activ shape near it. The p+ ties of the standard-cell rows merge into
+# strips as long as a row, up to 18,000 points each, so this one derivation
+# cost lu_c over 2 h. Each tie is therefore first cut down to its part
+# within 10 nm of the opposite Activ. The two layers are disjoint, and the
+# cut leaves the tie unchanged around every edge it can share with that
+# Activ, so exactly the same shapes are selected.
+REWRITES = {
+    "Abut_NWell_Tie_PAct": ("Abut_NWell_Tie_PAct = PAct.ext_interacting(Abut_NWell_Tie)",
+                            ["Abut_NWell_Tie_Near = Abut_NWell_Tie.ext_and(PAct.sized(0.01.um))",
+                             "Abut_NWell_Tie_PAct = PAct.ext_interacting(Abut_NWell_Tie_Near)"]),
+    "Abut_PWell_Tie_NAct": ("Abut_PWell_Tie_NAct = NAct.ext_interacting(Abut_PWell_Tie)",
+                            ["Abut_PWell_Tie_Near = Abut_PWell_Tie.ext_and(NAct.sized(0.01.um))",
+                             "Abut_PWell_Tie_NAct = NAct.ext_interacting(Abut_PWell_Tie_Near)"]),
+}
+
+
+def derivation(name, line, as_kit):
+    if as_kit or name not in REWRITES:
+        return [line]
+    kit_line, lines = REWRITES[name]
+    if line != kit_line:
+        sys.exit(f"drc_split: FAIL, the kit derives {name} as '{line}', not as the rewrite expects")
+    return lines
+
+
+def group_deck(deck, group, as_kit=False):
     header, derived, blocks, tail = deck
     for block in blocks:
         if len({group_of(rule) for rule in block["rules"]}) > 1:
@@ -161,7 +192,7 @@ def group_deck(deck, group):
     text.append("logger.info('derivations')")
     for name, line in derived:
         if name in wanted:
-            text.append(line)
+            text.extend(derivation(name, line, as_kit))
             text.append(f"logger.info('derived {name}')")
     for block in chosen:
         if block["guard"]:
@@ -261,12 +292,13 @@ def start(args):
         if folder.exists() and any(folder.iterdir()):
             sys.exit(f"drc_split: FAIL, {folder} is not empty")
         folder.mkdir(exist_ok=True)
-        text, rules, _ = group_deck(deck, name)
+        text, rules, _ = group_deck(deck, name, args.kit_derivations)
         (folder / "deck.drc").write_text(text)
         (folder / "rules.txt").write_text("\n".join(rules) + "\n")
         (folder / "threads").write_text(f"{per_group}\n")
     (out / "plan").write_text(f"gds {gds}\nbudget {args.threads}\nper_group {per_group}\n"
-                              f"mode {args.mode}\ntimeout {args.timeout or 'none'}\ngroups {' '.join(names)}\n")
+                              f"mode {args.mode}\ntimeout {args.timeout or 'none'}\n"
+                              f"derivations {'kit' if args.kit_derivations else 'rewritten'}\ngroups {' '.join(names)}\n")
 
     command = [sys.executable, os.path.abspath(__file__), "queue", str(out), str(gds),
                "--threads", str(args.threads), "--mode", args.mode, "--topcell", args.topcell]
@@ -533,6 +565,9 @@ for mode, action in (("start", start), ("queue", queue)):
                             help="comma-separated parts of the extra rules: front, latchup, back, or all "
                                  "(default front)")
         launch.add_argument("--only", help="comma-separated groups, in place of --part")
+        launch.add_argument("--kit-derivations", action="store_true",
+                            help="derive every layer as the kit's deck writes it, without the rewrites of "
+                                 "slow derivations into equal cheaper ones")
     launch.set_defaults(run=action)
 
 report = modes.add_parser("summary", help="state, time, memory and markers by rule of every group")
