@@ -12,6 +12,7 @@ import subprocess
 import sys
 import time
 import xml.etree.ElementTree as ET
+from collections import Counter
 from datetime import datetime, timezone
 from pathlib import Path
 
@@ -526,6 +527,71 @@ def summary(args):
 
 
 # ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+def marker_shapes(path):
+    """{rule: Counter of (cell, marker)}, each marker in KLayout's normal form"""
+    import klayout.db  # noqa: F401, RdbItemValue returns its shape classes
+    import klayout.rdb as rdb
+
+    database = rdb.ReportDatabase("")
+    database.load(str(path))
+    found = {}
+    for category in database.each_category():
+        found[category.name()] = []
+    for item in database.each_item():
+        rule = database.category_by_id(item.category_id()).name()
+        cell = database.cell_by_id(item.cell_id()).name()
+        for value in item.each_value():
+            if value.is_polygon():
+                shape = str(value.polygon())
+            elif value.is_edge_pair():
+                shape = str(value.edge_pair().normalized())
+            else:
+                shape = str(value)
+            found.setdefault(rule, []).append((cell, shape))
+    return {rule: Counter(shapes) for rule, shapes in found.items()}
+
+
+def has_ended(folder):
+    code = folder / "rc"
+    log = folder / "deck.log"
+    return (code.is_file() and code.read_text().strip() == "0"
+            and log.is_file() and "completed in" in log.read_text())
+
+
+def compare(args):
+    first, second = Path(args.first), Path(args.second)
+    names = sorted({folder.name for folder in first.iterdir() if (folder / "deck.drc").is_file()}
+                   & {folder.name for folder in second.iterdir() if (folder / "deck.drc").is_file()})
+    if not names:
+        sys.exit(f"drc_split: FAIL, no group in both {first} and {second}")
+    for name in names:
+        for folder in (first / name, second / name):
+            if not has_ended(folder):
+                print(f"NOT ENDED {folder}, so {name} is not compared")
+                sys.exit(2)
+
+    differ = 0
+    print(f"{'Group':10s} {'Rule':20s} {'First':>8s} {'Second':>8s} {'Only first':>10s} {'Only second':>11s}")
+    for name in names:
+        left, right = marker_shapes(first / name / REPORT), marker_shapes(second / name / REPORT)
+        for rule in sorted(set(left) | set(right)):
+            in_first, in_second = left.get(rule, Counter()), right.get(rule, Counter())
+            only_left, only_right = sum((in_first - in_second).values()), sum((in_second - in_first).values())
+            print(f"{name:10s} {rule:20s} {sum(in_first.values()):8d} {sum(in_second.values()):8d} "
+                  f"{only_left:10d} {only_right:11d}")
+            if rule not in left or rule not in right or only_left or only_right:
+                differ += 1
+    print()
+    if differ:
+        print(f"MARKERS DIFFER in {differ} {'rule' if differ == 1 else 'rules'}")
+        sys.exit(1)
+    print(f"Same markers, rule by rule, in {len(names)} {'group' if len(names) == 1 else 'groups'}")
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -533,7 +599,9 @@ parser = argparse.ArgumentParser(
     description="Run the kit's extra DRC rules (front end, latch-up and back end) in groups, each in its own "
                 "folder, and summarize them.",
     epilog="summary exits 0 when every group ended with no marker, 1 when every group ended and markers "
-           "were found, and 2 when a group has not ended or its folder holds no readable marker database.")
+           "were found, and 2 when a group has not ended or its folder holds no readable marker database. "
+           "compare exits 0 when the shared groups ended with the same markers, 1 when they differ and 2 when "
+           "one of them has not ended.")
 parser.add_argument("--deck", help="the kit's maximal deck, by default the one under $PDK_ROOT")
 modes = parser.add_subparsers(dest="mode_name", required=True)
 
@@ -569,6 +637,11 @@ for mode, action in (("start", start), ("queue", queue)):
                             help="derive every layer as the kit's deck writes it, without the rewrites of "
                                  "slow derivations into equal cheaper ones")
     launch.set_defaults(run=action)
+
+same = modes.add_parser("compare", help="compare the markers of the groups that two run folders share")
+same.add_argument("first")
+same.add_argument("second")
+same.set_defaults(run=compare)
 
 report = modes.add_parser("summary", help="state, time, memory and markers by rule of every group")
 report.add_argument("out")
