@@ -113,6 +113,11 @@ marked, and lu_c had not ended at the stop.
 corner and the cause of the north supply pads' low current. It changed no
 layout, so it has no row in the table.
 
+``drc_lu_c.rst`` records why the latch-up group lu_c of the extra DRC
+rules ran for over 2 h, and the rewrite of its two slow derived layers
+that ends it in about 11 min with the same markers. On the R33 GDS both
+forms find no LU.c or LU.c1 marker.
+
 RTL freeze is declared on the RTL of commit edd10c7, from which R08 to R16
 were built. A later RTL change needs a reason from a report, a review
 finding or a failing test, stated in its commit. R17 to R19 were built from
