@@ -415,3 +415,51 @@ core period. After the lock a new mutant survivor can no longer get a
 better test, so the two that the first bench change let through were
 caught before it (R28). The window goal passes by about one cycle, so the
 workload runs were not shortened.
+
+6 Findings on the plan of release 2.0
+=====================================
+
+The plan of release 2.0 builds one layout at 6.666 ns and signs off both
+grades on it. Reading it against the project and the locked files found
+three faults before any work. Each is fixed in the plan and covered as the
+table states.
+
+.. list-table:: Findings F1 to F3
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The die of 3,917 by 1,544 um leaves about 2,150 um2 under the area
+       goal of 6,050,000 um2. A synthesis against 6.666 ns that grows the
+       core by 2 um of width gives a 3,919 um die, which fails the goal at
+       both levels, seen only at the end of sign-off.
+     - high
+     - The outline of base revision E is fixed for 2.0 (``CORE_OUTLINE``
+       in ``flow/config.mk``), and utilization moves inside the
+       floorplan check's band. Synthesis at 6.666 ns asks for a core
+       3,167.04 um wide (R34).
+     - The area goal of both levels and ``check-layout`` (R34, R37, R38).
+   * - F2
+     - A release run that records its own figures, and a release bar on
+       the same build, never hold 2.0 to committed figures. The two pending
+       rows of the faster grade fail once nothing fails under them.
+     - high
+     - The rows are removed once the layout closes them, and a second
+       clean-checkout run of the recorded commit is compared with the
+       committed figures.
+     - The record check of both release bars and the comparison of
+       ``runs/signoff.csv`` after the rebuild (R38).
+   * - F3
+     - Declaring added stages with a bench setting renames every bench run,
+       so the power workload key matches none and the power and IR checks
+       fail, and ``check-power`` would run with no stages declared.
+     - medium
+     - A stage count lives in one place that every runner reads. Release
+       2.0 adds no stage, so none is declared and the workload key is
+       unchanged.
+     - The power and IR checks of both levels (R37, R38).

@@ -32,8 +32,11 @@ groups with no marker, which are every other group)::
 lu_c (LU.c and LU.c1) had not ended when the records were written: after
 2 h 13 min it was still deriving its layer ``Abut_PWell_Tie_NAct``, where
 it took 1 h 48 min on the 1.1 GDS alone and 2 h 31 min on the 1.2 GDS
-beside other runs. So the latch-up rules LU.c and LU.c1 have no verdict on
-base revision E, and the run is not counted as passed.
+beside other runs. The run went on after the records were written and
+ended after 2 h 29 min 59 s (4.0 GB) with exit 0 and no marker for LU.c or
+LU.c1, so base revision E has the kit's own verdict on both rules. Its
+cause and a form of the group that ends in about 11 minutes are in
+``drc_lu_c.rst``.
 
 The markers are the recommended pad rules of the kit's own cells, as on 1.1
 and 1.2 (integration notes, section 7.2). Pad.kR is the same 144. Pad.d1R
