@@ -408,7 +408,7 @@ and covered as the table states.
 
 The plan's lesser notes were taken in as well. The SRAM enables' setups are
 positive (up to 0.97 ns), so a clock offset at the SRAM pins would be paid
-there, and none is planned (specification, section 13.3). The DAC outputs
+there, and none is planned. The DAC outputs
 are timed against the forwarded clock, whose pad delay cancels that of the
 data pads. The bounds of ``scan_out`` and ``rst_n`` in ``func`` follow the
 core period. After the lock a new mutant survivor can no longer get a

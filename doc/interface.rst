@@ -25,7 +25,7 @@ Port                          Dir  Bits  Edge  Timed by
 ``adc0_frame``                in   1     S     ``adc_clk``
 ``adc1_data``                 in   14    S     ``adc_clk``
 ``adc1_frame``                in   1     S     ``adc_clk``
-``core_clk``                  in   1     N     core clock, 137 MHz
+``core_clk``                  in   1     N     core clock, 137 or 150 MHz
 ``rst_n``                     in   1     N     asynchronous, active low
 ``dac_clk``                   out  1     N     ``core_clk`` divided by 4
 ``dac_data``                  out  16    N     ``dac_clk``
@@ -194,9 +194,11 @@ sends no heater frame and no readback frame.
 =================
 
 ``dac_clk`` is ``core_clk`` divided by 4: high for two core cycles and low for
-two. The DAC samples ``dac_data`` and ``dac_frame`` on the rising edge of
+two, so it runs at 34.25 MHz in the 137 MHz grade and 37.5 MHz in the 150 MHz
+grade. The DAC samples ``dac_data`` and ``dac_frame`` on the rising edge of
 ``dac_clk``. The outputs change only in the core cycle after a rising edge of
-``dac_clk``, so they are stable for three core cycles before the next one.
+``dac_clk``, so they are stable for three core cycles before the next one,
+21.9 ns at 137 MHz and 20.0 ns at 150 MHz.
 
 A heater frame is 128 words in consecutive DAC cycles: word *k* is ``w[k]``,
 and ``dac_frame`` is high with word 0 only. Between frames ``dac_data`` and
@@ -223,7 +225,9 @@ limit column is the requirement at either grade (the mean spacing limit is
 1,403 cycles at 137 MHz and 1,537 at 150 MHz). The testbench holds the chip
 to the budget plus the pipeline stages that a design declares on the drive
 path, at most 8, which keeps both latencies within their limits at the
-pins.
+pins. Release 2.0 adds no stage, and its testbench measures the first word
+14 and the last word 522 core cycles after the last pair at the core edge,
+at both grades (run R37).
 
 If the heater port reads a word that the loop has not written yet, it sends
 that row's old content and sets ``STATUS.underrun``. This does not happen at

@@ -1235,35 +1235,39 @@ lie above every routing layer, so the final stage lays them on the routed
 database, and the placement, clock tree and routes are those that the
 floorplan's grid gave.
 
-The maps below show both rails before and after this change, on one scale
-in mV, with the SRAM outlines, the supply pads and the worst point. Runs
-R14 to R16 record the diagnosis and the cost.
+The maps below show both rails of the release 2.0 layout without and with
+these straps, on one scale in mV, with the SRAM outlines, the supply pads
+and the worst point, at the 150 MHz grade's power. The layout without them
+is the same database with the straps and their TopVia2 arrays left out
+(``make ir-no-straps``, run R35). Runs R14 to R16 record the diagnosis and
+the cost on release 1.0.
 
 .. figure:: ir_before.png
    :width: 100%
 
-   Static drop over the loop window on the layout of run R12, before the
-   SRAM straps.
+   Static drop of the release 2.0 layout without the SRAM straps, at
+   6.666 ns (run R35).
 
 .. figure:: ir_after.png
    :width: 100%
 
-   Static drop over the loop window on the final layout, from the sign-off
-   run R16.
+   Static drop of the release 2.0 layout with the straps, at 6.666 ns, from
+   the sign-off run R37.
 
-The figures before and after the straps, and those of release 1.1 with its
-spare cells on the same grid, are listed below.
+The figures before and after the straps, on release 1.0 and on release 2.0
+at each grade, are listed below. Each is the sign-off command's, for the
+power-virus run over the loop window, with that power times 1.25.
 
-=========================  ====================  ===========  ===========
-Figure                     Before (R12 layout)   After (R16)  1.1 (R18)
-=========================  ====================  ===========  ===========
-Power over the loop        112.24 mW             112.25 mW    113.50 mW
-Power in cells and SRAMs   55.5 mW               55.5 mW      56.8 mW
-Worst drop, VDD            8.97 mV (0.75%)       3.35 mV      3.30 mV
-                                                 (0.28%)      (0.28%)
-Worst drop, VSS            10.84 mV (0.90%)      4.07 mV      4.28 mV
-                                                 (0.34%)      (0.36%)
-=========================  ====================  ===========  ===========
+===================  ==========  ==========  ==========  ==========  ==========
+Figure               1.0 before  1.0 after   2.0 before  2.0 after   2.0 after
+                     (R12)       (R16)       150 (R35)   150 (R37)   137 (R37)
+===================  ==========  ==========  ==========  ==========  ==========
+Power over the loop  112.24 mW   112.25 mW   114.20 mW   114.21 mW   112.62 mW
+Worst drop, VDD      8.97 mV     3.35 mV     9.44 mV     3.22 mV     3.14 mV
+                     (0.75%)     (0.28%)     (0.79%)     (0.27%)     (0.26%)
+Worst drop, VSS      10.84 mV    4.07 mV     11.24 mV    4.27 mV     4.13 mV
+                     (0.90%)     (0.34%)     (0.94%)     (0.36%)     (0.34%)
+===================  ==========  ==========  ==========  ==========  ==========
 
 10 Scan
 =======
@@ -1671,13 +1675,12 @@ flip-flops, the 4,728 of release 1.1 and the flag.
 ==========================
 
 Base revision E is sold in two speed grades from one die, 137 MHz (7.299 ns)
-and 150 MHz (6.666 ns). Both grades sign off the same database and GDS, the
-first as ``biwa_cac`` and the second as ``biwa_cac_150``, whose limits differ
-only in the core and DAC periods and the window goal of 1,537 core cycles.
-The latency limits stay 24 and 540 core cycles at both grades, so the loop
-is 3.60 us long at 150 MHz against 3.94 us at 137 MHz. The layout of base
-revision E is built for 137 MHz. This section gives its timing at 6.666 ns
-and the plan that closes the faster grade.
+and 150 MHz (6.666 ns). Release 2.0 builds one layout for the faster period,
+and both grades sign off that same database and GDS, the first as
+``biwa_cac`` and the second as ``biwa_cac_150``, whose limits differ only in
+the core and DAC periods and the window goal of 1,537 core cycles. The
+latency limits stay 24 and 540 core cycles at both grades, so the loop is
+3.60 us long at 150 MHz against 3.94 us at 137 MHz.
 
 13.1 Period budget
 ------------------
@@ -1698,96 +1701,122 @@ Total before wire, clock skew and derate   6.15
 =========================================  =========
 
 At 7.299 ns a read keeps 1.15 ns for wire and clock skew, and at 6.666 ns
-about 0.5 ns. Every SRAM read is already captured by a flop with no logic
-in front of it (``integ_q``, ``read_a_*``, ``read_b_*``), so the grade is met
-by keeping those flops at the macro pins and the clock skew between them
+about 0.5 ns. Every SRAM read is captured by a flop with no logic in front
+of it (``integ_q``, ``read_a_*``, ``read_b_*``), so the grade is met by
+keeping those flops at the macro pins and the clock skew between them
 small. At 160 MHz a read would keep about 0.1 ns, less than the clock skew
 alone, which is why the faster grade is 150 MHz.
 
-13.2 Timing of base revision E at 6.666 ns
-------------------------------------------
+13.2 Timing of the 137 MHz layout at 6.666 ns
+---------------------------------------------
 
-Run R30 timed the 137 MHz layout of base revision E at 6.666 ns with the
-sign-off command (``biwa_cac_150``, timing checks only). Only setup in
-``func`` at the slow corner fails, on 5 of 9,993 endpoints, with a worst
-slack of -0.269 ns and a total of -0.698 ns. Setup at the typical and fast
-corners, every hold check (worst +0.112 ns, fast corner) and the ``shift``
-mode pass. The table groups the setup endpoints of ``func`` at the slow
-corner that lie within 1.5 ns of failing, with the sign-off extraction
-(``make gap-paths``, R30).
+Run R30 timed base revision E's 137 MHz layout at 6.666 ns with the
+sign-off command. Only setup in ``func`` at the slow corner failed, on 5 of
+9,993 endpoints, with a worst slack of -0.269 ns, all on the register
+read-back from the address register (``target_q``) through the read
+multiplexer to the response word (``data_q``). The table groups the setup
+endpoints of ``func`` at the slow corner within 1.5 ns of failing, on that
+layout and on the layout of release 2.0 (``make gap-paths``, sign-off's
+extraction).
 
-==================================  =========  =======  ========  ========
-Group                               Endpoints  Missing  WNS (ns)  TNS (ns)
-==================================  =========  =======  ========  ========
-Register read-back                  60         5        -0.269    -0.698
-Other core paths                    80         0        +0.034    0
-Accumulators, MACs and multipliers  468        0        +0.111    0
-SRAM read into its capture flop     464        0        +0.198    0
-Integrator add and saturate         32         0        +0.503    0
-Reset recovery                      40         0        +0.816    0
-Host and ADC paths                  5          0        +0.881    0
-``scan_out`` bound in ``func``      1          0        +1.206    0
-DAC port                            0          0        none      0
-==================================  =========  =======  ========  ========
+==================================  =================  =================
+Group (worst setup, ns)             137 MHz layout     2.0 layout
+                                    (R30)              (R34, R37)
+==================================  =================  =================
+Register read-back                  -0.269             +0.195
+Other core paths                    +0.034             +0.760
+Accumulators, MACs and multipliers  +0.111             +0.403
+SRAM read into its capture flop     +0.198             +0.221
+Integrator add and saturate         +0.503             +1.103
+Reset recovery                      +0.816             +1.370
+Host and ADC paths                  +0.881             +0.861
+``scan_out`` bound in ``func``      +1.206             over 1.5
+DAC port                            6.4                6.4
+==================================  =================  =================
 
-The failing paths run from the register address (``target_q``) through the
-read multiplexer to the response word (``data_q``), the worst path of the
-1.x sign-off as well. The worst of the other core paths lies in the PI unit
-(``p_q`` into ``u_q``). ``rst_n`` keeps about 3 ns in ``func`` and the DAC
-outputs 6.4 ns at 6.666 ns, because they are timed against the forwarded
-``dac_clk``, whose pad delay cancels that of the data pads.
+13.3 The layout of release 2.0
+------------------------------
 
-In the same run the flow built the unchanged RTL again with its core clock
-at 6.666 ns (``make trial-150``). Placement, the clock tree and routing with
-the flow's own repair met every setup and hold check of the sign-off
-command at 6.666 ns, with a worst setup of +0.341 ns in ``func`` at the slow
-corner (an accumulator read, ``acc_q0`` into ``read_a_q[2]``) and a worst
-hold of +0.108 ns. It used 4,584 repair buffers against 5,310 in the
-137 MHz layout. Only the timing checks were run on that layout.
+The flow's core period is 6.666 ns from synthesis to the GDS, and nothing
+else in the design changed for the faster grade. The RTL is that of base
+revision E, no pipeline stage was added, so the testbench runs with no
+stage declared, and the outline of base revision E is kept (core 3,166.08 x
+793.8 um, die 3,917 x 1,544 um), because synthesis at 6.666 ns gives 26,713
+cells and asks for a core 1 um wider, whose die would leave the area goal
+with 600 um2. Routed utilization is 57.0%.
 
-13.3 Plan
----------
+Before relying on its repair, the flow was made to time its layout as
+sign-off does (R34). It read its nominal extraction at every corner, where
+sign-off scales each capacitance by 1.12 at the slow corner and 0.88 at the
+fast one, and its own extraction counts the metal of cell pins and of the
+pads, which sign-off leaves out. On the first 2.0 layout this made the
+flow's final report read the register read-back 0.34 ns better than
+sign-off and the ADC inputs 0.7 ns worse. The final stage now extracts
+each corner as sign-off does, and the repair after routing extracts with
+the slow corner's capacitance, so the flow's final report equals sign-off
+in every group of section 13.2. The repair's own view is still up to
+0.10 ns pessimistic on register paths, which costs margin only. The plan's
+fixes by group were not needed: the flow's repair at 6.666 ns closes every
+group with the RTL unchanged.
 
-The faster grade changes the flow's core period to 6.666 ns, and both
-levels then sign off that one layout. The table gives the fix of each group
-of section 13.2 and the margin it must keep.
+13.4 Figures of both grades
+---------------------------
 
-==================================  =========================================
-Group                               Fix
-==================================  =========================================
-Register read-back                  The flow's repair at 6.666 ns (R30
-                                    trial). If margin is needed, a second
-                                    cycle from the address register to the
-                                    response word, since the read-back is
-                                    no latency target.
-SRAM reads                          Capture flops at the macro pins, placed
-                                    by the floorplan's macro rules, and
-                                    clock tree work inside the 0.6 ns skew
-                                    limit. A clock offset at the SRAM pins
-                                    is not planned, because the enables'
-                                    setups are positive (up to 0.97 ns) and
-                                    would pay for it.
-Integrator add and saturate         Stays one cycle from registered
-                                    operands, with 0.5 ns in hand.
-Accumulators and MACs               Repair. An accumulator lane returns to
-                                    its row only 64 samples later, so its
-                                    read-modify-write may take a stage more.
-Other core paths (PI unit)          Repair, or one stage after the gain
-                                    multiply, which counts against the
-                                    latency budget of section 6.2.
-Reset recovery, host, ADC, DAC      No change. The bounds of ``rst_n`` and
-and ``scan_out``                    ``scan_out`` follow the core period.
-Hold                                No change. Hold does not depend on the
-                                    period.
-==================================  =========================================
+The table gives the sign-off figures of both grades on the layout of
+release 2.0 (run R37). Setup and outputs are at the slow
+corner, hold at the fast one.
 
-Each stage added between the window's last sample and the DAC port adds
-one cycle to both heater latencies, and at most 8 may be added (section
-6.2). The testbench and the reference model hold the latencies to the
-bounds of section 6.2 for the period they run at, at 6.666 ns and 7.299 ns
-alike.
+==========================================  ===============  ===============
+Figure                                      137 MHz          150 MHz
+==========================================  ===============  ===============
+Core period                                 7.299 ns         6.666 ns
+``dac_clk``                                 34.25 MHz        37.5 MHz
+Setup, ``func``                             +0.829 ns        +0.196 ns
+Hold, ``func`` and ``shift``                +0.106 ns        +0.106 ns
+Forwarded host outputs                      +0.861 ns        +0.861 ns
+Core clock insertion delay                  2.082 ns         2.082 ns
+Core clock skew                             0.451 ns         0.451 ns
+Static IR drop, VDD                         0.26%            0.27%
+Static IR drop, VSS                         0.34%            0.36%
+EM, worst grid wire or via, of its limit    0.253            0.265
+Power, sign-off command                     112.62 mW        114.21 mW
+Power, ``check-power``, ``power_virus``     113.67 mW        115.01 mW
+Power, ``check-power``, ``sustained``       108.95 mW        110.32 mW
+Window spacing                              1,403 cycles     1,536 cycles
+==========================================  ===============  ===============
 
-13.4 Board
+Both power figures are for the ``power_virus`` run over its loop window
+(62.1 to 164.5 us of the run, from the first to the last heater frame), at
+the typical corner with extracted parasitics. The sign-off command's figure
+comes from its own gate-level run of the workload, and its IR drop is for
+that power times 1.25. ``check-power`` simulates the same run and the
+``sustained`` one on the project's simulator, and the virus draws 1.043
+times the sustained run's power over the loop window, and 1.045 times over
+the whole runs, at both grades. The two tools' figures of the same run
+differ by about 1 mW, which was not traced. The faster clock adds idle
+cycles, not work, since the loop's work is fixed by the ADC rate and the
+window of 10.24 us, so power rises by 1.2 to 1.4%. About half of it is the
+output pads driving their 10 pF board loads. The IR maps of the layout with
+and without the TopMetal1 straps across the SRAMs are in section 9.3.
+
+13.5 Latency
+------------
+
+The testbench measures the heater latencies at the core edge, in whole core
+cycles (section 6.2). The table gives its limits with no stage declared and
+the figures measured at both grades (R37).
+
+================================  =====  =======  =======
+Latency, core cycles              Limit  137 MHz  150 MHz
+================================  =====  =======  =======
+First heater word, core edge      15     14       14
+Last heater word, core edge       523    522      522
+================================  =====  =======  =======
+
+At the pins the ``dac_clk`` pad delay adds about 0.55 cycles at 137 MHz and
+0.60 at 150 MHz, within the limits of 24 and 540 cycles.
+
+13.6 Board
 ----------
 
 At 150 MHz the board gives a 150 MHz ``core_clk`` with the same share of the
@@ -1796,7 +1825,6 @@ chip still changes ``dac_data`` and ``dac_frame`` only in the core cycle
 after a rising edge of ``dac_clk`` and keeps the 12 ns output budget, so the
 DAC sees 8.0 ns of the three-cycle window less that budget, against 9.9 ns
 at 137 MHz. The ADC, the host link and the window of 10.24 us do not change.
-Core power rises with the clock. On the 137 MHz layout the power-virus run
-drew 114.5 mW at 6.666 ns against 113.4 mW at 7.299 ns, about half of it in
-the output pads, and the worst static drop rose from 0.34% to 0.35% (R31),
-far inside the limit of 1.6%.
+The same die serves both grades, and the grade is set by the board's clock
+alone. The views give constraints and Liberty models of each grade
+(integration notes, section 8).

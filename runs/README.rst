@@ -43,6 +43,10 @@ R30   2026-12-23   4e4e01a     timing, 6.666    -0.269    -0.698     +0.112     
 R31   2026-12-23   a580200     SIGNOFF PASS     +0.364    0.000      +0.112     0         0      57.0% of core    ``r31_signoff.rst``
 R32   2026-12-23   9830edb     SIGNOFF PASS     +0.404    0.000      +0.119     0         0      56.9% of core    ``r32_rebuild_1p2.rst``
 R33   2026-12-24   a8981e9     extra DRC, E     n/a       n/a        n/a        n/a       312    n/a              ``r33_drc_extra_e.rst``
+R34   2026-12-24   ab958cb     timing, 2.0      +0.196    0.000      +0.106     0         n/a    57.0% of core    ``r34_layout_150.rst``
+R35   2026-12-24   e21cdf2     IR, no straps    n/a       n/a        n/a        n/a       n/a    57.0% of core    ``r35_ir_straps.rst``
+R36   2026-12-24   e21cdf2     extra DRC, 2.0   n/a       n/a        n/a        n/a       312    n/a              ``r36_drc_extra_2p0.rst``
+R37   2026-12-24   a15c7fb     SIGNOFF PASS     +0.196    0.000      +0.106     0         0      57.0% of core    ``r37_release.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -108,6 +112,15 @@ lock beside it, both levels and both release bars passing; its row gives
 the change's level, as R25's does. R33 ran the kit's extra DRC rules on
 the R31 GDS; 21 of 22 groups ended with only the recommended pad rules
 marked, and lu_c had not ended at the stop.
+
+R34 built the layout of release 2.0 at 6.666 ns, found why the flow's
+timing differed from sign-off's, fixed it, and counted the repair cells by
+kind; its slack is the sign-off command's at 6.666 ns. R35 built the same
+layout without the SRAM straps for the IR map before them. R36 ran the
+kit's extra DRC rules on the 2.0 GDS, all 22 groups ending with only the
+recommended pad rules marked. R37 signed off both grades of release 2.0
+from a clean checkout with ``--record``; from R34 on, the slack and hold
+columns are those of the 150 MHz grade.
 
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no
