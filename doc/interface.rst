@@ -321,8 +321,8 @@ command buffer was full. The payload gives, for cantilever 0 first, the
 deflection ``d`` and then the corrected drive ``w``, each as 3 bytes.
 
 A readback frame takes 7.71 us. The chip writes a readback bank again no
-earlier than about 16.9 us (2,310 core cycles) after handing it to the host
-link, so a frame is
+earlier than about 2,310 core cycles (16.9 us at 137 MHz, 15.4 us at
+150 MHz) after handing it to the host link, so a frame is
 always sent from a bank that is not being rewritten while ``host_rx_clk`` runs
 at its specified rate.
 
@@ -543,8 +543,8 @@ are rising edges of the clock of the domain or port concerned.
 
 A change that crosses from one clock to another, such as the end of a reset
 or a command entering the core, is taken by the first edge of the receiving
-clock after it. When that edge comes less than one core period (7.3 ns)
-after the change, the change may be taken by the next edge instead, because
+clock after it. When that edge comes less than one core period (7.3 ns at
+137 MHz, 6.7 ns at 150 MHz) after the change, the change may be taken by the next edge instead, because
 the constraints bound each path between clocks only to one core period. Each
 crossing on the way to a boundary can therefore move the boundary one edge
 later. Counted from the earliest edge that can take the change, the last
@@ -608,23 +608,24 @@ the stream may present without a gap. After a core reset the capture keeps
 its lock, and the core takes the next round 0, index 0 that reaches it.
 
 At the specified clock rates the latest soft reset boundary, edge 3 of the
-host or ADC domain, comes at most 211 ns after edge *H*. The table derives
-it.
+host or ADC domain, comes at most 211 ns after edge *H* at 137 MHz and
+197 ns at 150 MHz. The table derives it.
 
-=====================================  ==========
-Step                                   Time (ns)
-=====================================  ==========
-*H* to edge *H* + 2                    20.0
-crossing into the core, at most        14.6
-*C* to *S*, three core cycles          21.9
-reset held, 16 core cycles             116.8
-crossing out, at most                  17.3
-edge 1 to edge 3                       20.0
-total                                  210.6
-=====================================  ==========
+=====================================  =========  =========
+Step (ns)                              137 MHz    150 MHz
+=====================================  =========  =========
+*H* to edge *H* + 2                    20.0       20.0
+crossing into the core, at most        14.6       13.3
+*C* to *S*, three core cycles          21.9       20.0
+reset held, 16 core cycles             116.8      106.7
+crossing out, at most                  17.3       16.7
+edge 1 to edge 3                       20.0       20.0
+total                                  210.6      196.7
+=====================================  =========  =========
 
 After ``rst_n`` edge 3 of the host and ADC domains comes at most 37.3 ns
-after the rise, and core edge 4 at most 36.5 ns after it.
+after the rise at 137 MHz (36.7 ns at 150 MHz), and core edge 4 at most
+36.5 ns after it (33.3 ns).
 
 9 Scan
 ======
