@@ -1763,7 +1763,7 @@ group with the RTL unchanged.
 ---------------------------
 
 The table gives the sign-off figures of both grades on the layout of
-release 2.0 (run R37). Setup and outputs are at the slow
+release 2.0 (run R37, reproduced by R38). Setup and outputs are at the slow
 corner, hold at the fast one.
 
 ==========================================  ===============  ===============

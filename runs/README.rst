@@ -47,6 +47,7 @@ R34   2026-12-24   ab958cb     timing, 2.0      +0.196    0.000      +0.106     
 R35   2026-12-24   e21cdf2     IR, no straps    n/a       n/a        n/a        n/a       n/a    57.0% of core    ``r35_ir_straps.rst``
 R36   2026-12-24   e21cdf2     extra DRC, 2.0   n/a       n/a        n/a        n/a       312    n/a              ``r36_drc_extra_2p0.rst``
 R37   2026-12-24   a15c7fb     SIGNOFF PASS     +0.196    0.000      +0.106     0         0      57.0% of core    ``r37_release.rst``
+R38   2026-12-24   97739c8     SIGNOFF PASS     +0.196    0.000      +0.106     0         0      57.0% of core    ``r37_release.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -119,8 +120,10 @@ kind; its slack is the sign-off command's at 6.666 ns. R35 built the same
 layout without the SRAM straps for the IR map before them. R36 ran the
 kit's extra DRC rules on the 2.0 GDS, all 22 groups ending with only the
 recommended pad rules marked. R37 signed off both grades of release 2.0
-from a clean checkout with ``--record``; from R34 on, the slack and hold
-columns are those of the 150 MHz grade.
+from a clean checkout with ``--record``, and R38 rebuilt the commit of its
+figures with every recorded figure unchanged and passed both release bars.
+R38 is release 2.0. From R34 on, the slack and hold columns are those of
+the 150 MHz grade.
 
 ``em_north_feed.rst`` records the EM check of the R16 grid at the fast
 corner and the cause of the north supply pads' low current. It changed no

@@ -30,5 +30,9 @@ lu_d1      latchup   0:19:30  2.6 GB   1      0
 The markers are the recommended pad rules of the kit's own cells, Pad.d1R
 168 and Pad.kR 144, the same counts as on base revision E (R33), and the
 summary exits 1 for them. LU.c and LU.c1 have no marker. The working tree's
-final DEF is byte for byte that of R37, and its GDS was compared with R37's
-by the mask list script, layer by layer (see the R37 record).
+final DEF is byte for byte that of R37, and the mask list script compared
+the checked GDS with R37's layer by layer::
+
+    mask_list: 57 layers, 0 changed, special nets equal, 283 s
+
+So the verdict holds for the GDS of release 2.0.

@@ -94,6 +94,27 @@ which R34 and R35 were measured and whose GDS R36 checked.
 3 Rebuild
 =========
 
-The release commit holds the figures of R37 in ``runs/signoff.csv``. Run
-R38 rebuilds that commit from a second clean checkout, and its result is
-recorded in the commit that follows it.
+The release commit 97739c8 holds the figures of R37 in
+``runs/signoff.csv``. Run R38 rebuilt it from a second clean checkout, with
+an empty build folder and HOME, and then ran the release bar of each level
+on that build, each from its own output folder::
+
+    make signoff IR_TITLE="R38"
+    git diff --exit-code runs/signoff.csv
+    signoff run signoff/biwa_cac.toml --release --out build/signoff/bar_biwa_cac -j 7
+    signoff run signoff/biwa_cac_150.toml --release --out build/signoff/bar_biwa_cac_150 -j 7
+
+``make signoff`` took 51 min and exited 0, with SIGNOFF PASS for both
+levels (29 passed each), and ``--record`` left ``runs/signoff.csv`` byte for
+byte as committed (``git diff`` exit 0). The final DEF equals R37's byte for
+byte, and the project's checks gave the same figures (EM 0.253 and 0.265,
+power ratio 1.043 at both grades, 9,458 scan bits). The two release bars ran
+side by side in 21 min::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS biwa_cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS biwa_cac_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+So each level is held to the figures of the release commit, and release 2.0
+is commit 97739c8. Release 1.2 stays rebuildable from 9830edb (R32).
