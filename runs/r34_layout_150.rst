@@ -28,6 +28,18 @@ Hold, func fast                +0.126        +0.114
 Setup, func slow, 7.299 ns     n/a           +0.833
 =============================  ============  =============
 
+The flow's final summary of layout A read, in part::
+
+    setup, slow                               0.163      0.000
+    hold, fast                                0.126      0.000
+    setup to core_clk registers               0.322
+    setup to adc_clk registers                0.163
+
+and the sign-off command's slack check at 6.666 ns::
+
+    setup/func/slow_1p08V_125C 0.1998 ns (at least 0), u_core.u_config_regs.target_q[0]$_DFFE_PN0P_/Q
+        to u_core.u_config_regs.data_q[36]$_DFF_PN0_/D
+
 2 Correlation
 =============
 
@@ -101,7 +113,15 @@ Host and ADC paths                  +0.113      +0.861       +0.861
 
 The flow's final report now equals sign-off in every group, and at the end
 of the flow it reads setup +0.195 ns and hold +0.106 ns against sign-off's
-+0.196 ns and +0.106 ns. The repair's view keeps causes 2 and 3, which are
++0.196 ns and +0.106 ns. The final summary of layout B read, in part::
+
+    setup, slow                               0.195      0.000
+    hold, fast                                0.106      0.000
+    setup to core_clk registers               0.195
+    setup to adc_clk registers                1.632
+    hold to SRAM inputs, fast                 0.111
+
+The repair's view keeps causes 2 and 3, which are
 pessimistic, so the repair can work on paths that sign-off passes, but only
 where these come within about 0.1 ns of failing (0.75 ns on the pad
 inputs, which no repair can change). It did not on layout B, whose repair
