@@ -417,24 +417,24 @@ cap_scale_typ  := 1.00
 cap_scale_fast := 0.88
 corner_rc       = $(rc_$(firstword $(subst _, ,$(1))))
 corner_scale    = $(cap_scale_$(firstword $(subst _, ,$(1))))
-corner_spef     = $(VIEWS_DIR)/scratch/$(DESIGN)_$(1).spef
+corner_spef     = $(call final_spef,$(firstword $(subst _, ,$(1))))
 
 include tools/views.mk scripts/views.mk
 
 VIEWS_FILES   := $(VIEWS_TOOL_FILES) $(VIEWS_CHECK_FILES) flow/views_layout.tcl flow/views_timing.tcl \
-                 flow/views_spef.tcl flow/spef_logical.py $(VIEW_RCX_RULES) \
+                 flow/spef_logical.py $(VIEW_RCX_RULES) \
                  constraints/func.sdc constraints/shift.sdc
 VIEWS_KEY     := $(call key_of,$(VIEWS_FILES),$(GDS_KEY))
 
 .PHONY: views
 views: $(VIEWS_DIR)/key
 
-# The corners' parasitics are extracted by OpenROAD from the database that
-# the sign-off command reads, with the same rules, so that they equal its own.
-# The port nets join each I/O cell to its bond pad by abutment and carry no
-# parasitics there. The timing netlist leaves out bond pads and antenna
-# diodes, so their pins in the extraction become internal nodes that keep
-# their wire.
+# The corners' parasitics are the final stage's, which OpenROAD extracts from
+# the database that the sign-off command reads, with the same rules, so that
+# they equal its own. The port nets join each I/O cell to its bond pad by
+# abutment and carry no parasitics there. The timing netlist leaves out bond
+# pads and antenna diodes, so their pins in the extraction become internal
+# nodes that keep their wire.
 $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(addprefix $(VIEWS_DIR)/,gds lef lib netlist spef sdc scratch)
@@ -444,11 +444,6 @@ $(VIEWS_DIR)/key: $(call stale,$(VIEWS_KEY),$(VIEWS_DIR)/key) | $(GDS_DIR)/key
 	! grep -n '::env(CORE_PERIOD_NS)' $(VIEWS_DIR)/sdc/*.sdc
 	$(foreach mode,$(VIEW_MODES),grep -v '^set_driving_cell' $(VIEWS_DIR)/sdc/$(mode).sdc \
 	    > $(VIEWS_DIR)/scratch/$(mode)_model.sdc;)
-	env DESIGN_NAME=$(DESIGN) FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb RCX_RULES=$(VIEW_RCX_RULES) \
-	    SPEF_DIR=$(VIEWS_DIR)/scratch \
-	    CORNER_SCALES="$(foreach corner,$(VIEW_CORNERS),$(corner) $(call corner_scale,$(corner)))" \
-	    openroad -no_init -threads 1 -exit flow/views_spef.tcl > $(VIEWS_DIR)/scratch/spef.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/scratch/spef.log; exit 1; }
 	$(foreach corner,$(VIEW_CORNERS),flow/spef_logical.py $(call corner_spef,$(corner)) \
 	    $(VIEWS_DIR)/spef/$(DESIGN)_$(corner).spef bondpad_70x70 sg13g2_antennanp \
 	    --comment "$(DESIGN) at $(corner), $(call corner_rc,$(corner))" \

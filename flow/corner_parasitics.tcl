@@ -7,7 +7,8 @@
 # capacitance is scaled as the sign-off timing scales it. The router's own
 # extraction would count the metal of cell pins and the pad nets, which
 # sign-off leaves out.
-foreach scene {slow fast shift_slow shift_fast} {
-    set corner [lindex [split $scene _] end]
-    read_spef -corner $scene [file join $::env(SPEF_DIR) $::env(DESIGN_NAME)_$corner.spef]
+foreach corner $::env(CORNERS) {
+    set spef [file join $::env(SPEF_DIR) $::env(DESIGN_NAME)_$corner.spef]
+    read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
 }
