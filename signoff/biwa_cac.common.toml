@@ -105,6 +105,15 @@ from   = ["*u_config_regs*soft_adc_q*", "*u_config_regs*soft_host_q*",
 modes  = ["func"]
 reason = "soft resets are core flops held for 16 core cycles, released by the reset synchronizer of each other domain that they clear; the core's own soft reset does not cross"
 
+# Capture mode. The tester holds rst_n high in both test modes, which the
+# constraints state by case analysis, so the reset has no crossing there.
+# The functional inputs are asynchronous to scan_clk.
+[[crossing]]
+scheme = "static"
+from   = ["adc0_data", "adc0_frame", "adc1_data", "adc1_frame", "host_rx_data"]
+modes  = ["capture"]
+reason = "the tester sets the functional inputs while scan_clk is stopped and holds them through the capture pulse"
+
 # Scan input
 [[crossing]]
 scheme = "static"

@@ -63,10 +63,10 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.22]
 
-# clocks, scan shift mode
+# clocks, scan shift and capture modes (all domains on scan_clk through their muxes)
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
 
@@ -123,17 +123,17 @@ name = "host_tx_clk"
 modes = ["func"]
 load_ff = 10000
 
-# ports, scan shift mode at 20 MHz, tester strobes at 40% of the period
+# ports, scan shift and capture modes at 20 MHz, tester strobes at 40% of the period
 [[timing.port]]
 name = "scan_in"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 against = "pin"
 
 [[timing.port]]
 name = "scan_out"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 20.0]
 load_ff = 10000
 against = "pin"

@@ -7,7 +7,7 @@ include = ["signoff/biwa_cac.limits.toml", "signoff/biwa_cac.common.toml"]
 design  = "design.json"
 
 # The 137 MHz grade. func.sdc reads the core period, and the DAC clock
-# follows it; shift.sdc times the scan clock alone.
+# follows it. shift.sdc and capture.sdc time the scan clock alone.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
@@ -16,6 +16,10 @@ vars = { CORE_PERIOD_NS = "7.299" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
 
 # The final database is written by OpenROAD from the routed DEF with the pad
 # and bond pad LEFs, because a DEF alone is read here without them

@@ -10,7 +10,7 @@ include = ["signoff/biwa_cac_150.limits.toml", "signoff/biwa_cac.common.toml"]
 design  = "build/biwa_cac_150/design.json"
 
 # The 150 MHz grade. func.sdc reads the core period, and the DAC clock
-# follows it; shift.sdc times the scan clock alone.
+# follows it. shift.sdc and capture.sdc time the scan clock alone.
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
@@ -19,6 +19,10 @@ vars = { CORE_PERIOD_NS = "6.666" }
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
 
 # Both grades are one die: the same synthesis, database and GDS as biwa_cac
 [files]
