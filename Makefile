@@ -70,8 +70,8 @@ FLOOR_FILES := $(PLATFORM_DIR)/config.mk $(addprefix flow/,config.mk util.tcl pa
                scan_swap.tcl pdn.tcl pad_straps.tcl floorplan_rules.tcl)
 PLACE_FILES := $(addprefix flow/,global_place_end.tcl spare_cells.tcl scan_stitch.tcl place_repair.tcl \
                place_report.tcl)
-CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl modes.tcl stage_report.tcl def_to_odb.tcl) \
-               constraints/shift.sdc
+CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl test_offset.tcl modes.tcl stage_report.tcl def_to_odb.tcl) \
+               constraints/shift.sdc constraints/capture.sdc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)
 ROUTE_FILES := $(addprefix flow/,route_report.tcl rcx_scale.py) tools/route_repair.tcl
 FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.tcl stage_report.tcl \

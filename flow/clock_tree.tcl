@@ -376,9 +376,20 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # Port delays follow the tree once it is built, so the constraints are read
-# again with clock_tree_built set, together with those of the shift mode.
+# again with clock_tree_built set, together with those of the test modes.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] modes.tcl]
+
+# ----------------------------------------------------------------------------
+# Test-mode offset
+# ----------------------------------------------------------------------------
+
+# The placement estimate puts the host tree about 0.3 ns later than its
+# routed extraction does, so the pass after routing sets the rest
+set offset_stage       cts
+set offset_parasitics  {estimate_parasitics -placement}
+source [file join [file dirname [info script]] test_offset.tcl]
+detailed_placement
 
 foreach name $feed_insts {
     if {[$block findInst $name] ne "NULL"} {

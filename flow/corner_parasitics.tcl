@@ -11,4 +11,5 @@ foreach corner $::env(CORNERS) {
     set spef [file join $::env(SPEF_DIR) $::env(DESIGN_NAME)_$corner.spef]
     read_spef -corner $corner $spef
     read_spef -corner shift_$corner $spef
+    read_spef -corner capture_$corner $spef
 }

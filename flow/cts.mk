@@ -22,5 +22,6 @@ export CTS_MAX_SKEW            =  0.3
 # repair. Hold into the SRAMs needs 0.1 ns in hand at the fast corner. The
 # names are the stage's own, so that the earlier stages keep their defaults.
 export SHIFT_SDC               =  $(abspath $(FLOW_DIR)../constraints/shift.sdc)
+export CAPTURE_SDC             =  $(abspath $(FLOW_DIR)../constraints/capture.sdc)
 export CTS_SETUP_MARGIN        =  0.0
 export CTS_HOLD_MARGIN         =  0.1

@@ -36,6 +36,8 @@ report_checks -corner slow -path_delay min -group_path_count 10 > $out/hold_slow
 report_checks -corner fast -path_delay max -group_path_count 10 > $out/setup_fast.rpt
 report_checks -corner shift_fast -path_delay min -group_path_count 10 > $out/hold_shift_fast.rpt
 report_checks -corner shift_slow -path_delay min -group_path_count 10 > $out/hold_shift_slow.rpt
+report_checks -corner capture_fast -path_delay min -group_path_count 10 > $out/hold_capture_fast.rpt
+report_checks -corner capture_slow -path_delay min -group_path_count 10 > $out/hold_capture_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 
 # ----------------------------------------------------------------------------
@@ -55,7 +57,8 @@ set summary [open $out/summary.rpt w]
 puts $summary [format "%-36s %10s %10s" "" "wns (ns)" "tns (ns)"]
 foreach {scene delay label} {slow max setup fast max setup fast min hold slow min hold
                              shift_slow max "shift setup" shift_fast min "shift hold"
-                             shift_slow min "shift hold"} {
+                             shift_slow min "shift hold" capture_slow max "capture setup"
+                             capture_fast min "capture hold" capture_slow min "capture hold"} {
     puts $summary [format "%-36s %10s %10s" "$label, $scene" [worst $scene $delay] \
                        [total_negative $scene $delay]]
 }
