@@ -27,6 +27,7 @@ export CORE_PERIOD_NS
 SYNTH_DIR     := $(BUILD)/synth
 FLOW_WORK     := $(BUILD)/flow
 RESULTS       := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+FLOW_REPORTS  := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
 PLACE_DIR     := $(BUILD)/place
 EQ_DIR        := $(BUILD)/equivalence
 CTS_DIR       := $(BUILD)/cts
@@ -73,7 +74,8 @@ PLACE_FILES := $(addprefix flow/,global_place_end.tcl spare_cells.tcl scan_stitc
 CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl test_offset.tcl modes.tcl stage_report.tcl def_to_odb.tcl) \
                constraints/shift.sdc constraints/capture.sdc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)
-ROUTE_FILES := $(addprefix flow/,route_report.tcl rcx_scale.py) tools/route_repair.tcl
+ROUTE_FILES := $(addprefix flow/,route_report.tcl rcx_scale.py route_hold.tcl test_offset.tcl views_spef.tcl \
+               corner_parasitics.tcl modes.tcl util.tcl) tools/route_repair.tcl
 FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.tcl stage_report.tcl \
                views_spef.tcl corner_parasitics.tcl)
 GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
@@ -242,9 +244,12 @@ $(ROUTE_DIR)/key: $(call stale,$(ROUTE_KEY),$(ROUTE_DIR)/key) | $(GRT_DIR)/key
 	mkdir -p $(ROUTE_DIR)
 	flow/rcx_scale.py $(VIEW_RCX_RULES) $(REPAIR_RULES) --factor $(cap_scale_slow)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	    REPAIR_RCX_RULES=$(abspath $(REPAIR_RULES))
+	    REPAIR_RCX_RULES=$(abspath $(REPAIR_RULES)) HOLD_RCX_RULES=$(VIEW_RCX_RULES) \
+	    HOLD_LEFS="$(LAYOUT_LEFS)" CAP_SCALE_SLOW=$(cap_scale_slow) CAP_SCALE_FAST=$(cap_scale_fast)
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/route_report.tcl) ROUTE_DIR=$(abspath $(ROUTE_DIR)) \
 	    RUN_LOG_NAME_STEM=5_4_route_report
+	cp $(FLOW_REPORTS)/test_offset_cts.rpt $(FLOW_REPORTS)/test_offset_route.rpt \
+	    $(FLOW_REPORTS)/route_hold.rpt $(ROUTE_DIR)/
 	echo $(ROUTE_KEY) > $@
 
 # ----------------------------------------------------------------------------

@@ -18,12 +18,16 @@ export ROUTE_SLEW_MARGIN             =  15
 export ROUTE_CAP_MARGIN              =  15
 export MAX_REPAIR_ANTENNAS_ITER_GRT  =  5
 
+# The pass on each corner's extraction after routing keeps only the flow's
+# remaining difference from sign-off, derived in the specification
+export ROUTE_HOLD_PASS_MARGIN        =  0.1
+
 # ----------------------------------------------------------------------------
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT  =  5
-export POST_DETAIL_ROUTE_TCL         =  $(FLOW_DIR)../tools/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL         =  $(FLOW_DIR)route_hold.tcl
 
 # Plain fill only, since the decap cells break Metal1 spacing (M1.b).
 export FILL_CELLS                    =  sg13g2_fill_2 sg13g2_fill_1

@@ -3,7 +3,15 @@
 # Parasitics of the final layout at each corner
 # ============================================================================
 
-read_db $::env(FINAL_ODB)
+# A routed layout is read as DEF where the router's database can't be read
+if {[info exists ::env(DEF_FILE)]} {
+    foreach lef $::env(LEF_FILES) {
+        read_lef $lef
+    }
+    read_def $::env(DEF_FILE)
+} else {
+    read_db $::env(FINAL_ODB)
+}
 
 # Nominal extraction
 define_process_corner -ext_model_index 0 nominal
