@@ -82,7 +82,8 @@ GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
 
 # Settings given on make's command line count in the keys, except those that
 # only choose a report, a sign-off level or a check's inputs
-REPORT_VARS := RETIME_% GAP_% MASK_% SIGNOFF_% IR_% EM_% POWER_% LIMITS=% USED_SPARES=% CHECKS_DIR=%
+REPORT_VARS := RETIME_% GAP_% MASK_% SIGNOFF_% IR_% EM_% POWER_% HOLD_% LIMITS=% USED_SPARES=% \
+               CHECKS_DIR=%
 SYNTH_KEY   := $(call key_of,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),\
                $(DESIGN) $(MAC_LANES) $(SEED) $(CORE_PERIOD_NS) $(RTL_FILES) \
                $(filter-out $(REPORT_VARS),$(MAKEOVERRIDES)) $(TOOL_VERSIONS))
@@ -546,6 +547,32 @@ gap-paths: $(FINAL_DIR)/key
 repair-buffers: $(FINAL_DIR)/key
 	scripts/repair_buffers.py --build $(BUILD) --design $(DESIGN) --csv $(BUILD)/repair_buffers.csv \
 	    --causes > $(BUILD)/repair_buffers.txt; status=$$?; cat $(BUILD)/repair_buffers.txt; exit $$status
+
+# Hold cells by the end pin they serve and by the modes that need them, from
+# one timing session of func, shift and capture at the fast and slow corners
+# on the sign-off extraction. The fault case cuts the capture mode's slow
+# corner out of the last split's timing, which must be reported.
+HOLD_DIR      ?= $(BUILD)/hold_modes
+HOLD_SESSION   = FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb SDC_FUNC=constraints/func.sdc \
+                 SDC_SHIFT=constraints/shift.sdc SDC_CAPTURE=constraints/capture.sdc \
+                 LIBS_SLOW="$(libs_slow)" LIBS_FAST="$(libs_fast)" \
+                 SPEF_SLOW=$(call final_spef,slow) SPEF_FAST=$(call final_spef,fast)
+hold_split     = scripts/repair_buffers.py --build $(BUILD) --design $(DESIGN) --hold-modes --hold-work $(1)
+
+.PHONY: hold-split hold-split-fault
+hold-split: $(FINAL_DIR)/key
+	mkdir -p $(HOLD_DIR)
+	env $(HOLD_SESSION) $(call hold_split,$(HOLD_DIR)) --hold-csv $(HOLD_DIR)/cells.csv \
+	    > $(HOLD_DIR)/split.txt; status=$$?; cat $(HOLD_DIR)/split.txt; exit $$status
+
+hold-split-fault:
+	rm -rf $(HOLD_DIR)_fault && mkdir -p $(HOLD_DIR)_fault
+	grep -v '^capture_slow' $(HOLD_DIR)/timing.tsv > $(HOLD_DIR)_fault/timing.tsv
+	! $(call hold_split,$(HOLD_DIR)_fault) --hold-timing $(HOLD_DIR)_fault/timing.tsv \
+	    > $(HOLD_DIR)_fault/result.txt 2>&1
+	tail -1 $(HOLD_DIR)_fault/result.txt
+	grep -q "has no line for .* chain and scene pairs, the first chain 0 in capture_slow" \
+	    $(HOLD_DIR)_fault/result.txt
 
 # ----------------------------------------------------------------------------
 # IR drop without the SRAM straps

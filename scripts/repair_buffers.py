@@ -6,7 +6,9 @@
 
 import argparse
 import csv
+import os
 import re
+import subprocess
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -618,6 +620,218 @@ def print_causes(stage, masters, share, first_seen):
 
 
 # ----------------------------------------------------------------------------
+# Hold cells by end pin and mode
+# ----------------------------------------------------------------------------
+
+# A chain is a hold cell with no hold cell before it, and the hold cells that
+# its output reaches through repair cells. The timing session gives, for each
+# mode and corner, the worst hold path to each end of a chain, its slack and
+# each member's stage delay on it (the member's cell and the wire into it).
+# Without the chain the path would have the slack less those delays. A mode
+# needs as many of the members on the path as it takes, largest delay first,
+# to make up that shortfall, and none where it has no hold check there. This
+# is an estimate. Taking cells out also changes the slews and loads around
+# them, which it leaves out, and the head's delay holds the wire from the
+# driver, which would stay, so needs come out slightly high.
+HOLD_MODES    = ("func", "shift", "capture")
+TEST_MODES    = ("shift", "capture")
+HOLD_CORNERS  = ("fast", "slow")
+PIN_KINDS     = ("register D", "register SCD", "SRAM pin", "output pad", "other")
+NEEDS         = ("func (and test)", "test modes only", "none, chain not needed", "none, beyond need")
+CHECK_KINDS   = ("register D", "register SCD", "SRAM pin")
+
+
+def pin_kind(netlist, inst, pin):
+    found = end_class(netlist, inst, pin)
+    if found in ("register D", "register SCD"):
+        return found
+    if found.startswith("SRAM"):
+        return "SRAM pin"
+    if found == "pad":
+        return "output pad"
+    return "other"
+
+
+def hold_chains(netlist):
+    """Chains of hold cells: head, members in the order met and end pins."""
+    def behind_hold(cell):
+        net, seen = netlist.input_net(cell), {cell}
+        while net in netlist.driver:
+            driver = netlist.driver[net][0]
+            if not netlist.is_chain(driver) or driver in seen:
+                return False
+            if kind_of(driver) == "hold":
+                return True
+            seen.add(driver)
+            net = netlist.input_net(driver)
+        return False
+
+    chains = []
+    for name in sorted(netlist.master):
+        if kind_of(name) != "hold" or not netlist.is_chain(name) or behind_hold(name):
+            continue
+        cells, _, sinks = netlist.tree(netlist.output_net(name))
+        members = [name] + [cell for cell in cells if kind_of(cell) == "hold"]
+        chains.append({"head": name, "members": members, "sinks": sinks})
+    return chains
+
+
+def write_chains(netlist, chains, path):
+    with open(path, "w") as stream:
+        for number, chain in enumerate(chains):
+            checks, passes = [], []
+            for inst, pin in chain["sinks"]:
+                kind = pin_kind(netlist, inst, pin)
+                (checks if kind in CHECK_KINDS else passes).append(f"{inst}/{pin}")
+            stream.write("\t".join([str(number), chain["head"], " ".join(chain["members"][1:]),
+                                     " ".join(checks), " ".join(passes)]) + "\n")
+
+
+def read_hold_timing(path, chains, scenes):
+    """Paths of each chain in each scene: endpoint, slack and member delays."""
+    paths = defaultdict(list)
+    seen = set()
+    try:
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 5 or fields[0] not in scenes:
+                    sys.exit(f"repair_buffers: FAIL, line {number} of {path} is not a path of a known scene")
+                scene, chain, endpoint, slack, delays = fields
+                seen.add((scene, int(chain)))
+                if endpoint == "-":
+                    continue
+                members = {}
+                for item in delays.split():
+                    cell, _, delay = item.rpartition("=")
+                    members[cell] = float(delay)
+                paths[scene, int(chain)].append({"endpoint": endpoint, "slack": float(slack), "delays": members})
+    except OSError as error:
+        sys.exit(f"repair_buffers: FAIL, cannot read {path}: {error.strerror}")
+    except ValueError as error:
+        sys.exit(f"repair_buffers: FAIL, {path} holds a value that is no number: {error}")
+    missing = [(scene, number) for scene in scenes for number in range(len(chains)) if (scene, number) not in seen]
+    if missing:
+        sys.exit(f"repair_buffers: FAIL, {path} has no line for {len(missing):,} chain and scene pairs, "
+                 f"the first chain {missing[0][1]} in {missing[0][0]}")
+    for scene in scenes:
+        if not any(paths[scene, number] for number in range(len(chains))):
+            sys.exit(f"repair_buffers: FAIL, no hold path through any chain in {scene}, so the scene was not timed")
+    return paths
+
+
+def needed_cells(paths, members, margin):
+    """Members that the paths of one scene need, each path's shortfall made up by its largest delays."""
+    needed = set()
+    for path in paths:
+        # A path can also pass the hold cells of a chain further up
+        delays = {cell: delay for cell, delay in path["delays"].items() if cell in members}
+        short = sum(delays.values()) - path["slack"] + margin
+        for cell, delay in sorted(delays.items(), key=lambda item: -item[1]):
+            if short <= 0:
+                break
+            needed.add(cell)
+            short -= delay
+    return needed
+
+
+def hold_split(netlist, chains, paths, scenes, margin):
+    """End pin kind and need of every hold cell, and the cells that each scene needs."""
+    split, scene_need = {}, defaultdict(set)
+    for number, chain in enumerate(chains):
+        members = set(chain["members"])
+        need = {scene: needed_cells(paths[scene, number], members, margin) for scene in scenes}
+        func, test = set(), set()
+        for scene in scenes:
+            scene_need[scene] |= need[scene]
+            (test if scene.split("_")[0] in TEST_MODES else func).update(need[scene])
+        kinds = Counter(pin_kind(netlist, *sink) for sink in chain["sinks"])
+        kind = kinds.most_common(1)[0][0] if kinds else "other"
+        for cell in chain["members"]:
+            if cell in func:
+                split[cell] = (kind, NEEDS[0])
+            elif cell in test:
+                split[cell] = (kind, NEEDS[1])
+            else:
+                split[cell] = (kind, NEEDS[3] if func or test else NEEDS[2])
+    return split, scene_need
+
+
+def run_hold_timing(arguments, chains_path, timing_path):
+    env = dict(os.environ, HOLD_CHAINS=str(chains_path), HOLD_TIMING=str(timing_path),
+               HOLD_MODES=" ".join(HOLD_MODES), HOLD_CORNERS=" ".join(HOLD_CORNERS))
+    missing = [name for name in ["FINAL_ODB"] + [f"SDC_{mode.upper()}" for mode in HOLD_MODES]
+               + [f"{kind}_{corner.upper()}" for kind in ("LIBS", "SPEF") for corner in HOLD_CORNERS]
+               if not env.get(name)]
+    if missing:
+        sys.exit(f"repair_buffers: FAIL, the timing session needs {', '.join(missing)} in the environment")
+    log = Path(timing_path).with_suffix(".log")
+    script = Path(__file__).resolve().parent / "hold_modes.tcl"
+    with open(log, "w") as stream:
+        status = subprocess.run(["openroad", "-no_init", "-threads", str(arguments.threads), "-exit", str(script)],
+                                env=env, stdout=stream, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not Path(timing_path).is_file():
+        tail = log.read_text().splitlines()[-10:]
+        sys.exit("\n".join(tail + [f"repair_buffers: FAIL, the timing session ended with {status}, see {log}"]))
+
+
+def need_table(split):
+    count = Counter(split.values())
+    rows = [[kind, f"{sum(count[kind, need] for need in NEEDS):,}"] + [f"{count[kind, need]:,}" for need in NEEDS]
+            for kind in PIN_KINDS]
+    rows.append(["all", f"{len(split):,}"] + [f"{sum(count[kind, need] for kind in PIN_KINDS):,}" for need in NEEDS])
+    return table(["end pin", "cells"] + list(NEEDS), rows)
+
+
+def print_hold_split(netlist, arguments):
+    chains = hold_chains(netlist)
+    if not chains:
+        sys.exit("repair_buffers: FAIL, no hold cell chain in the last stage, so there is nothing to split")
+    work = Path(arguments.hold_work)
+    work.mkdir(parents=True, exist_ok=True)
+    write_chains(netlist, chains, work / "chains.tsv")
+    scenes = [f"{mode}_{corner}" for mode in HOLD_MODES for corner in HOLD_CORNERS]
+    timing = Path(arguments.hold_timing) if arguments.hold_timing else work / "timing.tsv"
+    if not arguments.hold_timing:
+        run_hold_timing(arguments, work / "chains.tsv", timing)
+    paths = read_hold_timing(timing, chains, scenes)
+
+    # Split at zero slack
+    split, scene_need = hold_split(netlist, chains, paths, scenes, 0.0)
+    print(f"Hold cells by the end pin they serve and by the modes that need them to keep hold slack "
+          f"at 0 ns or more ({len(split):,} cells in {len(chains):,} chains):")
+    print()
+    print("\n".join(need_table(split)))
+    print()
+    print("Cells that each mode and corner needs on its own:")
+    print()
+    rows = [[kind] + [f"{sum(1 for cell in scene_need[scene] if split[cell][0] == kind):,}" for scene in scenes]
+            for kind in PIN_KINDS]
+    rows.append(["all"] + [f"{len(scene_need[scene]):,}" for scene in scenes])
+    print("\n".join(table(["end pin"] + scenes, rows)))
+    print()
+
+    # Split at the repairs' margin
+    if arguments.hold_margin:
+        margin_split, _ = hold_split(netlist, chains, paths, scenes, arguments.hold_margin)
+        print(f"The same split with {arguments.hold_margin:g} ns of hold slack kept, as the repairs aim for:")
+        print()
+        print("\n".join(need_table(margin_split)))
+        print()
+
+    if arguments.hold_csv:
+        try:
+            with open(arguments.hold_csv, "w", newline="") as stream:
+                writer = csv.writer(stream)
+                writer.writerow(["cell", "master", "end_pin", "need"] + scenes)
+                for cell, (kind, need) in sorted(split.items()):
+                    writer.writerow([cell, netlist.master[cell], kind, need]
+                                    + [int(cell in scene_need[scene]) for scene in scenes])
+        except OSError as error:
+            sys.exit(f"repair_buffers: FAIL, cannot write {arguments.hold_csv}: {error.strerror}")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -630,6 +844,14 @@ def main():
     parser.add_argument("--causes", action="store_true", help="name the main causes of each large kind")
     parser.add_argument("--share", type=float, default=10.0,
                         help="share of the last stage's repair cells, in percent, above which a kind's causes are given")
+    parser.add_argument("--hold-modes", action="store_true",
+                        help="split the hold cells by end pin and by the modes that need them")
+    parser.add_argument("--hold-work", default="build/biwa_cac/hold_modes", help="folder for the chains and timing")
+    parser.add_argument("--hold-timing", metavar="FILE", help="read the chains' timing from FILE instead of timing them")
+    parser.add_argument("--hold-margin", type=float, default=0.1,
+                        help="hold slack in ns to keep in a second split, as the repairs do")
+    parser.add_argument("--hold-csv", metavar="FILE", help="write each hold cell's end pin and need to FILE")
+    parser.add_argument("--threads", type=int, default=4, help="threads of the timing session")
     arguments = parser.parse_args()
 
     # Kit views and stages
@@ -640,7 +862,8 @@ def main():
     designs = []
     for label, folder in STAGES:
         path = Path(arguments.build) / folder / f"{arguments.design}.def"
-        designs.append((label, read_stage(path, arguments.causes and label == STAGES[-1][0])))
+        with_nets = (arguments.causes or arguments.hold_modes) and label == STAGES[-1][0]
+        designs.append((label, read_stage(path, with_nets)))
     labels = [label for label, _ in designs]
 
     # Counts
@@ -664,6 +887,11 @@ def main():
             for name in design["components"]:
                 first_seen.setdefault(name, label)
         print_causes(designs[-1], masters, arguments.share, first_seen)
+
+    # Hold cells by mode
+    if arguments.hold_modes:
+        print()
+        print_hold_split(Netlist(designs[-1][1], masters), arguments)
     return 0
 
 
