@@ -82,7 +82,7 @@ GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)
 
 # Settings given on make's command line count in the keys, except those that
 # only choose a report, a sign-off level or a check's inputs
-REPORT_VARS := RETIME_% GAP_% MASK_% SIGNOFF_% IR_% EM_% POWER_% HOLD_% LIMITS=% USED_SPARES=% \
+REPORT_VARS := RETIME_% GAP_% MASK_% SIGNOFF_% IR_% EM_% POWER_% HOLD_% TREES_% LIMITS=% USED_SPARES=% \
                CHECKS_DIR=%
 SYNTH_KEY   := $(call key_of,$(RTL_FILES) $(FLOW_SDC) $(SYNTH_TOOL_FILES),\
                $(DESIGN) $(MAC_LANES) $(SEED) $(CORE_PERIOD_NS) $(RTL_FILES) \
@@ -573,6 +573,25 @@ hold-split-fault:
 	tail -1 $(HOLD_DIR)_fault/result.txt
 	grep -q "has no line for .* chain and scene pairs, the first chain 0 in capture_slow" \
 	    $(HOLD_DIR)_fault/result.txt
+
+# Setup and hold between the clock trees in the test modes, where scan_clk
+# drives every tree through its clock mux, and each tree's arrival, with one
+# OpenROAD session a corner
+TREES_DIR     ?= $(BUILD)/capture_trees
+trees_session  = env CORNER=$(1) LIBS="$(libs_$(1))" SPEF_FILE=$(call final_spef,$(1)) \
+                 FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb SDC_SHIFT=constraints/shift.sdc \
+                 SDC_CAPTURE=constraints/capture.sdc TREES_FILE=$(TREES_DIR)/$(1).tsv \
+                 openroad -no_init -threads 4 -exit scripts/capture_trees.tcl > $(TREES_DIR)/$(1).log 2>&1 \
+                 || { tail -5 $(TREES_DIR)/$(1).log; exit 1; }
+
+.PHONY: capture-trees
+capture-trees: $(FINAL_DIR)/key
+	rm -rf $(TREES_DIR) && mkdir -p $(TREES_DIR)
+	$(call trees_session,slow)
+	$(call trees_session,typ)
+	$(call trees_session,fast)
+	scripts/capture_trees.py $(addprefix $(TREES_DIR)/,slow.tsv typ.tsv fast.tsv) > $(TREES_DIR)/trees.txt; \
+	    status=$$?; cat $(TREES_DIR)/trees.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # IR drop without the SRAM straps
