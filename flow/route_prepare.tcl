@@ -59,10 +59,24 @@ puts "route_prepare: $lowered port pins moved down to $::env(MAX_ROUTING_LAYER)"
 
 # The SRAM views carry no antenna areas, so the checker cannot see a long
 # wire into a macro input or from a macro output to a gate. A diode is put
-# beside every macro input and beside every gate that a macro drives, and
-# legalized with the rest.
+# beside every macro input that logic drives and beside every gate that a
+# macro drives, and legalized with the rest.
 set diode_master [$db findMaster $::env(SRAM_DIODE_CELL)]
 set diodes 0
+set tied   0
+
+# Tied inputs get no diode. The tie cell's output diffusion drains the wire
+# already, and the repair after global route takes a diode on a tie net for
+# a second load: it gives the pin a new tie cell and leaves the old one
+# driving the diode alone.
+proc is_tie {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+            return 0
+        }
+    }
+    return 1
+}
 
 proc add_diode {net x y} {
     upvar diode_master diode_master diodes diodes block block
@@ -83,6 +97,11 @@ foreach macro [$block getInsts] {
             continue
         }
         if {[$iterm getIoType] eq "INPUT"} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [is_tie [$driver getInst]]} {
+                incr tied
+                continue
+            }
             set box [$iterm getBBox]
             add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
             continue
@@ -99,7 +118,7 @@ foreach macro [$block getInsts] {
         }
     }
 }
-puts "route_prepare: $diodes diodes at SRAM pins"
+puts "route_prepare: $diodes diodes at SRAM pins, $tied tied SRAM inputs without"
 
 global_connect
 detailed_placement
