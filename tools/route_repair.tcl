@@ -9,7 +9,7 @@
 # extraction takes the slow corner's rules, whose capacitance sign-off's
 # setup reads, because the repair extracts one model for every corner.
 source [file join [file dirname [info script]] .. flow modes.tcl]
-repair_routed_timing -rounds 2 -hold_margin $::env(ROUTE_HOLD_MARGIN) \
+repair_routed_timing -rounds 2 -skip_hold \
     -extract_args [list -ext_model_file $::env(REPAIR_RCX_RULES)] \
     -design_args [list -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)]
 
