@@ -406,10 +406,11 @@ ci: function function-150 check-bench-periods check-reset synth place equivalenc
 # change neither. The functional mode has constraints and models for each
 # speed grade (func at 137 MHz, func_150 at 150 MHz).
 VIEWS_DIR     := $(BUILD)/views
-VIEW_MODES    := func func_150 shift
+VIEW_MODES    := func func_150 shift capture
 view_sdc_func       := constraints/func.sdc $(PERIOD_137)
 view_sdc_func_150   := constraints/func.sdc $(PERIOD_150)
 view_sdc_shift      := constraints/shift.sdc -
+view_sdc_capture    := constraints/capture.sdc -
 VIEW_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 corner_libs    = $(libs_$(firstword $(subst _, ,$(1))))
 
@@ -429,7 +430,7 @@ include tools/views.mk scripts/views.mk
 
 VIEWS_FILES   := $(VIEWS_TOOL_FILES) $(VIEWS_CHECK_FILES) flow/views_layout.tcl flow/views_timing.tcl \
                  flow/spef_logical.py $(VIEW_RCX_RULES) \
-                 constraints/func.sdc constraints/shift.sdc
+                 constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 VIEWS_KEY     := $(call key_of,$(VIEWS_FILES),$(GDS_KEY))
 
 .PHONY: views

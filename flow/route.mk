@@ -18,9 +18,10 @@ export ROUTE_SLEW_MARGIN             =  15
 export ROUTE_CAP_MARGIN              =  15
 export MAX_REPAIR_ANTENNAS_ITER_GRT  =  5
 
-# The pass on each corner's extraction after routing keeps only the flow's
-# remaining difference from sign-off, derived in the specification
-export ROUTE_HOLD_PASS_MARGIN        =  0.1
+# The pass on each corner's extraction after routing keeps the flow's
+# remaining difference from sign-off at the fast corner and the SRAMs' hold
+# at -40 C, whose fast views are at -55 C; the specification derives it.
+export ROUTE_HOLD_PASS_MARGIN        =  0.06
 
 # ----------------------------------------------------------------------------
 # Detailed route and fill
