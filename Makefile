@@ -554,9 +554,19 @@ repair-buffers: $(FINAL_DIR)/key
 # on the sign-off extraction. The fault case cuts the capture mode's slow
 # corner out of the last split's timing, which must be reported.
 HOLD_DIR      ?= $(BUILD)/hold_modes
+
+# The flow and sign-off time the standard cells with the flow platform's
+# Liberty, whose delays differ from the kit's later release by up to about
+# 0.1 ns on hold paths at the fast corner, so these sessions read it too
+flow_libs      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(word 1,$(flow_lib_$(1))).lib \
+                 $(KIT)/sg13g2_io/lib/sg13g2_io_$(word 2,$(flow_lib_$(1))).lib \
+                 $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_$(word 3,$(flow_lib_$(1))).lib)
+flow_lib_slow := slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+flow_lib_typ  := typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
+flow_lib_fast := fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
 HOLD_SESSION   = FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb SDC_FUNC=constraints/func.sdc \
                  SDC_SHIFT=constraints/shift.sdc SDC_CAPTURE=constraints/capture.sdc \
-                 LIBS_SLOW="$(libs_slow)" LIBS_FAST="$(libs_fast)" \
+                 LIBS_SLOW="$(call flow_libs,slow)" LIBS_FAST="$(call flow_libs,fast)" \
                  SPEF_SLOW=$(call final_spef,slow) SPEF_FAST=$(call final_spef,fast)
 hold_split     = scripts/repair_buffers.py --build $(BUILD) --design $(DESIGN) --hold-modes --hold-work $(1)
 
@@ -579,7 +589,7 @@ hold-split-fault:
 # drives every tree through its clock mux, and each tree's arrival, with one
 # OpenROAD session a corner
 TREES_DIR     ?= $(BUILD)/capture_trees
-trees_session  = env CORNER=$(1) LIBS="$(libs_$(1))" SPEF_FILE=$(call final_spef,$(1)) \
+trees_session  = env CORNER=$(1) LIBS="$(call flow_libs,$(1))" SPEF_FILE=$(call final_spef,$(1)) \
                  FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb SDC_SHIFT=constraints/shift.sdc \
                  SDC_CAPTURE=constraints/capture.sdc TREES_FILE=$(TREES_DIR)/$(1).tsv \
                  openroad -no_init -threads 4 -exit scripts/capture_trees.tcl > $(TREES_DIR)/$(1).log 2>&1 \
