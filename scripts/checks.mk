@@ -45,7 +45,7 @@ OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$
 .PHONY: check-scan check-clock check-power check-layout check-paths check-spares check-em checks
 .PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault
 .PHONY: check-em-fault
-.PHONY: check-em-input-fault check-faults
+.PHONY: check-em-input-fault check-faults power-breakdown power-breakdown-fault
 
 checks:       check-layout check-scan check-clock check-power check-paths check-spares
 check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault \
@@ -126,6 +126,47 @@ check-power-fault:
 	    > $(CHECKS_DIR)/power_fault/result.txt 2>&1
 	cat $(CHECKS_DIR)/power_fault/result.txt
 	grep -q "sustained does not exceed power_virus" $(CHECKS_DIR)/power_fault/result.txt
+
+# ----------------------------------------------------------------------------
+# Power breakdown
+# ----------------------------------------------------------------------------
+
+# The sign-off command's power of both grades by unit, split into a part per
+# core cycle and a part per sample, and compared with the power check of
+# each grade. POWER_CHECKS lists the check folders in the order of
+# POWER_SIGNOFF, and may be set empty to leave the comparison out.
+POWER_SIGNOFF   ?= $(SIGNOFF_OUT) $(SIGNOFF_OUT_150)
+POWER_CHECKS    ?= $(CHECKS_DIR)/power $(CHECKS_150)/power
+POWER_BREAKDOWN ?= $(BUILD)/power_breakdown
+POWER_FAULT     ?= $(BUILD)/power_breakdown_fault
+power_breakdown  = scripts/power_breakdown.py $(1) --netlist $(CHECK_NETLIST)
+power_level      = $(firstword $(POWER_SIGNOFF))
+
+power-breakdown:
+	@status=0; $(call power_breakdown,$(POWER_SIGNOFF)) $(addprefix --check-power ,$(POWER_CHECKS)) \
+	    --csv $(POWER_BREAKDOWN).csv > $(POWER_BREAKDOWN).txt 2>&1 || status=$$?; \
+	    cat $(POWER_BREAKDOWN).txt; exit $$status
+
+# Copies of the first level's results with the instance table's last 1,000
+# lines cut off, its last line cut short, one pad's power left out of its
+# total, and a group figure taken out of report.json
+power-breakdown-fault:
+	rm -rf $(POWER_FAULT) && mkdir -p $(addsuffix /power,$(addprefix $(POWER_FAULT)/,short cut sum figure))
+	for case in short cut sum; do cp $(power_level)/report.json $(POWER_FAULT)/$$case/; done
+	head -n -1000 $(power_level)/power/instances.tsv > $(POWER_FAULT)/short/power/instances.tsv
+	head -c -20 $(power_level)/power/instances.tsv > $(POWER_FAULT)/cut/power/instances.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "pad_host_tx_clk" {$$6 = 0} {print}' $(power_level)/power/instances.tsv \
+	    > $(POWER_FAULT)/sum/power/instances.tsv
+	cp $(power_level)/power/instances.tsv $(POWER_FAULT)/figure/power/
+	sed 's/"pad_power_mw"/"pad_power"/g' $(power_level)/report.json > $(POWER_FAULT)/figure/report.json
+	@for case in short cut sum figure; do \
+	    ! $(call power_breakdown,$(POWER_FAULT)/$$case) > $(POWER_FAULT)/$$case.txt 2>&1 || exit 1; \
+	    echo "$$case: $$(tail -1 $(POWER_FAULT)/$$case.txt)"; \
+	done
+	grep -q "cells of the netlist are not in" $(POWER_FAULT)/short.txt
+	grep -q "cannot be parsed" $(POWER_FAULT)/cut.txt
+	grep -q "add up to .* of total power" $(POWER_FAULT)/sum.txt
+	grep -q "lacks the figure pad_power_mw" $(POWER_FAULT)/figure.txt
 
 # ----------------------------------------------------------------------------
 # Spare cells
