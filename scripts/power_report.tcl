@@ -43,3 +43,21 @@ puts "pins [llength [get_pins *]]"
 
 report_power -digits 4 > $::env(REPORT_FILE)
 report_power -digits 4
+
+# ----------------------------------------------------------------------------
+# Power of each instance
+# ----------------------------------------------------------------------------
+
+# Written only when POWER_INSTANCES is set, beside the report and in the
+# sign-off command's columns, so that the two can be compared cell by cell.
+# It reads the figures above and changes none.
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ni {"" 0}} {
+    set table [open "[regsub {\.rpt$} $::env(REPORT_FILE) {}].instances.tsv" w]
+    puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+    foreach inst [get_cells *] {
+        set name [string map {\\ {}} [get_full_name $inst]]
+        puts $table [join [list $name [get_property $inst ref_name] {*}[sta::instance_power $inst [sta::cmd_scene]]] \t]
+    }
+    close $table
+    puts "instances [llength [get_cells *]]"
+}
