@@ -134,7 +134,9 @@ check-power-fault:
 # The sign-off command's power of both grades by unit, split into a part per
 # core cycle and a part per sample, and compared with the power check of
 # each grade. POWER_CHECKS lists the check folders in the order of
-# POWER_SIGNOFF, and may be set empty to leave the comparison out.
+# POWER_SIGNOFF, and may be set empty to leave the comparison out. A check
+# run with POWER_INSTANCES=1 leaves each instance's power beside its report,
+# and the comparison then goes down to rows, cells and instances.
 POWER_SIGNOFF   ?= $(SIGNOFF_OUT) $(SIGNOFF_OUT_150)
 POWER_CHECKS    ?= $(CHECKS_DIR)/power $(CHECKS_150)/power
 POWER_BREAKDOWN ?= $(BUILD)/power_breakdown
