@@ -145,6 +145,7 @@ power_breakdown  = scripts/power_breakdown.py $(1) --netlist $(CHECK_NETLIST)
 power_level      = $(firstword $(POWER_SIGNOFF))
 
 power-breakdown:
+	@mkdir -p $(dir $(POWER_BREAKDOWN))
 	@status=0; $(call power_breakdown,$(POWER_SIGNOFF)) $(addprefix --check-power ,$(POWER_CHECKS)) \
 	    --csv $(POWER_BREAKDOWN).csv > $(POWER_BREAKDOWN).txt 2>&1 || status=$$?; \
 	    cat $(POWER_BREAKDOWN).txt; exit $$status
