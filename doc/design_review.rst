@@ -463,3 +463,90 @@ table states.
        2.0 adds no stage, so none is declared and the workload key is
        unchanged.
      - The power and IR checks of both levels (R37, R38).
+
+7 Findings on the plan of release 2.1
+=====================================
+
+The plan of release 2.1 times the scan capture cycle, puts the hold repair
+on each corner's parasitics and measures the power breakdown of both
+grades, on the die of release 2.0. Its first form also set power and
+repair-cell targets. Reading it against the project, the locked limits and
+the sign-off command's help found five faults. Each is fixed in the plan
+and covered as the table states.
+
+.. list-table:: Findings G1 to G5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A 10% cut of the core's power (5.62 of 56.22 mW at 137 MHz) is out
+       of reach of idle-cycle clock gating and enable changes. The faster
+       grade's 9.5% more cycles added 1.59 mW to the chip and 0.29 mW to
+       the core (R37), and the SRAM enables are registered per access.
+     - high
+     - No power target in 2.1. The breakdown by group and unit at both
+       grades, with each unit's part per core cycle and per sample, is
+       measured for a later recovery job.
+     - The breakdown record of 2.0 and 2.1 (R41).
+   * - G2
+     - A target of at most 4,000 repair cells is met only by counting fewer
+       cells. The fanout limit of 8 needs at least 463 buffers on the
+       reset net and 678 on ``scan_en``, and the SRAM write-data hold of
+       1.04 ns at the slow corner cannot move into the 0.15 ns of skew left.
+     - medium
+     - No count target. Every cell added after synthesis is counted by kind
+       and stage, and the hold cells that only the test modes need are the
+       measure.
+     - ``make repair-buffers`` and ``make hold-split`` on 2.0 (R40) and
+       2.1 (R42, R43).
+   * - G3
+     - ``shift`` already times hold into the data pins between the three
+       trees, which meet only behind their clock muxes in test mode. An
+       offset between the trees there is paid for by delay cells on data
+       paths, and moving the ADC input registers to save their hold cells
+       would widen the ADC-to-core offset.
+     - medium
+     - The offset is set in the clock structure, by buffers on each mux's
+       ``scan_clk`` input, which no ``func`` path sees. The ADC capture and
+       the ``func`` latencies are unchanged. The plan's figure of about
+       2 ns came from ``func`` arrivals after each tree's own pad; behind
+       the muxes the trees were 0.6 ns apart at the slow corner (R40).
+     - Hold in ``shift`` and ``capture`` at every corner, and the hold-cell
+       split before and after (R40, R42, R43).
+   * - G4
+     - ``capture`` with ``scan_en`` held by case analysis and also bounded
+       leaves the bound matching no path, which fails ``exceptions``. A
+       reset crossing of ``rst_n`` listed for ``func`` alone was expected
+       to fail ``crossings`` in a test mode.
+     - medium
+     - ``scan_en`` has no case analysis in ``capture`` and keeps the bound.
+       ``rst_n`` is held high by case analysis in both test modes, so it
+       has no crossing there, and an entry for it failed ``crossings`` as
+       matching nothing (R40). The functional inputs, which are
+       asynchronous to ``scan_clk`` in ``capture``, got a static entry of
+       their own.
+     - ``exceptions`` and ``crossings`` of both levels (R40, R43).
+   * - G5
+     - A hold margin taken from the flow-to-sign-off difference is zero on
+       2.0, because the router's repair times hold on one model, the slow
+       corner's capacitance, which is optimistic at the fast corner, and
+       the kit's fast SRAM views are at -55 C against the corner's -40 C.
+     - medium
+     - Hold is repaired after routing on each corner's own extraction, and
+       the margin is derived per corner with the SRAM views' temperature
+       (specification, section 14.3).
+     - Hold at every corner and mode at sign-off, and the flow's figures
+       beside sign-off's (R42, R43).
+
+Also taken in: the limits copies and the ``capture`` mode go in one change,
+since either alone fails the lock check or the early run's ``sdc`` check in
+continuous integration; ``scan_in`` and ``scan_out`` keep their shift
+budgets in ``capture``; a clock gate or SRAM enable stuck at 1 cannot be
+seen at the pins, so a locked testbench cannot catch it; the two power
+figures of the same run differ by about 1 mW, and the breakdown states
+which one it uses.

@@ -209,21 +209,23 @@ the testbench asserts at the pins that the outputs change only in that cycle.
 3.2 Modes
 ---------
 
-Two timing modes are signed off, each with its own constraints. The pin
+Three timing modes are signed off, each with its own constraints. The pin
 settings are listed below.
 
-=========  =============  ===========  ===============================
-Mode       ``test_mode``  ``scan_en``  Clocks
-=========  =============  ===========  ===============================
-``func``   0              0            ``core_clk``, ``adc_clk``,
-                                       ``host_rx_clk`` and the two
-                                       generated clocks
-``shift``  1              1            ``scan_clk`` at 20 MHz only
-=========  =============  ===========  ===============================
+===========  =============  ===========  ===============================
+Mode         ``test_mode``  ``scan_en``  Clocks
+===========  =============  ===========  ===============================
+``func``     0              0            ``core_clk``, ``adc_clk``,
+                                         ``host_rx_clk`` and the two
+                                         generated clocks
+``shift``    1              1            ``scan_clk`` at 20 MHz only
+``capture``  1              not held,    ``scan_clk`` at 20 MHz only
+                            bounded
+===========  =============  ===========  ===============================
 
 In ``test_mode`` a ``clock_mux`` wrapper in front of each domain's tree
-selects ``scan_clk``, so shift runs on one clock. The scan plan is in
-section 10.
+selects ``scan_clk``, so both test modes run on one clock. ``rst_n`` is held
+high in both. The scan plan and the test protocol are in section 10.
 
 3.3 Domain resets
 -----------------
@@ -1126,6 +1128,18 @@ west and ``host_tx`` in the east. The DAC output registers and the divider
 register hang on one leaf group, so that ``dac_clk`` and the DAC data leave
 with matched delays.
 
+In test mode the three trees meet only at their clock muxes, which
+``scan_clk`` reaches over one net from its pad. Below the muxes each tree
+keeps its ``func`` depth, so the core tree would come last. Buffers on the
+``scan_clk`` input of each early mux, which no ``func`` path sees, bring
+every tree's mean arrival within half a buffer stage of the latest tree's
+at the slow corner. The clock tree stage sets them on placement estimates,
+and the hold pass after routing adds more on each corner's extraction,
+because the placement estimate puts the host tree about 0.3 ns later,
+against the core tree, than the routed layout does. Hold between the
+trees in ``shift`` and ``capture`` is then met by the clocks. Section 14.2
+gives the arrivals before and after.
+
 ``host_tx_clk`` is ``host_rx_clk`` itself, taken from the leaf that clocks
 the transmit registers and passed through a ``clock_mux`` wrapper to its pad,
 which holds it low in ``test_mode``. It is declared as a generated clock on
@@ -1300,6 +1314,27 @@ The SRAMs are clocked during shift, and their enables come from flops of the
 chain, so their contents are not kept across scan. The ``shift`` mode is
 timed with ``scan_in`` arriving up to 20 ns after a rising edge of
 ``scan_clk`` and ``scan_out`` required 20 ns before the next one.
+
+A test program must keep the following protocol, which the ``capture``
+mode times:
+
+1. ``test_mode`` is high and ``rst_n`` high from before the first shift to
+   after the last one.
+2. ``scan_en`` and the functional inputs change only while ``scan_clk`` is
+   stopped low, at least 50 ns after the last rising edge and at least
+   50 ns before the next one.
+3. The chain is loaded with ``scan_en`` high, one bit per ``scan_clk``
+   cycle at up to 20 MHz.
+4. ``scan_en`` is set low and one capture pulse of ``scan_clk`` is given,
+   with the same 50 ns period and 50% duty cycle as in shift. Every domain
+   captures on it through its clock mux.
+5. ``scan_en`` is set high again and the chain is unloaded at ``scan_out``.
+
+The ``capture`` constraints hold ``test_mode`` and ``rst_n`` and bound
+``scan_en`` to one shift cycle from its pin with no hold check, so the data
+and scan inputs of every flop are timed against the capture pulse. The
+functional inputs are bounded in the same way, and the functional outputs
+are bounded to one shift cycle. No test patterns are delivered.
 
 11 Verification
 ===============
@@ -1828,3 +1863,138 @@ at 137 MHz. The ADC, the host link and the window of 10.24 us do not change.
 The same die serves both grades, and the grade is set by the board's clock
 alone. The views give constraints and Liberty models of each grade
 (integration notes, section 8).
+
+14 Release 2.1
+==============
+
+Release 2.1 keeps the function, pins, outline, pad ring, SRAMs, spare
+clusters and both grades of release 2.0, and changes the layout in three
+ways. The scan capture cycle is timed as a third mode, the three clock trees
+are brought together behind their clock muxes in test mode, and hold is
+repaired after routing on each corner's own extraction. The global route
+stage also no longer puts an antenna diode on a tied SRAM input, which had
+made the router's repair add a second tie cell to each of 1,977 of them.
+
+14.1 Hold repair by stage
+-------------------------
+
+Hold is repaired at three stages, each on its own parasitics and with its
+own margin, as listed below.
+
+=========================  =============================  ==========
+Stage                      Parasitics                     Margin
+=========================  =============================  ==========
+Clock tree                 placement estimate             0.10 ns
+Global route               global route estimate          0.10 ns
+After detailed route       OpenRCX at each corner,        0.06 ns
+                           scaled as sign-off scales it
+=========================  =============================  ==========
+
+The router's own repair after detailed routing mends setup and the slew
+and load limits on one model, the slow corner's capacitance, and repairs
+no hold. On 2.0 that repair padded every end that met hold narrowly and
+added 601 hold cells, of which 520 were needed by no mode (R40). The hold
+pass that follows it reads every scene of ``func``, ``shift`` and
+``capture`` at the slow and fast corners with its own corner's extraction,
+sets the test-mode offset of section 8 again, and adds cells only at ends
+under its margin before the new cells are routed.
+
+14.2 Test-mode offset
+---------------------
+
+The table gives the mean arrival of each tree's clock pins from the
+``scan_clk`` port at the slow corner, on release 2.0 (R40) and on the 2.1
+layout (R42), with the buffers put on each mux's ``scan_clk`` input. The
+host mux drives the receive and transmit registers alike.
+
+===========  =====  ===========  ===========  =====================
+Tree         Sinks  2.0 (ns)     2.1 (ns)     Buffers, tree + route
+===========  =====  ===========  ===========  =====================
+core         3,816  3.23         3.16         0 + 0
+ADC          415    2.64         3.24         4 + 0
+host, rx     506    2.79         3.11         1 + 2
+host, tx     76     2.83         3.14         (on the host mux)
+===========  =====  ===========  ===========  =====================
+
+The trees' means now lie within 0.13 ns of each other, against 0.59 ns
+on 2.0, and the hold cells that only the test modes need fell from 55 to
+1 (R42). The lockup latches between the chain's segments stay where they are,
+because each still joins two trees whose clocks are a buffer stage or
+more apart at some corner, and a latch costs no shift cycle.
+
+14.3 Hold margin
+----------------
+
+The margin of the pass after routing covers what the flow cannot see of
+sign-off's hold at each corner. The flow's pass reads the same extraction
+as sign-off, so its remaining difference is what the routing of its own
+cells and the timers' small differences leave. R42 measured it as the
+pass's worst hold against the sign-off command's on the same layout. The
+kit's fast SRAM views are characterized at -55 C, while the fast corner
+is at -40 C. Their hold constraints are bounded by taking them as linear
+between the fast view (1.32 V, -55 C) and the typical one (1.20 V, 25 C)
+at 15/80 of the way. This overstates the step, since it adds the lower
+voltage's slowing to the temperature's. The largest bound is 0.056 ns, on
+the address pins (0.642 ns at -55 C against 0.927 ns at 25 C), and
+0.051 ns on the write data of the single-port macros. The SRAMs' output
+delays grow by the same step, which helps hold, and are not counted.
+
+=================================  ==========  ==========
+Part of the margin                 Fast        Slow
+=================================  ==========  ==========
+Flow against sign-off, ``func``    0.000 ns    0.001 ns
+Flow against sign-off, test modes  0.004 ns    0.001 ns
+SRAM views' temperature            0.056 ns    none
+Sum                                0.060 ns    0.001 ns
+=================================  ==========  ==========
+
+The pass takes one margin for every scene, so it keeps the larger sum,
+0.06 ns. At the slow corner the SRAM write-data hold of 1.04 ns (256x32
+two-port macro) is met by the earlier stages' cells with 0.185 ns left.
+
+14.4 Flow against sign-off
+--------------------------
+
+The table sets the flow's final report (R42) beside the sign-off command's
+timing of the same layout (R42), at 6.666 ns, in ns. The flow times the
+slow and fast corners only.
+
+=============================  ===========  ===============  ===========  ===============
+Mode and check                 Flow, slow   Sign-off, slow   Flow, fast   Sign-off, fast
+=============================  ===========  ===============  ===========  ===============
+``func`` setup, registers      +0.342       +0.356           n/a          +3.542
+``func`` setup, host outputs   +0.553       +0.553           +2.947       +2.947
+``func`` hold                  +0.186       +0.185           +0.082       +0.082
+``shift`` hold                 +0.186       +0.185           +0.082       +0.078
+``capture`` hold               +0.186       +0.185           +0.082       +0.078
+=============================  ===========  ===============  ===========  ===============
+
+14.5 Repair cells
+-----------------
+
+Every cell that the repairs and the clock offset add after synthesis is
+counted by kind and stage (``make repair-buffers``). The table compares the
+final layouts of 2.0 (R34) and 2.1 (R42).
+
+=================================  =======  =======
+Kind                               2.0      2.1
+=================================  =======  =======
+Hold                               1,782    1,053
+Setup, buffers (rebuffer)          1,391    1,468
+Setup, rebuilt logic (remap)       37       37
+Fanout limit                       983      998
+Slew limit                         1,131    1,130
+Capacitance limit                  588      562
+All repair cells                   5,912    5,248
+Tie cells added at global route    1,977    0
+Test-mode offset buffers           none     7
+=================================  =======  =======
+
+The hold cells fall because the router's repair after detailed routing no
+longer pads ends that meet hold, and the test-mode offset removes most of
+the cells that only the test modes needed. The fanout cells at global route
+(about 320 on 2.1) are the router's own reserve under the kit's fanout
+limit of 8 on global route parasitics, on nets of 7 and 8 loads with weak
+drivers. No flow setting removes them, and raising the limit for that
+stage alone would leave its enforcement to the last repair, so they stay.
+R42 gives the split of the hold cells by end pin and mode.

@@ -2,12 +2,16 @@
 R40: capture mode on the release 2.0 layout
 ==============================================
 
-Run R40 timed the release 2.0 layout, as built in the main build folder, in
+Run R40 timed the release 2.0 layout, built from commit 0f6ceb6, in
 the new ``capture`` mode next to ``shift`` and ``func``, and split its hold
 cells by the pins they serve and the modes that need them. It read the
 final database and the final stage's extraction of each corner, which
-equal the sign-off command's, with OpenROAD. The scripts are those of
-commits 8c5bf06 to 7b6a23b (``make capture-trees`` and ``make hold-split``).
+equal the sign-off command's, with OpenROAD (``make capture-trees`` and
+``make hold-split``). The first pass read the kit's later release of the
+standard-cell Liberty, which put the worst test-mode hold at +0.020 ns
+where sign-off reads +0.106 ns. R40 was run again with the flow
+platform's Liberty, which the layout flow and the sign-off command read,
+and the figures below are that second pass's.
 R40 also traced two kinds of repair cells that R34 left open, with trial
 runs of global and detailed route on a copy of the layout's clock tree
 stage database. The layout itself was not changed.
@@ -33,14 +37,14 @@ port, derates included, are these.
 Tree     Sinks  Slow (ns)           Typ (ns)            Fast (ns)
                 min / mean / max    min / mean / max    min / mean / max
 =======  =====  ==================  ==================  ==================
-core     3,816  2.91 / 3.30 / 3.39  1.81 / 2.07 / 2.15  1.17 / 1.37 / 1.46
-adc      415    2.64 / 2.70 / 2.74  1.62 / 1.68 / 1.71  1.05 / 1.10 / 1.13
-host rx  506    2.19 / 2.86 / 2.96  1.31 / 1.79 / 1.87  0.81 / 1.16 / 1.23
-host tx  76     2.84 / 2.87 / 2.91  1.75 / 1.79 / 1.81  1.12 / 1.15 / 1.18
+core     3,816  2.90 / 3.23 / 3.31  1.79 / 2.02 / 2.07  1.16 / 1.33 / 1.38
+adc      415    2.62 / 2.64 / 2.66  1.60 / 1.64 / 1.66  1.04 / 1.06 / 1.08
+host rx  506    2.18 / 2.79 / 2.90  1.30 / 1.74 / 1.80  0.80 / 1.12 / 1.17
+host tx  76     2.81 / 2.83 / 2.88  1.74 / 1.75 / 1.77  1.11 / 1.12 / 1.13
 =======  =====  ==================  ==================  ==================
 
 The core tree arrives about 0.6 ns (slow) and 0.27 ns (fast) after the ADC
-tree, because it is deeper. The host rx tree spreads over 0.77 ns at the
+tree, because it is deeper. The host rx tree spreads over 0.72 ns at the
 slow corner, since the clock tree script leaves its two branches uneven.
 
 R40's worst slack from each launch tree to each capture tree follows, in
@@ -53,32 +57,31 @@ Launch to capture   Setup                      Hold
 ------------------  -------------------------  -------------------------
 tree                Slow     Typ      Fast     Slow     Typ      Fast
 ==================  =======  =======  =======  =======  =======  =======
-core to core        +43.354  +45.852  +47.207  +0.157   +0.113   +0.020
-core to adc         +48.162  +48.753  +49.111  +0.903   +0.546   +0.329
-core to host rx     +47.561  +48.384  +48.829  +0.994   +0.648   +0.457
-core to host tx     +45.947  +47.460  +48.274  +1.009   +0.611   +0.418
-adc to core         +22.539  +23.444  +23.963  +0.472   +0.243   +0.140
-adc to adc          +24.939  +24.900  +24.866  +0.269   +0.134   +0.056
+core to core        +43.530  +46.064  +47.389  +0.317   +0.215   +0.106
+core to adc         +48.217  +48.791  +49.139  +0.953   +0.586   +0.360
+core to host rx     +47.615  +48.425  +48.865  +1.037   +0.680   +0.482
+core to host tx     +46.081  +47.561  +48.356  +1.160   +0.715   +0.494
+adc to core         +22.582  +23.478  +23.993  +0.635   +0.354   +0.222
+adc to adc          +24.946  +24.904  +24.869  +0.419   +0.236   +0.126
 adc to host rx      none     none     none     none     none     none
 adc to host tx      none     none     none     none     none     none
-host rx to core     +47.256  +48.235  +48.795  +0.440   +0.224   +0.093
-host rx to adc      +22.274  +23.230  +23.756  +26.501  +25.907  +25.570
-host rx to host rx  +45.024  +46.925  +47.970  +0.233   +0.110   +0.039
-host rx to host tx  +43.621  +46.230  +47.565  +0.438   +0.252   +0.139
+host rx to core     +47.459  +48.380  +48.907  +0.603   +0.367   +0.201
+host rx to adc      +22.340  +23.278  +23.796  +26.562  +25.948  +25.603
+host rx to host rx  +45.227  +47.068  +48.080  +0.396   +0.237   +0.106
+host rx to host tx  +43.716  +46.294  +47.612  +0.470   +0.276   +0.157
 host tx to core     none     none     none     none     none     none
 host tx to adc      none     none     none     none     none     none
-host tx to host rx  +24.880  +24.843  +24.840  +0.355   +0.197   +0.109
-host tx to host tx  +43.710  +46.223  +47.580  +0.376   +0.220   +0.123
+host tx to host rx  +24.890  +24.848  +24.846  +0.372   +0.208   +0.119
+host tx to host tx  +43.815  +46.307  +47.642  +0.475   +0.287   +0.172
 ==================  =======  =======  =======  =======  =======  =======
 
-Every pair meets setup and hold at every corner. The worst hold is
-+0.020 ns, from ``u_dec.operand_q[1][3]`` into the scan input of
-``u_pi.d_delay_q[12]`` at the fast corner, where the capture flop's clock
-comes 0.29 ns after the launch flop's. The setup figures near 22 to 25 ns
-are the half cycle through the scan lockup latches. The pairs that cross
-domains in ``func``, where they are false paths for hold, keep 0.09 to
-0.46 ns at the fast corner, the lockup latch path aside. The scan enable bound of ``capture`` has +36.598 ns at the slow
-corner, into the scan enable of ``u_lane0.buffer_data[2][16]``.
+Every pair meets setup and hold at every corner, and the worst hold,
++0.106 ns at the fast corner, equals sign-off's. The setup figures near 22
+to 25 ns are the half cycle through the scan lockup latches. The pairs
+that cross domains in ``func``, where they are false paths for hold, keep
+0.12 to 0.49 ns at the fast corner. The scan enable bound of ``capture``
+has +36.986 ns at the slow corner, into the scan enable of
+``u_lane0.buffer_data[2][16]``.
 
 2 Hold cells by pin and mode
 ============================
@@ -101,12 +104,12 @@ R40 split the 1,782 hold cells (901 chains) of the 2.0 layout as follows.
 End pin       Cells  Func             Test modes       None, chain      None, beyond
                      (and test)       only             not needed       need
 ============  =====  ===============  ===============  ===============  ==============
-register D    662    100              169              52               341
-register SCD  338    26               0                303              9
-SRAM pin      699    346              0                51               302
+register D    662    94               55               296              217
+register SCD  338    1                0                335              2
+SRAM pin      699    305              0                91               303
 output pad    66     66               0                0                0
 other         17     1                0                14               2
-all           1,782  539              169              420              654
+all           1,782  467              55               736              524
 ============  =====  ===============  ===============  ===============  ==============
 
 The cells that each mode and corner needs on its own were these in R40.
@@ -116,40 +119,30 @@ End pin       Func        Shift       Capture
 ------------  ----------  ----------  ----------
 kind          Fast  Slow  Fast  Slow  Fast  Slow
 ============  ====  ====  ====  ====  ====  ====
-register D    89    91    169   96    169   96
-register SCD  26    0     26    0     26    0
-SRAM pin      327   316   327   316   327   316
+register D    85    90    55    18    55    18
+register SCD  1     0     1     0     1     0
+SRAM pin      304   279   304   279   304   279
 output pad    66    16    0     0     0     0
 other         1     0     1     0     1     0
-all           509   423   523   412   523   412
+all           457   385   361   297   361   297
 ============  ====  ====  ====  ====  ====  ====
 
-So 1,074 hold cells (60%) are needed by no mode for 0 ns of slack. The
-repairs aim for 0.1 ns. Kept to that margin, R40's split gives 1,155 cells
-for ``func``, 311 for the test modes only and 316 for none. The 169 data
-input cells that only the test modes need sit on the paths between clock
-domains, which ``func`` does not time for hold. The 26 scan input cells
-under ``func`` come from its own checks of the scan inputs, which the timer
-makes whatever the scan enable. In fact only ``shift`` uses those inputs.
-The scan input chains mostly keep the 0.1 ns margin alone (328 cells at
-0.1 ns against 26 at 0 ns).
+So 1,260 hold cells (71%) are needed by no mode for 0 ns of slack. The
+repairs aim for 0.1 ns. Kept to that margin, R40's split gives 716 cells
+for ``func``, 161 for the test modes only and 905 for none. The 55 data
+input cells that only the test modes need at 0 ns sit on paths between
+clock domains, which ``func`` does not time for hold, and follow from the
+trees' offset behind the muxes. The scan input chains are almost all
+needed by no mode (335 of 338 at 0 ns, 295 at 0.1 ns). They were added at
+the clock tree stage on placement estimates, where the short scan paths
+between neighbouring flops have little wire. The repair after detailed
+route added 601 hold cells on its one slow-corner model, padding ends
+that met hold narrowly, although only one end was under its 0.1 ns
+margin (+0.097 ns, the address of ``acc_q0``).
 
-R40 also split the cells by the stage that added them, as below.
-
-======================  ===============  ===============  =====
-Stage that added them   Func (and test)  Test modes only  None
-======================  ===============  ===============  =====
-placement (1)           0                0                1
-clock tree (933)        462              45               426
-global route (247)      38               82               127
-after detailed route    39               42               520
-(601)
-======================  ===============  ===============  =====
-
-The repair after detailed route found one end under its 0.1 ns hold margin
-(+0.097 ns, the address of ``acc_q0``) and still added 601 hold cells,
-padding ends that met hold narrowly. At 0 ns, 520 of them are needed
-by no mode.
+Counted by R34's causes, as ``make repair-buffers`` gives them, 677 hold
+cells served paths that only the test modes time: 343 on logic from more
+than one clock and 334 on scan inputs alone.
 
 3 Fanout buffers at global route
 ================================
@@ -183,7 +176,7 @@ percentile), against 34 to 95 um for the nets left alone. Of the nets of
 although 502 of them have a size 1 driver and span over 80 um. After detailed route the same limit is kept without the reserve.
 With the limit at 10 for global route only, the repair after detailed
 route found 2 fanout violations against the kit's 8. The router's log
-lines are kept in biwa-cac implementation tools, section 4.
+lines are kept in the tools README.
 
 No project setting removes these buffers. The smallest change that did is
 to give the global route stage libraries whose ``default_max_fanout`` is
@@ -207,7 +200,7 @@ and left the first tie cell driving the diode alone. On 2.0 that is 1,977
 tie cells and 1,977 diodes on nets that no gate drives. Without the SRAM
 diodes on a trial copy the repair added no tie cell.
 
-A tie cell's output diffusion drains its wire, so commit 85f90af puts no
+A tie cell's output diffusion drains its wire, so the flow now puts no
 diode on a tied SRAM input. The hook's own report shows the change::
 
     route_prepare: 2983 diodes at SRAM pins
