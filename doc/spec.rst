@@ -1957,7 +1957,8 @@ two-port macro) is met by the earlier stages' cells with 0.185 ns left.
 
 The table sets the flow's final report (R42) beside the sign-off command's
 timing of the same layout (R42), at 6.666 ns, in ns. The flow times the
-slow and fast corners only.
+slow and fast corners only. The release run R43 built the same layout,
+its final DEF equal to R42's, and its sign-off figures are these.
 
 =============================  ===========  ===============  ===========  ===============
 Mode and check                 Flow, slow   Sign-off, slow   Flow, fast   Sign-off, fast

@@ -1,6 +1,6 @@
-==================================================
-R41: power breakdown of release 2.0 at both grades
-==================================================
+===========================================================
+R41: power breakdown of releases 2.0 and 2.1 at both grades
+===========================================================
 
 Run R41 broke the sign-off power of release 2.0 down by unit at both speed
 grades. Every power figure comes from R39, the rebuild of the release
@@ -222,7 +222,39 @@ the clock tree), and the SRAM libraries raise it by 0.49 mW, at the SRAM
 outputs and the registers they drive. The database, parasitics and port
 constraints make no difference.
 
-5 Not measured
+5 Release 2.1
+=============
+
+``make power-breakdown`` ran in the same way on the sign-off folders of
+R43, the recording run of release 2.1, with the same workload, window and
+rules. The chip draws 0.41 mW less at both grades. The rows that moved by
+0.01 mW or more are these, in mW.
+
+==========================  ======  ======  =======  =======  =======  =======
+Row                         Cells   Cells   137 MHz  137 MHz  150 MHz  150 MHz
+                            2.0     2.1     2.0      2.1      2.0      2.1
+==========================  ======  ======  =======  =======  =======  =======
+all                                         112.624  112.210  114.213  113.791
+combinational (group)                       6.953    6.582    7.190    6.814
+repair, hold                1,782   1,053   0.976    0.648    1.000    0.668
+repair, rebuffer            1,391   1,468   0.553    0.569    0.557    0.571
+repair, fanout              983     998     0.516    0.499    0.521    0.504
+repair, load_slew           1,131   1,130   0.515    0.501    0.568    0.554
+repair, max_cap             588     562     0.075    0.058    0.073    0.057
+clock tree buffers          949     957     9.149    9.125    9.651    9.626
+u_datapath.u_lane0          3,844   3,844   6.363    6.341    6.880    6.857
+u_datapath.u_lane1          3,784   3,783   6.437    6.450    6.897    6.909
+==========================  ======  ======  =======  =======  =======  =======
+
+Four fifths of the saving is the 729 hold cells that the hold repair no
+longer adds. The clock tree buffers include the seven test-mode offset
+buffers, which carry no clock in ``func``. Every other row is within
+0.01 mW of 2.0's, so the split into parts per cycle and per sample of
+section 3 holds for 2.1 as well (chip: 121.6 pJ per core cycle, 16.66 mW
+per cycle and 95.55 mW per sample at 137 MHz). The power check read
+1.050 mW over sign-off at 137 MHz and 0.799 mW at 150 MHz, as on 2.0.
+
+6 Not measured
 ==============
 
 Glitch power is left out by both sign-off and the check, whose activities
