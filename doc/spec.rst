@@ -1828,7 +1828,8 @@ that power times 1.25. ``check-power`` simulates the same run and the
 ``sustained`` one on the project's simulator, and the virus draws 1.043
 times the sustained run's power over the loop window, and 1.045 times over
 the whole runs, at both grades. The two tools' figures of the same run
-differ by about 1 mW, which was not traced. The faster clock adds idle
+differ by about 1 mW, which R41 traced to the two simulators' random data
+(0.82 mW) and to the standard-cell Liberty that each reads (0.22 mW). The faster clock adds idle
 cycles, not work, since the loop's work is fixed by the ADC rate and the
 window of 10.24 us, so power rises by 1.2 to 1.4%. About half of it is the
 output pads driving their 10 pF board loads. The IR maps of the layout with
@@ -1918,9 +1919,9 @@ host, tx     76     2.83         3.14         (on the host mux)
 
 The trees' means now lie within 0.13 ns of each other, against 0.59 ns
 on 2.0, and the hold cells that only the test modes need fell from 55 to
-1 (R42). The lockup latches between the chain's segments stay where they are,
-because each still joins two trees whose clocks are a buffer stage or
-more apart at some corner, and a latch costs no shift cycle.
+1 (R42). The lockup latches between the chain's segments stay where they are.
+The trees' means agree, but single clock pins of two trees still lie up to
+0.73 ns apart at the slow corner, and a latch costs no shift cycle.
 
 14.3 Hold margin
 ----------------
@@ -1999,3 +2000,19 @@ limit of 8 on global route parasitics, on nets of 7 and 8 loads with weak
 drivers. No flow setting removes them, and raising the limit for that
 stage alone would leave its enforcement to the last repair, so they stay.
 R42 gives the split of the hold cells by end pin and mode.
+
+14.6 Power breakdown
+--------------------
+
+The sign-off command's power of both grades is broken down by unit, SRAM,
+clock network, pad interface and repair kind by ``make power-breakdown``,
+with each row's power split into a part per core cycle and a part per
+sample from the two clock rates (R41). The table uses the sign-off
+command's figures, not the power check's. On release 2.1 at 137 MHz the
+chip draws 112.21 mW, of which 16.66 mW is per core cycle (121.6 pJ a
+cycle) and 95.55 mW per sample. The pads take 56.41 mW, 39.15 mW of it in
+the host transmit pads, the two MAC lanes with their accumulator SRAMs
+30.4 mW and the clock tree 9.1 mW. The SRAMs' apparent fall with the
+faster clock comes from the timer's treatment of their enable conditions,
+so their 19.8 mW is best read as per sample. No change was made for
+power.

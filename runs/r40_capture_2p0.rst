@@ -22,7 +22,33 @@ functional trees. In ``capture`` the scan enable is not held but bounded to
 one shift cycle, so the capture pulse times the data and scan inputs of
 every flop.
 
-1 Clock trees in test mode
+1 The sign-off command's timing groups
+======================================
+
+With the limits that bind ``scan_clk`` and the scan pins in both test
+modes and the ``capture`` mode added to both levels' configurations, R40
+ran the sign-off command's crossing and timing groups on the 2.0 layout
+(``--only crossings,corners,parasitics,slack,clocks,electrical,sdc,
+constrained,exceptions``). Every timing group passed at both levels, with
+51 slack items each and the worst hold in ``capture`` at +0.106 ns at the
+fast corner, the same end point as ``shift``. The crossing check failed
+first, because the functional inputs are asynchronous to ``scan_clk`` in
+``capture``::
+
+    fail unlisted/capture: 38 crossings with no [[crossing]] entry: adc0_data[9] (asynchronous) to u_core.u_adc_capture.data0_q[9] (scan_clk), ...
+
+They got a static entry for ``capture``, since the tester holds them
+through the capture pulse. An entry for ``rst_n`` in the test modes, which
+the plan expected to need, failed instead, because both test modes hold
+``rst_n`` high by case analysis and so the reset has no crossing there::
+
+    fail other/rst_n: rst_n: matches no crossing that an earlier entry has not taken
+
+With the static entry alone the crossing check passed, 12 of 12 items, at
+both levels, and the early run on the placed layout passed ``sdc``,
+``exceptions`` and ``constrained``.
+
+2 Clock trees in test mode
 ==========================
 
 A sink belongs to the tree of the clock mux that its clock pin reaches.
@@ -83,7 +109,7 @@ that cross domains in ``func``, where they are false paths for hold, keep
 has +36.986 ns at the slow corner, into the scan enable of
 ``u_lane0.buffer_data[2][16]``.
 
-2 Hold cells by pin and mode
+3 Hold cells by pin and mode
 ============================
 
 ``make hold-split`` groups the hold cells of the final stage into chains: a
@@ -144,7 +170,7 @@ Counted by R34's causes, as ``make repair-buffers`` gives them, 677 hold
 cells served paths that only the test modes time: 343 on logic from more
 than one clock and 334 on scan inputs alone.
 
-3 Fanout buffers at global route
+4 Fanout buffers at global route
 ================================
 
 The repair after global route adds 290 fanout buffers on 2.0, where
@@ -189,7 +215,7 @@ to the last repair. Leaving the design repair out of global route
 altogether is no option: the repair after detailed route then met 196 pins
 at or over their limits and stopped with an internal error.
 
-4 Second tie cells at global route
+5 Second tie cells at global route
 ==================================
 
 Every tied SRAM input has a tie cell of its own before global route. The
@@ -220,14 +246,14 @@ DRC and antenna violations after route      0, 0             0, 0
 Hold cells added after detailed route       601              602
 ==========================================  ===============  ===============
 
-5 Not checked
+6 Not checked
 =============
 
 The sign-off command was not run on a layout with the tie change, and no
 such layout was finished. Its antenna and DRC figures above are the
 router's own. The hold split and the tree slack read the final stage's
 extraction, not a new one, and the split is an estimate as described in
-section 2. Whether the host tx tree should mean the transmit registers, as
+section 3. Whether the host tx tree should mean the transmit registers, as
 here, or the forwarded clock, which has no sink in test mode, was not
 settled. The fanout reserve was measured from outside the router, and its
 rule is inferred from the nets it chose.

@@ -108,9 +108,11 @@ the ADC tree (the sample FIFO's read pointer into its synchronizer), is
 also sign-off's worst test-mode hold. The scan enable bound of
 ``capture`` has +40.568 ns at the slow corner.
 
-The lockup latches stay. Each still joins two trees whose clocks lie a
-buffer stage or more apart at some corner, and a latch costs no shift
-cycle.
+The lockup latches stay where shift needs them. The trees' means now
+agree, but single clock pins of two trees still lie up to 0.73 ns apart
+at the slow corner (host rx at 2.50 ns against core at 3.23 ns), more than
+a scan path between neighbouring flops of two trees holds without delay
+cells, and a latch costs no shift cycle.
 
 3 Hold against sign-off
 =======================
