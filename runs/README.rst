@@ -48,6 +48,13 @@ R35   2026-12-24   e21cdf2     IR, no straps    n/a       n/a        n/a        
 R36   2026-12-24   e21cdf2     extra DRC, 2.0   n/a       n/a        n/a        n/a       312    n/a              ``r36_drc_extra_2p0.rst``
 R37   2026-12-24   a15c7fb     SIGNOFF PASS     +0.196    0.000      +0.106     0         0      57.0% of core    ``r37_release.rst``
 R38   2026-12-24   97739c8     SIGNOFF PASS     +0.196    0.000      +0.106     0         0      57.0% of core    ``r37_release.rst``
+R39   2026-12-24   97739c8     SIGNOFF PASS     +0.196    0.000      +0.106     0         0      57.0% of core    ``r39_rebuild_2p0.rst``
+R40   2026-12-24   0f6ceb6     timing, capture  +0.196    0.000      +0.106     0         n/a    57.0% of core    ``r40_capture_2p0.rst``
+R41   2026-12-24   97739c8     power breakdown  n/a       n/a        n/a        n/a       n/a    n/a              ``r41_power_breakdown.rst``
+R42   2026-12-24   55f4bed     timing, 2.1      +0.356    0.000      +0.078     0         n/a    55.7% of core    ``r42_layout_2p1.rst``
+R43   2026-12-24   999de23     SIGNOFF PASS     +0.356    0.000      +0.078     0         0      55.7% of core    ``r43_release.rst``
+R44   2026-12-24   ea6755c     SIGNOFF PASS     +0.356    0.000      +0.078     0         0      55.7% of core    ``r43_release.rst``
+R45   2026-12-24   ea6755c     extra DRC, 2.1   n/a       n/a        n/a        n/a       312    n/a              ``r45_drc_extra_2p1.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -145,7 +152,7 @@ reason.
 SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
-the figures of R18, which R20 wrote again unchanged.
+the figures of both levels from R43, which R44 wrote again unchanged.
 
 Outside the numbered runs, the kit's extra front-end DRC rules were split
 into 13 groups that run side by side with ``scripts/drc_split.py``, and
