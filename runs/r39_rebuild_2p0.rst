@@ -17,9 +17,8 @@ limits beside it, with an empty build folder and an empty HOME:
    each with its own output folder and four jobs, while other runs shared
    the machine. They ended after 25 min 40 s, and both exited 0.
 
-The command reported the lock check as not applicable::
-
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+The command reported the lock check as not applicable, since it found no
+locked limits beside the checkout and so compared nothing.
 
 Results
 =======
