@@ -20,17 +20,9 @@ set leaf_master [$db findMaster $::env(CLOCK_LEAF_CELL)]
 # Queries
 # ----------------------------------------------------------------------------
 
-# Output net of the clock mux whose first input comes from a clock pad
+# Output net of the clock mux behind a clock pad
 proc mux_output {port} {
-    set pad_net [[[pad_of_port $port] findITerm p2c] getNet]
-    foreach iterm [$pad_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match "sg13g2_mux2*" [[$inst getMaster] getName]] && \
-            [[$iterm getMTerm] getName] eq "A0"} {
-            return [[$inst findITerm X] getNet]
-        }
-    }
-    utl::error FLW 980 "no clock mux behind the $port pad"
+    return [[[clock_mux $port] findITerm X] getNet]
 }
 
 # Register that drives a net or an output pad, through buffers and inverters

@@ -10,9 +10,9 @@
 export PRE_GLOBAL_ROUTE_TCL          =  $(FLOW_DIR)route_prepare.tcl
 export SRAM_DIODE_CELL               =  sg13g2_antennanp
 
-# Hold keeps the SRAMs' margin, and slew and load keep a margin in percent
-# for the sign-off extraction, in the repairs after global and detailed
-# routing alike.
+# Hold keeps the SRAMs' margin in the repair after global route, and slew
+# and load keep a margin in percent for the sign-off extraction, in the
+# repairs after global and detailed routing alike.
 export ROUTE_HOLD_MARGIN             =  $(CTS_HOLD_MARGIN)
 export ROUTE_SLEW_MARGIN             =  15
 export ROUTE_CAP_MARGIN              =  15

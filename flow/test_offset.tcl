@@ -11,18 +11,6 @@
 # The caller sets offset_stage and offset_parasitics, the command that
 # brings the parasitics up to date after a buffer is put in.
 
-proc offset_mux {port} {
-    set pad_net [[[pad_of_port $port] findITerm p2c] getNet]
-    foreach iterm [$pad_net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match "sg13g2_mux2*" [[$inst getMaster] getName]] && \
-            [[$iterm getMTerm] getName] eq "A0"} {
-            return $inst
-        }
-    }
-    utl::error FLW 982 "no clock mux behind the $port pad"
-}
-
 proc offset_sinks {net} {
     set sinks {}
     set nets [list $net]
@@ -65,7 +53,7 @@ set_mode shift
 eval $offset_parasitics
 set target 0.0
 foreach port $offset_ports {
-    set mux [offset_mux $port]
+    set mux [clock_mux $port]
     set offset_pins($port) [offset_sinks [[$mux findITerm X] getNet]]
     set target [expr {max($target, [offset_latency $offset_pins($port)])}]
 }
@@ -73,7 +61,7 @@ foreach port $offset_ports {
 set report [open $::env(REPORTS_DIR)/test_offset_$offset_stage.rpt w]
 puts $report [format "%-12s %8s %8s %8s %8s" tree sinks before after buffers]
 foreach port $offset_ports {
-    set mux     [offset_mux $port]
+    set mux     [clock_mux $port]
     set before  [offset_latency $offset_pins($port)]
     set latency $before
     set stage   0.1

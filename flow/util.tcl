@@ -42,6 +42,22 @@ proc pad_of_port {port} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock mux whose first input comes from a clock pad
+# ----------------------------------------------------------------------------
+
+proc clock_mux {port} {
+    set pad_net [[[pad_of_port $port] findITerm p2c] getNet]
+    foreach iterm [$pad_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match "sg13g2_mux2*" [[$inst getMaster] getName]] && \
+            [[$iterm getMTerm] getName] eq "A0"} {
+            return $inst
+        }
+    }
+    utl::error FLW 980 "no clock mux behind the $port pad"
+}
+
+# ----------------------------------------------------------------------------
 # TopVia2 array
 # ----------------------------------------------------------------------------
 
