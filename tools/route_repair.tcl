@@ -3,11 +3,12 @@
 # Timing repair on extracted wires after detailed route
 # ============================================================================
 
-# Setup and hold are repaired again on extracted wires, which differ from the
-# global route's estimate. The SRAMs ask for about 1 ns of hold at the slow
-# corner, so their inputs keep the hold margin at both corners. The
-# extraction takes the slow corner's rules, whose capacitance sign-off's
-# setup reads, because the repair extracts one model for every corner.
+# Setup and the limits are repaired again on extracted wires, which differ
+# from the global route's estimate. The extraction takes the slow corner's
+# rules, whose capacitance sign-off's setup reads. The repair extracts one
+# model for every corner, so hold is left to the pass on each corner's own
+# extraction that follows it. Two rounds end before the third, which
+# stopped the router with an internal error on this layout.
 source [file join [file dirname [info script]] .. flow modes.tcl]
 repair_routed_timing -rounds 2 -skip_hold \
     -extract_args [list -ext_model_file $::env(REPAIR_RCX_RULES)] \
