@@ -6,19 +6,10 @@
 set corner $::env(CORNER)
 set modes  {capture shift}
 
-foreach lib $::env(LIBS) {
-    read_liberty $lib
-}
-read_db $::env(FINAL_ODB)
-foreach mode $modes {
-    read_sdc -mode $mode $::env(SDC_[string toupper $mode])
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-read_spef -name $corner $::env(SPEF_FILE)
-foreach mode $modes {
-    define_scene ${mode}_$corner -mode $mode -liberty $::env(LIBS) -spef $corner
-}
+set corners [list $corner]
+set libs($corner) $::env(LIBS)
+set spef($corner) $::env(SPEF_FILE)
+source [file join [file dirname [info script]] scenes.tcl]
 set_mode capture
 
 # ----------------------------------------------------------------------------

@@ -11,27 +11,10 @@ set corners $::env(HOLD_CORNERS)
 # ----------------------------------------------------------------------------
 
 foreach corner $corners {
-    foreach lib $::env(LIBS_[string toupper $corner]) {
-        read_liberty $lib
-    }
+    set libs($corner) $::env(LIBS_[string toupper $corner])
+    set spef($corner) $::env(SPEF_[string toupper $corner])
 }
-read_db $::env(FINAL_ODB)
-
-foreach mode $modes {
-    read_sdc -mode $mode $::env(SDC_[string toupper $mode])
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
-foreach corner $corners {
-    read_spef -name $corner $::env(SPEF_[string toupper $corner])
-}
-set scenes {}
-foreach mode $modes {
-    foreach corner $corners {
-        define_scene ${mode}_$corner -mode $mode -liberty $::env(LIBS_[string toupper $corner]) -spef $corner
-        lappend scenes ${mode}_$corner
-    }
-}
+source [file join [file dirname [info script]] scenes.tcl]
 
 # ----------------------------------------------------------------------------
 # Chains
