@@ -113,7 +113,12 @@ after 23 min 38 s::
     SIGNOFF PASS biwa_cac_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Release 2.1 is commit ea6755c. The commits after it change documents and
-records only.
+records, comments, and the place of one procedure: the search for a clock
+pad's mux moved into ``flow/util.tcl``, and the hold split and the tree
+report load their scenes from one script. The first changes the stage
+keys, so a later tree rebuilds the layout; a rebuild from synthesis gave
+R43's final DEF and stage reports unchanged, and both reports wrote the
+same tables.
 
 4 Not checked
 =============
