@@ -53,9 +53,20 @@ TECH_LEF      := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 FLOW_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS     := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lef/$(m).lef)
-SLOW_LIBS     := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                 $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                 $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+# Every session of the project, synthesis, the flow, the checks, the views
+# and the reports, reads one library set: the standard cells from the flow
+# platform's Liberty, which sign-off reads too, and the kit's I/O and SRAM
+# Liberty. The kit's later standard-cell release differs from the platform's
+# by up to about 0.1 ns on hold paths at the fast corner.
+flow_libs      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(word 1,$(flow_lib_$(1))).lib \
+                 $(KIT)/sg13g2_io/lib/sg13g2_io_$(word 2,$(flow_lib_$(1))).lib \
+                 $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_$(word 3,$(flow_lib_$(1))).lib)
+flow_lib_slow := slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
+flow_lib_typ  := typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
+flow_lib_fast := fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
+SLOW_LIBS     := $(call flow_libs,slow)
+TYP_LIBS      := $(call flow_libs,typ)
+FAST_LIBS     := $(call flow_libs,fast)
 
 # ----------------------------------------------------------------------------
 # Stage keys
@@ -555,15 +566,6 @@ repair-buffers: $(FINAL_DIR)/key
 # corner out of the last split's timing, which must be reported.
 HOLD_DIR      ?= $(BUILD)/hold_modes
 
-# The flow and sign-off time the standard cells with the flow platform's
-# Liberty, whose delays differ from the kit's later release by up to about
-# 0.1 ns on hold paths at the fast corner, so these sessions read it too
-flow_libs      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(word 1,$(flow_lib_$(1))).lib \
-                 $(KIT)/sg13g2_io/lib/sg13g2_io_$(word 2,$(flow_lib_$(1))).lib \
-                 $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_$(word 3,$(flow_lib_$(1))).lib)
-flow_lib_slow := slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
-flow_lib_typ  := typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C
-flow_lib_fast := fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
 HOLD_SESSION   = FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb SDC_FUNC=constraints/func.sdc \
                  SDC_SHIFT=constraints/shift.sdc SDC_CAPTURE=constraints/capture.sdc \
                  LIBS_SLOW="$(call flow_libs,slow)" LIBS_FAST="$(call flow_libs,fast)" \

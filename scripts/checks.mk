@@ -21,12 +21,6 @@ SCAN_REPORT     ?= $(PLACE_DIR)/scan_chain.rpt
 POWER_RUNS      ?= power_virus sustained
 POWER_DESIGN    ?= design.json
 
-TYP_LIBS        = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                  $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
-FAST_LIBS       = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-                  $(foreach m,$(SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
 CHECK_LEFS      = $(CELL_LEFS) $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 libs_slow       = $(SLOW_LIBS)
 libs_typ        = $(TYP_LIBS)
