@@ -96,7 +96,7 @@ below.
 I/O cell                   Use
 =========================  ==================================================
 ``sg13g2_IOPadIn``         every input
-``sg13g2_IOPadOut30mA``    every output, for the 10 pF board load
+``sg13g2_IOPadOut16mA``    every output, for the 10 pF board load
 ``sg13g2_IOPadVdd``        core supply, 1.2 V (6)
 ``sg13g2_IOPadVss``        core ground (6)
 ``sg13g2_IOPadIOVdd``      I/O supply, 3.3 V (3)

@@ -108,29 +108,29 @@ module biwa_cac #(
     // is stitched in the layout database
     sg13g2_IOPadIn      pad_core_clk    (.pad (core_clk),     .p2c (core_clk_in));
     sg13g2_IOPadIn      pad_rst_n       (.pad (rst_n),        .p2c (rst_n_in));
-    sg13g2_IOPadOut30mA pad_dac_clk     (.pad (dac_clk),      .c2p (dac_clk_out));
-    sg13g2_IOPadOut30mA pad_dac_frame   (.pad (dac_frame),    .c2p (dac_frame_out));
-    sg13g2_IOPadOut30mA pad_dac_data_0  (.pad (dac_data[0]),  .c2p (dac_data_out[0]));
-    sg13g2_IOPadOut30mA pad_dac_data_1  (.pad (dac_data[1]),  .c2p (dac_data_out[1]));
-    sg13g2_IOPadOut30mA pad_dac_data_2  (.pad (dac_data[2]),  .c2p (dac_data_out[2]));
-    sg13g2_IOPadOut30mA pad_dac_data_3  (.pad (dac_data[3]),  .c2p (dac_data_out[3]));
-    sg13g2_IOPadOut30mA pad_dac_data_4  (.pad (dac_data[4]),  .c2p (dac_data_out[4]));
-    sg13g2_IOPadOut30mA pad_dac_data_5  (.pad (dac_data[5]),  .c2p (dac_data_out[5]));
-    sg13g2_IOPadOut30mA pad_dac_data_6  (.pad (dac_data[6]),  .c2p (dac_data_out[6]));
-    sg13g2_IOPadOut30mA pad_dac_data_7  (.pad (dac_data[7]),  .c2p (dac_data_out[7]));
-    sg13g2_IOPadOut30mA pad_dac_data_8  (.pad (dac_data[8]),  .c2p (dac_data_out[8]));
-    sg13g2_IOPadOut30mA pad_dac_data_9  (.pad (dac_data[9]),  .c2p (dac_data_out[9]));
-    sg13g2_IOPadOut30mA pad_dac_data_10 (.pad (dac_data[10]), .c2p (dac_data_out[10]));
-    sg13g2_IOPadOut30mA pad_dac_data_11 (.pad (dac_data[11]), .c2p (dac_data_out[11]));
-    sg13g2_IOPadOut30mA pad_dac_data_12 (.pad (dac_data[12]), .c2p (dac_data_out[12]));
-    sg13g2_IOPadOut30mA pad_dac_data_13 (.pad (dac_data[13]), .c2p (dac_data_out[13]));
-    sg13g2_IOPadOut30mA pad_dac_data_14 (.pad (dac_data[14]), .c2p (dac_data_out[14]));
-    sg13g2_IOPadOut30mA pad_dac_data_15 (.pad (dac_data[15]), .c2p (dac_data_out[15]));
+    sg13g2_IOPadOut16mA pad_dac_clk     (.pad (dac_clk),      .c2p (dac_clk_out));
+    sg13g2_IOPadOut16mA pad_dac_frame   (.pad (dac_frame),    .c2p (dac_frame_out));
+    sg13g2_IOPadOut16mA pad_dac_data_0  (.pad (dac_data[0]),  .c2p (dac_data_out[0]));
+    sg13g2_IOPadOut16mA pad_dac_data_1  (.pad (dac_data[1]),  .c2p (dac_data_out[1]));
+    sg13g2_IOPadOut16mA pad_dac_data_2  (.pad (dac_data[2]),  .c2p (dac_data_out[2]));
+    sg13g2_IOPadOut16mA pad_dac_data_3  (.pad (dac_data[3]),  .c2p (dac_data_out[3]));
+    sg13g2_IOPadOut16mA pad_dac_data_4  (.pad (dac_data[4]),  .c2p (dac_data_out[4]));
+    sg13g2_IOPadOut16mA pad_dac_data_5  (.pad (dac_data[5]),  .c2p (dac_data_out[5]));
+    sg13g2_IOPadOut16mA pad_dac_data_6  (.pad (dac_data[6]),  .c2p (dac_data_out[6]));
+    sg13g2_IOPadOut16mA pad_dac_data_7  (.pad (dac_data[7]),  .c2p (dac_data_out[7]));
+    sg13g2_IOPadOut16mA pad_dac_data_8  (.pad (dac_data[8]),  .c2p (dac_data_out[8]));
+    sg13g2_IOPadOut16mA pad_dac_data_9  (.pad (dac_data[9]),  .c2p (dac_data_out[9]));
+    sg13g2_IOPadOut16mA pad_dac_data_10 (.pad (dac_data[10]), .c2p (dac_data_out[10]));
+    sg13g2_IOPadOut16mA pad_dac_data_11 (.pad (dac_data[11]), .c2p (dac_data_out[11]));
+    sg13g2_IOPadOut16mA pad_dac_data_12 (.pad (dac_data[12]), .c2p (dac_data_out[12]));
+    sg13g2_IOPadOut16mA pad_dac_data_13 (.pad (dac_data[13]), .c2p (dac_data_out[13]));
+    sg13g2_IOPadOut16mA pad_dac_data_14 (.pad (dac_data[14]), .c2p (dac_data_out[14]));
+    sg13g2_IOPadOut16mA pad_dac_data_15 (.pad (dac_data[15]), .c2p (dac_data_out[15]));
     sg13g2_IOPadIn      pad_test_mode   (.pad (test_mode),    .p2c (test_mode_in));
     sg13g2_IOPadIn      pad_scan_en     (.pad (scan_en),      .p2c (scan_en_in));
     sg13g2_IOPadIn      pad_scan_clk    (.pad (scan_clk),     .p2c (scan_clk_in));
     sg13g2_IOPadIn      pad_scan_in     (.pad (scan_in),      .p2c ());
-    sg13g2_IOPadOut30mA pad_scan_out    (.pad (scan_out),     .c2p (1'b0));
+    sg13g2_IOPadOut16mA pad_scan_out    (.pad (scan_out),     .c2p (1'b0));
 
     (* keep *) sg13g2_IOPadVdd   pad_vdd_n0 ();
     (* keep *) sg13g2_IOPadVss   pad_vss_n0 ();
@@ -163,15 +163,15 @@ module biwa_cac #(
     // East edge: host output
     // ------------------------------------------------------------------------
 
-    sg13g2_IOPadOut30mA pad_host_tx_clk    (.pad (host_tx_clk),     .c2p (host_tx_clk_out));
-    sg13g2_IOPadOut30mA pad_host_tx_data_0 (.pad (host_tx_data[0]), .c2p (host_tx_data_out[0]));
-    sg13g2_IOPadOut30mA pad_host_tx_data_1 (.pad (host_tx_data[1]), .c2p (host_tx_data_out[1]));
-    sg13g2_IOPadOut30mA pad_host_tx_data_2 (.pad (host_tx_data[2]), .c2p (host_tx_data_out[2]));
-    sg13g2_IOPadOut30mA pad_host_tx_data_3 (.pad (host_tx_data[3]), .c2p (host_tx_data_out[3]));
-    sg13g2_IOPadOut30mA pad_host_tx_data_4 (.pad (host_tx_data[4]), .c2p (host_tx_data_out[4]));
-    sg13g2_IOPadOut30mA pad_host_tx_data_5 (.pad (host_tx_data[5]), .c2p (host_tx_data_out[5]));
-    sg13g2_IOPadOut30mA pad_host_tx_data_6 (.pad (host_tx_data[6]), .c2p (host_tx_data_out[6]));
-    sg13g2_IOPadOut30mA pad_host_tx_data_7 (.pad (host_tx_data[7]), .c2p (host_tx_data_out[7]));
+    sg13g2_IOPadOut16mA pad_host_tx_clk    (.pad (host_tx_clk),     .c2p (host_tx_clk_out));
+    sg13g2_IOPadOut16mA pad_host_tx_data_0 (.pad (host_tx_data[0]), .c2p (host_tx_data_out[0]));
+    sg13g2_IOPadOut16mA pad_host_tx_data_1 (.pad (host_tx_data[1]), .c2p (host_tx_data_out[1]));
+    sg13g2_IOPadOut16mA pad_host_tx_data_2 (.pad (host_tx_data[2]), .c2p (host_tx_data_out[2]));
+    sg13g2_IOPadOut16mA pad_host_tx_data_3 (.pad (host_tx_data[3]), .c2p (host_tx_data_out[3]));
+    sg13g2_IOPadOut16mA pad_host_tx_data_4 (.pad (host_tx_data[4]), .c2p (host_tx_data_out[4]));
+    sg13g2_IOPadOut16mA pad_host_tx_data_5 (.pad (host_tx_data[5]), .c2p (host_tx_data_out[5]));
+    sg13g2_IOPadOut16mA pad_host_tx_data_6 (.pad (host_tx_data[6]), .c2p (host_tx_data_out[6]));
+    sg13g2_IOPadOut16mA pad_host_tx_data_7 (.pad (host_tx_data[7]), .c2p (host_tx_data_out[7]));
 
     /* verilator lint_on ASSIGNIN */
     /* verilator lint_on PINCONNECTEMPTY */
