@@ -39,11 +39,11 @@ OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$
 .PHONY: check-scan check-clock check-power check-layout check-paths check-spares check-em checks
 .PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault
 .PHONY: check-em-fault
-.PHONY: check-em-input-fault check-faults power-breakdown power-breakdown-fault
+.PHONY: check-em-input-fault check-faults power-breakdown power-breakdown-fault check-pads check-pads-fault
 
-checks:       check-layout check-scan check-clock check-power check-paths check-spares
+checks:       check-layout check-scan check-clock check-power check-paths check-spares check-pads
 check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault \
-              check-em-fault check-em-input-fault
+              check-em-fault check-em-input-fault check-pads-fault
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and layer targets, and utilization, of the routed layout
@@ -278,3 +278,21 @@ check-em-input-fault:
 	grep -q "cannot read .*VSS.current.csv" $(EM_FAULT)_input/file.txt
 	grep -q "layer Metal9 is not in the technology LEF" $(EM_FAULT)_input/layer.txt
 	grep -q "VDD.current.csv has columns" $(EM_FAULT)_input/column.txt
+
+# ----------------------------------------------------------------------------
+# Output pad edges at the board load against each interface's level time
+# ----------------------------------------------------------------------------
+
+# The DAC's level time is half the DAC clock of the faster grade. The fault
+# case judges every output with the 4 mA pad, whose slow-corner edge at 10 pF
+# outlasts the high phase of dac_clk at 150 MHz.
+pad_drive = scripts/pad_drive.py --lib-dir $(KIT)/sg13g2_io/lib --core-period 6.666
+
+check-pads:
+	mkdir -p $(CHECKS_DIR)
+	$(pad_drive) > $(CHECKS_DIR)/pad_drive.txt; status=$$?; cat $(CHECKS_DIR)/pad_drive.txt; exit $$status
+
+check-pads-fault:
+	mkdir -p $(CHECKS_DIR)
+	! $(pad_drive) --pad sg13g2_IOPadOut4mA > $(CHECKS_DIR)/pad_drive_fault.txt
+	grep "^dac_clk .* slow .* FAIL$$" $(CHECKS_DIR)/pad_drive_fault.txt

@@ -66,9 +66,11 @@ name = [
     "pad_host_tx_data_*/pad",
     "pad_scan_out/pad",
 ]
-reason = """The board loads every output with 10 pF. The output pads' Liberty \
-limits stop at 2.6 pF and 1.2 ns, while their delay tables reach 10 to 30 pF, \
-so the outside pins are held to the tables' range instead."""
+reason = """The board loads every output with 10 pF. Every output is the 16 mA \
+pad, whose Liberty max_capacitance is 2.10 pF at the slow corner while its \
+delay and power tables reach 15 pF, so the outside pins are held to the \
+tables' range instead. The edge at 10 pF is judged against each interface's \
+level time by the project's pad check."""
 
 # ----------------------------------------------------------------------------
 # Scan
