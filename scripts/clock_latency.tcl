@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_latency.tcl
-# Core clock insertion delay and skew at one corner
+# Core clock tree, insertion delay and skew at one corner
 # ============================================================================
 
 set corner        $::env(CORNER)
@@ -126,6 +126,74 @@ dict for {group pins} $groups {
     puts [format "%-10s %6d %9.3f %9.3f %9.3f %8s" $group [llength $pins] $early $late $skew $verdict]
 }
 puts [format "widest clock net drives %d sinks (%s)" $widest_loads $widest]
+
+# ----------------------------------------------------------------------------
+# Cells and wire of the core tree
+# ----------------------------------------------------------------------------
+
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+                || $opcode == $odb::dbWireDecoder_SHORT || $opcode == $odb::dbWireDecoder_VWIRE} {
+            set last {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne {}} {
+                incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+            }
+            set last $point
+        }
+    }
+    return $length
+}
+
+# Every net of the layout that core_clk reaches and that drives a clock pin or
+# another cell of the tree, from the core clock mux down to the leaves
+set kinds [dict create buffers 0 inverters 0 gates 0 other 0]
+set tree_nets 0
+set wire_dbu 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        continue
+    }
+    set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    if {$pin eq "" || [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] core_clk] < 0} {
+        continue
+    }
+    incr tree_nets
+    incr wire_dbu [wire_length $net]
+    set master [[[$driver getInst] getMaster] getName]
+    switch -glob $master {
+        sg13g2_buf*     { dict incr kinds buffers }
+        sg13g2_inv*     { dict incr kinds inverters }
+        sg13g2_*lgcp*   { dict incr kinds gates }
+        default         { dict incr kinds other }
+    }
+}
+set wire_mm [expr {double($wire_dbu) / [[ord::get_db_block] getDbUnitsPerMicron] / 1000.0}]
+puts [format "core tree: %d nets, %d buffers, %d inverters, %d clock gates, %d other drivers, %.1f mm of wire" \
+    $tree_nets [dict get $kinds buffers] [dict get $kinds inverters] [dict get $kinds gates] \
+    [dict get $kinds other] $wire_mm]
+if {$tree_nets == 0} {
+    lappend faults "no net of the core tree is marked as a clock net"
+}
 
 foreach fault $faults {
     puts "clock_latency: $corner: $fault"
