@@ -221,6 +221,7 @@ module core_datapath #(
     ) u_lane0 (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .head_needs_phase (head_needs_phase),
         .head_index       (head_index),
         .head_hit         (head_hit0),
@@ -258,6 +259,7 @@ module core_datapath #(
     ) u_lane1 (
         .clk              (clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .head_needs_phase (head_needs_phase),
         .head_index       (head_index),
         .head_hit         (head_hit1),

@@ -295,11 +295,12 @@ module decoupler #(
             .BW     (16),
             .CHUNKS (2)
         ) u_mul (
-            .clk   (gated_clk),
-            .rst_n (rst_n),
-            .a     (coefficient_q[l]),
-            .b     (operand_q[l]),
-            .p     (product[l])
+            .partial_clk (gated_clk),
+            .product_clk (gated_clk),
+            .rst_n       (rst_n),
+            .a           (coefficient_q[l]),
+            .b           (operand_q[l]),
+            .p           (product[l])
         );
     end
 

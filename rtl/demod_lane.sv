@@ -8,6 +8,7 @@ module demod_lane #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     // head word of the sample FIFO
     input  logic        head_needs_phase,  // head word would be accumulated
     input  logic [5:0]  head_index,
@@ -152,6 +153,12 @@ module demod_lane #(
     logic        write_own;
     logic [31:0] head_row;
     logic [7:0]  head_phase;
+    logic [3:0]  entry_load;
+    logic [3:0]  entry_write;
+    logic [3:0]  entry_clk;
+    logic        group0_load;
+    logic        group0_write;
+    logic        group0_clk;
 
     assign head_group = head_index[5:2];
     assign head_entry = head_group[1:0];
@@ -184,12 +191,7 @@ module demod_lane #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             buffer_valid <= '0;
-            for (int k = 0; k < 4; k++) begin
-                buffer_group[k] <= '0;
-                buffer_data[k] <= '0;
-            end
             group0_valid <= 1'b0;
-            group0_data <= '0;
             next_fetch <= '0;
             expected_group <= '0;
             fetch_count <= '0;
@@ -202,29 +204,17 @@ module demod_lane #(
             end else if (fetch_valid && (drop_count != 2'd0)) begin
                 drop_count <= drop_count - 2'd1;
             end
-            // A table bus write updates a buffered row in place. Fetches
-            // granted before the write have landed by then, and those
-            // granted after it read the new row.
             for (int k = 0; k < 4; k++) begin
-                if (land && (fetch_group[1:0] == 2'(k))) begin
-                    buffer_group[k] <= fetch_group;
-                    buffer_data[k] <= fetch_phases;
-                end else if (write_own && (buffer_group[k] == phase_write_row[3:0])) begin
-                    buffer_data[k] <= write_phases;
-                end
                 if (flush) begin
                     buffer_valid[k] <= 1'b0;
-                end else if (land && (fetch_group[1:0] == 2'(k))) begin
+                end else if (entry_load[k]) begin
                     buffer_valid[k] <= 1'b1;
                 end else if (done && (head_entry == 2'(k))) begin
                     buffer_valid[k] <= 1'b0;
                 end
             end
-            if (land && (fetch_group == 4'd0)) begin
+            if (group0_load) begin
                 group0_valid <= 1'b1;
-                group0_data <= fetch_phases;
-            end else if (write_own && (phase_write_row[3:0] == 4'd0)) begin
-                group0_data <= write_phases;
             end
             if (flush) begin
                 next_fetch <= flush_fetch;
@@ -241,6 +231,53 @@ module demod_lane #(
             end else if (flush) begin
                 restart_pending <= 1'b0;
             end
+        end
+    end
+
+    // A table bus write updates a buffered row in place. Fetches granted
+    // before the write have landed by then, and those granted after it read
+    // the new row.
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+        assign entry_load[k] = land & (fetch_group[1:0] == 2'(k));
+        assign entry_write[k] = write_own & (buffer_group[k] == phase_write_row[3:0]);
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load[k] | entry_write[k]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk[k])
+        );
+
+        always_ff @(posedge entry_clk[k] or negedge rst_n) begin
+            if (!rst_n) begin
+                buffer_group[k] <= '0;
+                buffer_data[k] <= '0;
+            end else if (entry_load[k]) begin
+                buffer_group[k] <= fetch_group;
+                buffer_data[k] <= fetch_phases;
+            end else begin
+                buffer_data[k] <= write_phases;
+            end
+        end
+    end
+
+    assign group0_load = land & (fetch_group == 4'd0);
+    assign group0_write = write_own & (phase_write_row[3:0] == 4'd0);
+
+    clock_gate u_group0_gate (
+        .clk         (clk),
+        .enable      (group0_load | group0_write),
+        .test_enable (scan_en),
+        .gated_clk   (group0_clk)
+    );
+
+    always_ff @(posedge group0_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group0_data <= '0;
+        end else if (group0_load) begin
+            group0_data <= fetch_phases;
+        end else begin
+            group0_data <= write_phases;
         end
     end
 
@@ -265,17 +302,31 @@ module demod_lane #(
     logic [10:0] cosine_magnitude;
     logic        sine_negative;
     logic        cosine_negative;
+    logic        l0_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l0_valid <= 1'b0;
+        end else begin
+            l0_valid <= pair_accept;
+        end
+    end
+
+    clock_gate u_l0_gate (
+        .clk         (clk),
+        .enable      (pair_accept),
+        .test_enable (scan_en),
+        .gated_clk   (l0_clk)
+    );
+
+    always_ff @(posedge l0_clk or negedge rst_n) begin
+        if (!rst_n) begin
             l0_sample <= '0;
             l0_phase <= '0;
             l0_round <= '0;
             l0_index <= '0;
             l0_bank <= 1'b0;
         end else begin
-            l0_valid <= pair_accept;
             l0_sample <= pair_sample;
             l0_phase <= head_phase;
             l0_round <= pair_round;
@@ -319,10 +370,46 @@ module demod_lane #(
     logic               l3_bank;
     logic signed [25:0] product_i;
     logic signed [25:0] product_q;
+    logic               l1_clk;
+    logic               l2_clk;
+    logic               l3_clk;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             l1_valid <= 1'b0;
+            l2_valid <= 1'b0;
+            l3_valid <= 1'b0;
+        end else begin
+            l1_valid <= l0_valid;
+            l2_valid <= l1_valid;
+            l3_valid <= l2_valid;
+        end
+    end
+
+    // Stage gates, each opened by the valid of the stage before
+    clock_gate u_l1_gate (
+        .clk         (clk),
+        .enable      (l0_valid),
+        .test_enable (scan_en),
+        .gated_clk   (l1_clk)
+    );
+
+    clock_gate u_l2_gate (
+        .clk         (clk),
+        .enable      (l1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (l2_clk)
+    );
+
+    clock_gate u_l3_gate (
+        .clk         (clk),
+        .enable      (l2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (l3_clk)
+    );
+
+    always_ff @(posedge l1_clk or negedge rst_n) begin
+        if (!rst_n) begin
             l1_sample <= '0;
             l1_ref_sine <= '0;
             l1_ref_cosine <= '0;
@@ -330,18 +417,7 @@ module demod_lane #(
             l1_round15 <= 1'b0;
             l1_index <= '0;
             l1_bank <= 1'b0;
-            l2_valid <= 1'b0;
-            l2_first <= 1'b0;
-            l2_round15 <= 1'b0;
-            l2_index <= '0;
-            l2_bank <= 1'b0;
-            l3_valid <= 1'b0;
-            l3_first <= 1'b0;
-            l3_round15 <= 1'b0;
-            l3_index <= '0;
-            l3_bank <= 1'b0;
         end else begin
-            l1_valid <= l0_valid;
             l1_sample <= l0_sample;
             l1_ref_sine <= sine_negative ? -$signed({1'b0, sine_magnitude})
                                          : $signed({1'b0, sine_magnitude});
@@ -351,12 +427,30 @@ module demod_lane #(
             l1_round15 <= (l0_round == 4'd15);
             l1_index <= l0_index;
             l1_bank <= l0_bank;
-            l2_valid <= l1_valid;
+        end
+    end
+
+    always_ff @(posedge l2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            l2_first <= 1'b0;
+            l2_round15 <= 1'b0;
+            l2_index <= '0;
+            l2_bank <= 1'b0;
+        end else begin
             l2_first <= l1_first;
             l2_round15 <= l1_round15;
             l2_index <= l1_index;
             l2_bank <= l1_bank;
-            l3_valid <= l2_valid;
+        end
+    end
+
+    always_ff @(posedge l3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            l3_first <= 1'b0;
+            l3_round15 <= 1'b0;
+            l3_index <= '0;
+            l3_bank <= 1'b0;
+        end else begin
             l3_first <= l2_first;
             l3_round15 <= l2_round15;
             l3_index <= l2_index;
@@ -370,11 +464,12 @@ module demod_lane #(
         .BW     (12),
         .CHUNKS (2)
     ) u_mul_i (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .a     (l1_sample),
-        .b     (l1_ref_cosine),
-        .p     (product_i)
+        .partial_clk (l2_clk),
+        .product_clk (l3_clk),
+        .rst_n       (rst_n),
+        .a           (l1_sample),
+        .b           (l1_ref_cosine),
+        .p           (product_i)
     );
 
     mul_pipe #(
@@ -382,11 +477,12 @@ module demod_lane #(
         .BW     (12),
         .CHUNKS (2)
     ) u_mul_q (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .a     (l1_sample),
-        .b     (l1_ref_sine),
-        .p     (product_q)
+        .partial_clk (l2_clk),
+        .product_clk (l3_clk),
+        .rst_n       (rst_n),
+        .a           (l1_sample),
+        .b           (l1_ref_sine),
+        .p           (product_q)
     );
 
     // ------------------------------------------------------------------
@@ -410,6 +506,7 @@ module demod_lane #(
     logic [3:0]  tag1;
     logic [3:0]  tag2;
     logic [3:0]  tag3;
+    logic        drain_clk;
 
     assign free_b = ~(l0_valid & ~l0_first);
     assign free_a = ~l3_valid;
@@ -434,19 +531,32 @@ module demod_lane #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain_pending <= 1'b0;
-            drain_pending_index <= '0;
-            drain_pending_bank <= 1'b0;
             tag1 <= '0;
             tag2 <= '0;
             tag3 <= '0;
         end else begin
             drain_pending <= drain_want & ~drain_grant_a & ~drain_grant_b;
-            drain_pending_index <= drain_read_index;
-            drain_pending_bank <= drain_read_bank;
             tag1 <= {drain_grant_a | drain_grant_b, host_grant_a | host_grant_b,
                      drain_grant_a, host_grant_a};
             tag2 <= tag1;
             tag3 <= tag2;
+        end
+    end
+
+    clock_gate u_drain_gate (
+        .clk         (clk),
+        .enable      (drain_want),
+        .test_enable (scan_en),
+        .gated_clk   (drain_clk)
+    );
+
+    always_ff @(posedge drain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_pending_index <= '0;
+            drain_pending_bank <= 1'b0;
+        end else begin
+            drain_pending_index <= drain_read_index;
+            drain_pending_bank <= drain_read_bank;
         end
     end
 
@@ -473,6 +583,18 @@ module demod_lane #(
     logic [31:0] read_a_q;
     logic [31:0] read_b_i;
     logic [31:0] read_b_q;
+    logic        b_access;
+    logic        a_access;
+    logic        read_a_arrive;
+    logic        read_b_arrive;
+    logic        b_addr_clk;
+    logic        a_addr_clk;
+    logic        wdata_clk;
+    logic        read_a_clk;
+    logic        read_b_clk;
+
+    assign b_access = ~free_b | drain_grant_b | host_grant_b;
+    assign a_access = l3_valid | drain_grant_a | host_grant_a;
 
     assign sum_i = (l3_first ? 32'd0 : read_b_i) + 32'(product_i);
     assign sum_q = (l3_first ? 32'd0 : read_b_q) + 32'(product_q);
@@ -481,52 +603,113 @@ module demod_lane #(
         if (!rst_n) begin
             b_en_i <= 1'b0;
             b_en_q <= 1'b0;
-            b_addr <= '0;
             a_en_i <= 1'b0;
             a_en_q <= 1'b0;
             a_we <= 1'b0;
-            a_addr <= '0;
-            a_wdata_i <= '0;
-            a_wdata_q <= '0;
             a_round15 <= 1'b0;
         end else begin
-            b_en_i <= ~free_b | drain_grant_b | host_grant_b;
+            b_en_i <= b_access;
             b_en_q <= ~free_b | host_grant_b;
-            if (!free_b) begin
-                b_addr <= {1'b0, l0_bank, l0_index};
-            end else if (drain_grant_b) begin
-                b_addr <= {1'b0, drain_read_bank, drain_read_index};
-            end else begin
-                b_addr <= {1'b0, host_bank, host_index};
-            end
-            a_en_i <= l3_valid | drain_grant_a | host_grant_a;
+            a_en_i <= a_access;
             a_en_q <= l3_valid | host_grant_a;
             a_we <= l3_valid;
-            if (l3_valid) begin
-                a_addr <= {1'b0, l3_bank, l3_index};
-            end else if (drain_grant_a) begin
-                a_addr <= {1'b0, drain_read_bank, drain_read_index};
-            end else begin
-                a_addr <= {1'b0, host_bank, host_index};
-            end
+            a_round15 <= l3_valid & l3_round15;
+        end
+    end
+
+    // Addresses and write data load only with an access
+    clock_gate u_b_addr_gate (
+        .clk         (clk),
+        .enable      (b_access),
+        .test_enable (scan_en),
+        .gated_clk   (b_addr_clk)
+    );
+
+    clock_gate u_a_addr_gate (
+        .clk         (clk),
+        .enable      (a_access),
+        .test_enable (scan_en),
+        .gated_clk   (a_addr_clk)
+    );
+
+    clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      (l3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (wdata_clk)
+    );
+
+    always_ff @(posedge b_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            b_addr <= '0;
+        end else if (!free_b) begin
+            b_addr <= {1'b0, l0_bank, l0_index};
+        end else if (drain_grant_b) begin
+            b_addr <= {1'b0, drain_read_bank, drain_read_index};
+        end else begin
+            b_addr <= {1'b0, host_bank, host_index};
+        end
+    end
+
+    always_ff @(posedge a_addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_addr <= '0;
+        end else if (l3_valid) begin
+            a_addr <= {1'b0, l3_bank, l3_index};
+        end else if (drain_grant_a) begin
+            a_addr <= {1'b0, drain_read_bank, drain_read_index};
+        end else begin
+            a_addr <= {1'b0, host_bank, host_index};
+        end
+    end
+
+    always_ff @(posedge wdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_wdata_i <= '0;
+            a_wdata_q <= '0;
+        end else begin
             a_wdata_i <= sum_i;
             a_wdata_q <= sum_q;
-            a_round15 <= l3_valid & l3_round15;
         end
     end
 
     assign round15_write = a_round15;
 
-    // Read data registered with nothing in front
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Read data registered with nothing in front, in the cycle after the
+    // read: accumulation and loop or host reads on port B, loop or host
+    // reads on port A
+    assign read_b_arrive = (l2_valid & ~l2_first) | (tag2[3] & ~tag2[1]) | (tag2[2] & ~tag2[0]);
+    assign read_a_arrive = tag2[1] | tag2[0];
+
+    clock_gate u_read_b_gate (
+        .clk         (clk),
+        .enable      (read_b_arrive),
+        .test_enable (scan_en),
+        .gated_clk   (read_b_clk)
+    );
+
+    clock_gate u_read_a_gate (
+        .clk         (clk),
+        .enable      (read_a_arrive),
+        .test_enable (scan_en),
+        .gated_clk   (read_a_clk)
+    );
+
+    always_ff @(posedge read_a_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_a_i <= '0;
             read_a_q <= '0;
-            read_b_i <= '0;
-            read_b_q <= '0;
         end else begin
             read_a_i <= a_rdata_i;
             read_a_q <= a_rdata_q;
+        end
+    end
+
+    always_ff @(posedge read_b_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_b_i <= '0;
+            read_b_q <= '0;
+        end else begin
             read_b_i <= b_rdata_i;
             read_b_q <= b_rdata_q;
         end

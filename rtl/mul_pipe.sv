@@ -9,7 +9,8 @@ module mul_pipe #(
     parameter int CHUNKS = 2,
     parameter int LSB    = 0
 ) (
-    input  logic                      clk,
+    input  logic                      partial_clk,
+    input  logic                      product_clk,
     input  logic                      rst_n,
     input  logic signed [AW-1:0]      a,
     input  logic signed [BW-1:0]      b,
@@ -34,7 +35,7 @@ module mul_pipe #(
 
             assign chunk = $signed({1'b0, b[k*CHUNK_WIDTH +: CHUNK_WIDTH]});
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge partial_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     partial_q <= '0;
                 end else begin
@@ -49,7 +50,7 @@ module mul_pipe #(
 
             assign chunk = b[BW-1 -: HIGH_WIDTH];
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge partial_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     partial_q <= '0;
                 end else begin
@@ -68,7 +69,7 @@ module mul_pipe #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge product_clk or negedge rst_n) begin
         if (!rst_n) begin
             p <= '0;
         end else begin

@@ -132,11 +132,12 @@ module pi_unit (
         .CHUNKS (4),
         .LSB    (16)
     ) u_mul_gain (
-        .clk   (gated_clk),
-        .rst_n (rst_n),
-        .a     (i_hold),
-        .b     (gain_q),
-        .p     (i_gain)
+        .partial_clk (gated_clk),
+        .product_clk (gated_clk),
+        .rst_n       (rst_n),
+        .a           (i_hold),
+        .b           (gain_q),
+        .p           (i_gain)
     );
 
     assign i_gain_high = i_gain;
@@ -149,11 +150,12 @@ module pi_unit (
         .CHUNKS (2),
         .LSB    (8)
     ) u_mul_kp (
-        .clk   (gated_clk),
-        .rst_n (rst_n),
-        .a     (e_q),
-        .b     (kp_q),
-        .p     (kp_e)
+        .partial_clk (gated_clk),
+        .product_clk (gated_clk),
+        .rst_n       (rst_n),
+        .a           (e_q),
+        .b           (kp_q),
+        .p           (kp_e)
     );
 
     mul_pipe #(
@@ -161,11 +163,12 @@ module pi_unit (
         .BW     (16),
         .CHUNKS (2)
     ) u_mul_ki (
-        .clk   (gated_clk),
-        .rst_n (rst_n),
-        .a     (e_q),
-        .b     (ki_q),
-        .p     (ki_e)
+        .partial_clk (gated_clk),
+        .product_clk (gated_clk),
+        .rst_n       (rst_n),
+        .a           (e_q),
+        .b           (ki_q),
+        .p           (ki_e)
     );
 
     // Integrator: zero until the first commit after reset
