@@ -294,6 +294,7 @@ module core_datapath #(
     param_table u_param (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_en            (scan_en),
         .sequencer_request  (sequencer_request),
         .sequencer_kind     (sequencer_kind),
         .sequencer_addr     (sequencer_addr),

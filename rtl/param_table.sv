@@ -6,6 +6,7 @@
 module param_table (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     // loop sequencer
     input  logic        sequencer_request,
     input  logic        sequencer_kind,    // 0 gain row, 1 kp/ki row
@@ -48,48 +49,108 @@ module param_table (
     logic [3:0]  fetch_group1;
     logic [3:0]  fetch_group2;
     logic [3:0]  fetch_group3;
+    logic        access;
+    logic        read_arrive;
+    logic        addr_clk;
+    logic        group1_clk;
+    logic        group2_clk;
+    logic        group3_clk;
+    logic        rdata_clk;
 
     assign fetch0_grant = fetch0_request & ~sequencer_request & ~(fetch1_request & fetch1_turn);
     assign fetch1_grant = fetch1_request & ~sequencer_request & ~(fetch0_request & ~fetch1_turn);
     assign bus_busy = tag1[1] | tag2[1] | tag3[1];
     assign bus_go = bus_request & ~bus_busy & ~sequencer_request
                   & ~fetch0_request & ~fetch1_request;
+    assign access = sequencer_request | fetch0_request | fetch1_request | bus_go;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch1_turn <= 1'b0;
             en <= 1'b0;
             we <= 1'b0;
-            addr <= '0;
             tag1 <= '0;
             tag2 <= '0;
             tag3 <= '0;
-            fetch_group1 <= '0;
-            fetch_group2 <= '0;
-            fetch_group3 <= '0;
         end else begin
             if (fetch0_grant) begin
                 fetch1_turn <= 1'b1;
             end else if (fetch1_grant) begin
                 fetch1_turn <= 1'b0;
             end
-            en <= sequencer_request | fetch0_request | fetch1_request | bus_go;
+            en <= access;
             we <= bus_go & bus_we;
-            if (sequencer_request) begin
-                addr <= sequencer_addr;
-            end else if (fetch0_grant) begin
-                addr <= fetch0_addr;
-            end else if (fetch1_grant) begin
-                addr <= fetch1_addr;
-            end else begin
-                addr <= bus_addr;
-            end
             tag1 <= {sequencer_request, sequencer_kind, fetch0_grant, fetch1_grant,
                      bus_go, bus_go & bus_we};
             tag2 <= tag1;
             tag3 <= tag2;
+        end
+    end
+
+    // Address gate
+    clock_gate u_addr_gate (
+        .clk         (clk),
+        .enable      (access),
+        .test_enable (scan_en),
+        .gated_clk   (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            addr <= '0;
+        end else if (sequencer_request) begin
+            addr <= sequencer_addr;
+        end else if (fetch0_grant) begin
+            addr <= fetch0_addr;
+        end else if (fetch1_grant) begin
+            addr <= fetch1_addr;
+        end else begin
+            addr <= bus_addr;
+        end
+    end
+
+    // Fetch group pipeline, moved only by phase row fetches
+    clock_gate u_group1_gate (
+        .clk         (clk),
+        .enable      (fetch0_grant | fetch1_grant),
+        .test_enable (scan_en),
+        .gated_clk   (group1_clk)
+    );
+
+    clock_gate u_group2_gate (
+        .clk         (clk),
+        .enable      (tag1[3] | tag1[2]),
+        .test_enable (scan_en),
+        .gated_clk   (group2_clk)
+    );
+
+    clock_gate u_group3_gate (
+        .clk         (clk),
+        .enable      (tag2[3] | tag2[2]),
+        .test_enable (scan_en),
+        .gated_clk   (group3_clk)
+    );
+
+    always_ff @(posedge group1_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_group1 <= '0;
+        end else begin
             fetch_group1 <= fetch0_grant ? fetch0_addr[3:0] : fetch1_addr[3:0];
+        end
+    end
+
+    always_ff @(posedge group2_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_group2 <= '0;
+        end else begin
             fetch_group2 <= fetch_group1;
+        end
+    end
+
+    always_ff @(posedge group3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_group3 <= '0;
+        end else begin
             fetch_group3 <= fetch_group2;
         end
     end
@@ -104,7 +165,17 @@ module param_table (
         .rdata (sram_rdata)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Loaded in the cycle after every access, writes included
+    assign read_arrive = tag2[5] | tag2[3] | tag2[2] | tag2[1];
+
+    clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (read_arrive),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= '0;
         end else begin
