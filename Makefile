@@ -81,7 +81,7 @@ FLOOR_FILES := $(PLATFORM_DIR)/config.mk $(addprefix flow/,config.mk util.tcl pa
                core_size.tcl pads.tcl macros.tcl rows.tcl tracks.tcl route_layers.tcl \
                scan_swap.tcl pdn.tcl pad_straps.tcl floorplan_rules.tcl)
 PLACE_FILES := $(addprefix flow/,global_place_end.tcl spare_cells.tcl scan_stitch.tcl place_repair.tcl \
-               place_report.tcl)
+               host_delay.mk host_delay.tcl place_report.tcl)
 CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl test_offset.tcl modes.tcl stage_report.tcl def_to_odb.tcl) \
                constraints/shift.sdc constraints/capture.sdc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)
@@ -196,6 +196,7 @@ $(PLACE_DIR)/key: $(call stale,$(PLACE_KEY),$(PLACE_DIR)/key) | $(RESULTS)/floor
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) PLACE_ODB=3_5_place_dp.odb \
 	    PLACE_DIR=$(abspath $(PLACE_DIR))/before_repair RUN_LOG_NAME_STEM=3_5_place_report
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair
+	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/host_delay.tcl) RUN_LOG_NAME_STEM=3_6_host_delay
 	$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/place_report.tcl) PLACE_ODB=3_place.odb \
 	    PLACE_DIR=$(abspath $(PLACE_DIR)) RUN_LOG_NAME_STEM=3_7_place_report
 	cp $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base/spare_cells.rpt $(PLACE_DIR)/

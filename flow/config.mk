@@ -83,6 +83,10 @@ export GPL_TIMING_DRIVEN       =  0
 export GPL_ROUTABILITY_DRIVEN  =  1
 export POST_GLOBAL_PLACE_TCL   =  $(FLOW_DIR)global_place_end.tcl
 
+# The host transmit delay chains are added after the placement repair, in a
+# file of their own that the placement stage is keyed on.
+include $(FLOW_DIR)host_delay.mk
+
 # Spare-cell clusters on a grid over the logic band, fixed after global
 # placement. SPARE_CELLS = 0 builds the same design without them.
 export SPARE_CELLS            ?= 1
