@@ -226,6 +226,42 @@ check-paths:
 	scripts/worst_paths.py $(CHECKS_DIR)/paths/hold_fast.rpt
 
 # ----------------------------------------------------------------------------
+# Host transmit outputs
+# ----------------------------------------------------------------------------
+
+# Slack at each host_tx_data pin, bit-to-bit skew and the cells between each
+# output register and its pad, at the slow and fast corners on the final
+# extraction, one session a corner
+include flow/host_delay.mk
+
+HOST_TX_DIR     := $(CHECKS_DIR)/host_tx
+HOST_TX_FAULT   := $(CHECKS_DIR)/host_tx_fault
+host_tx_session  = env CORNER=$(2) LIBS="$(libs_$(2))" FINAL_ODB=$(1) SDC_FILE=$(FLOW_SDC) \
+                   SPEF_FILE=$(call final_spef,$(2)) REPORT=$(3)/$(2).rpt \
+                   openroad -no_init -threads 1 -exit scripts/host_tx_timing.tcl > $(3)/$(2).log 2>&1
+host_tx_report   = scripts/host_tx_report.py $(1)/slow.rpt $(1)/fast.rpt --drive-cell $(HOST_TX_DRIVE_CELL) \
+                   --delay-cell $(HOST_TX_DELAY_CELL) --stages $(HOST_TX_DELAY_STAGES)
+
+.PHONY: host-tx-report host-tx-report-fault
+
+host-tx-report:
+	rm -rf $(HOST_TX_DIR) && mkdir -p $(HOST_TX_DIR)
+	@$(foreach corner,slow fast,$(call host_tx_session,$(FINAL_DIR)/$(DESIGN).odb,$(corner),$(HOST_TX_DIR)) &) wait
+	$(call host_tx_report,$(HOST_TX_DIR))
+
+# The second delay cell of bit 3 is taken out in a copy of the final
+# database, which must be reported as a missing cell
+host-tx-report-fault:
+	rm -rf $(HOST_TX_FAULT) && mkdir -p $(HOST_TX_FAULT)
+	env FINAL_ODB=$(FINAL_DIR)/$(DESIGN).odb FAULT_ODB=$(HOST_TX_FAULT)/$(DESIGN).odb \
+	    FAULT_CELL=host_tx_delay_3_2 openroad -no_init -exit scripts/host_tx_fault.tcl \
+	    > $(HOST_TX_FAULT)/fault.log 2>&1 || { tail -5 $(HOST_TX_FAULT)/fault.log; exit 1; }
+	@$(foreach corner,slow fast,$(call host_tx_session,$(HOST_TX_FAULT)/$(DESIGN).odb,$(corner),$(HOST_TX_FAULT)) &) wait
+	! $(call host_tx_report,$(HOST_TX_FAULT)) > $(HOST_TX_FAULT)/result.txt 2>&1
+	grep "FAIL" $(HOST_TX_FAULT)/result.txt
+	grep -q "host_tx_data\[3\] has $(HOST_TX_DELAY_STAGES) of its" $(HOST_TX_FAULT)/result.txt
+
+# ----------------------------------------------------------------------------
 # Electromigration of the supply grid
 # ----------------------------------------------------------------------------
 
