@@ -1143,10 +1143,57 @@ gives the arrivals before and after.
 ``host_tx_clk`` is ``host_rx_clk`` itself, taken from the leaf that clocks
 the transmit registers and passed through a ``clock_mux`` wrapper to its pad,
 which holds it low in ``test_mode``. It is declared as a generated clock on
-the port, divided by 1. Clock and data leave through matched pads, but the
-pads' rise and fall differ by about 0.36 ns at the fast corner, so
-``host_tx_data`` can reach its pin before the clock. Hold repair adds about
-0.6 ns to ``host_tx_data``, which has about 4 ns of setup slack.
+the port, divided by 1. The host samples ``host_tx_data`` on the next rising
+edge of ``host_tx_clk``, so the data must reach its pins 0 to 5.0 ns after
+the forwarded clock edge, inside 0.05 ns of hold and 0.22 ns of setup
+uncertainty.
+
+Clock and data leave through the same 16 mA pad, whose falling edge at
+10 pF is faster than its rising edge (1.43 against 2.11 ns at the fast
+corner), so without a delay the data reaches its pin before the clock. Each
+bit therefore has a delay of its own, the same for all eight. An
+``sg13g2_buf_4`` beside the output register drives the wire to the east
+edge, where a chain of ``sg13g2_dlygate4sd3_1`` cells stands in one row
+level with the pad's core pin. The chains are added after the placement
+repair, whose buffers on these paths are removed, and are kept as placed
+and from repair, together with the register's output net. This is needed
+because the clock tree stage's placement estimate puts the forwarded clock
+about 0.8 ns later at the fast corner than the routed extraction does, and
+its hold repair would otherwise pad these paths again.
+
+The chain is sized on the routed extraction of each corner, one corner a
+session. The table gives the parts of the path of ``host_tx_data[0]`` on a
+build with four cells (run R46). The slack without the delay is that of
+the path with the driver and the chain taken out.
+
+==================================  ============  ============
+Part                                Fast, hold    Slow, setup
+==================================  ============  ============
+Slack without the delay             -0.74 ns      +4.62 ns
+Driver, wire, first and last cell   0.75 ns       1.96 ns
+Each further delay cell             0.24 ns       0.59 ns
+==================================  ============  ============
+
+A chain of n cells gives a hold slack of -0.74 + 0.75 + 0.24 (n - 2) ns at
+the fast corner and a setup slack of 4.62 - 1.96 - 0.59 (n - 2) ns at the
+slow corner. The two are equal at n = 5.1, so five cells centre the data in
+the window. Four cells would leave 0.47 ns of hold and six 0.31 ns of setup.
+The hold slack must clear the 0.06 ns margin of the hold pass after routing
+(section 14.3), which five cells do by more than ten times.
+
+The results on the final layout with five cells (run R47) are given below,
+from ``make host-tx-report``, with release 2.1 (R43) beside them. Skew is the
+spread of the eight data arrivals at their pins.
+
+==============================  ==========  ==========  ==========
+Figure                          Slow        Fast        2.1, slow
+==============================  ==========  ==========  ==========
+Worst setup slack               +0.838 ns   +3.057 ns   +0.554 ns
+Worst hold slack                +2.038 ns   +0.637 ns   n/a
+Skew, late arrivals             0.210 ns    0.095 ns    n/a
+Hold repair cells on the paths  none        none        up to 7 a
+                                                        bit
+==============================  ==========  ==========  ==========
 
 9 Power grid and IR drop
 ========================

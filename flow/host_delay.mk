@@ -8,4 +8,4 @@
 # derives the chain from the output window at the slow and fast corners.
 export HOST_TX_DRIVE_CELL      =  sg13g2_buf_4
 export HOST_TX_DELAY_CELL      =  sg13g2_dlygate4sd3_1
-export HOST_TX_DELAY_STAGES    =  4
+export HOST_TX_DELAY_STAGES    =  5
