@@ -167,9 +167,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Chain elements that a net reaches through buffers, inverters and the hold
-# delay cells of a routed database
+# Chain elements that a net reaches through buffers, inverters, the hold
+# delay cells of a routed database and the gate in front of scan_out
 proc chain_loads {net end_pad} {
+    set end_net [[$end_pad findITerm c2p] getNet]
     set found {}
     set queue [list $net]
     while {[llength $queue] > 0} {
@@ -188,6 +189,9 @@ proc chain_loads {net end_pad} {
                 if {[$output getNet] ne "NULL"} {
                     lappend queue [$output getNet]
                 }
+            } elseif {[string match "sg13g2_and2_*" $master] && $pin eq "A" && \
+                      [[$inst findITerm X] getNet] eq $end_net} {
+                lappend queue $end_net
             }
         }
     }

@@ -218,11 +218,16 @@ foreach {port order} $segments {
     }
 }
 
-# scan_out is tied low in the RTL. The tie is replaced by the chain end.
+# ----------------------------------------------------------------------------
+# scan_out gate
+# ----------------------------------------------------------------------------
+
+# The RTL ties the scan_out pad input low, so a gate written there would fold
+# into the tie. The tie is replaced here by an AND of the chain end and
+# test_mode, which holds the pad low in operation.
 set out_iterm [[pad_of_port scan_out] findITerm c2p]
 set old_net   [$out_iterm getNet]
 $out_iterm disconnect
-$out_iterm connect $chain_net
 if {$old_net ne "NULL"} {
     foreach iterm [$old_net getITerms] {
         set inst [$iterm getInst]
@@ -235,6 +240,44 @@ if {$old_net ne "NULL"} {
     }
 }
 
+set test_net [[[pad_of_port test_mode] findITerm p2c] getNet]
+if {$test_net eq "NULL"} {
+    utl::error FLW 942 "test_mode pad drives no net"
+}
+set gate  [odb::dbInst_create $block [$db findMaster sg13g2_and2_2] pad_scan_out_gate]
+set gated [odb::dbNet_create $block scan_out_gated]
+[$gate findITerm A] connect $chain_net
+[$gate findITerm B] connect $test_net
+[$gate findITerm X] connect $gated
+$out_iterm connect $gated
+
+# Nearest row site to the pad pin. The macro row may lie under the pad, and
+# its rows stop at the halo, so the legalizer only has to clear other cells.
+set pin   [$out_iterm getBBox]
+set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set width [[$gate getMaster] getWidth]
+set best  {}
+foreach row [$block getRows] {
+    set box  [$row getBBox]
+    set site [$row getSpacing]
+    set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - $width)}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    set distance [expr {abs($x - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x [$box yMin] [$row getOrient]]
+    }
+}
+lassign $best distance x y orient
+$gate setOrient $orient
+$gate setLocation $x $y
+$gate setPlacementStatus PLACED
+
+# The gate is kept from repair, which resizes or removes cells put in by
+# hand. Its net to the pad is left unmarked, because the netlist for the
+# proof disconnects the pad there.
+$gate setDoNotTouch 1
+
 set report [open $::env(REPORTS_DIR)/scan_chain.rpt w]
 puts $report [format "%-16s %8s  %s" domain flops "first / last"]
 foreach {port order} $segments {
@@ -244,6 +287,9 @@ foreach {port order} $segments {
 puts $report [format "%-16s %8d" "lockup latches" $lockups]
 puts $report [format "%-16s %8s" "input latch" [$input_latch getName]]
 puts $report [format "%-16s %8d" "chain length" $count]
+puts $report [format "%-16s %8s" "scan_out gate" [$gate getName]]
 puts $report [format "%-16s %8d" "spare flip-flops" $spares]
 close $report
 puts "scan_stitch: one chain of $count flip-flops with $lockups lockup latches, the input latch included"
+puts [format "scan_stitch: [$gate getName] at %.2f %.2f um, %.1f um from the scan_out pad pin" \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$distance / double($dbu)}]]
