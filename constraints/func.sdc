@@ -121,8 +121,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan_in reaches only the scan inputs of the chain, which the timer checks
-# whatever the scan enable, and scan_out carries the chain's last flop. Both
-# are idle in this mode, so each is bounded like an asynchronous pin.
+# whatever the scan enable. It is idle in this mode, so it is bounded like an
+# asynchronous pin. scan_out needs no bound, because the gate in front of its
+# pad holds it low while test_mode is low.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in]
 set_false_path -hold -from [get_ports scan_in]
-set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out]
