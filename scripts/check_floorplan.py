@@ -434,6 +434,8 @@ def walk_chain(design):
 
     start = design["pins"].get("scan_in", {}).get("net")
     end = design["pins"].get("scan_out", {}).get("net")
+    end_input = next((outputs[inst].get("c2p") for inst, pin in design["nets"].get(end, {"ends": []})["ends"]
+                      if pin == "pad" and inst in outputs), None)
 
     def onward(net, seen):
         """Chain elements that a net reaches through pads, buffers and inverters."""
@@ -455,6 +457,9 @@ def walk_chain(design):
                     for out_pin, out_net in outputs.get(inst, {}).items():
                         if out_pin in ("X", "Y", "p2c"):
                             waiting.append(out_net)
+                elif master.startswith("sg13g2_and2_") and pin == "A" and end_input \
+                        and outputs.get(inst, {}).get("X") == end_input:
+                    waiting.append(end_input)
         return found
 
     order = []
@@ -507,6 +512,90 @@ def check_chain(design, masters, used=()):
     if stitched:
         detail += f"; spares on the chain: {', '.join(stitched[:5])}" + (" and more" if len(stitched) > 5 else "")
     report("scan_chain", ended and not missing and not stitched and not fault, detail)
+    return order, ended
+
+
+def pad_on_port(design, masters, port):
+    net = design["pins"].get(port, {}).get("net")
+    return next((inst for inst, pin in design["nets"].get(net, {"ends": []})["ends"]
+                 if pin == "pad" and inst in design["components"]
+                 and masters[design["components"][inst]["master"]]["class"].startswith("PAD")), None)
+
+
+def check_scan_out_gate(design, masters, order, ended):
+    """The scan_out pad input must come from an AND of the chain's last flop and test_mode."""
+    pins = {}
+    drivers = {}
+    for net, body in design["nets"].items():
+        for inst, pin in body["ends"]:
+            if inst == "PIN":
+                continue
+            pins.setdefault(inst, {})[pin] = net
+            if masters[design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append((inst, pin))
+
+    def source(net):
+        """Driver of a net behind buffers and inverters, whether it is inverted, and the cells passed."""
+        passed = []
+        inverted = False
+        while len(drivers.get(net, [])) == 1:
+            inst, pin = drivers[net][0]
+            master = design["components"][inst]["master"]
+            if not re.match(r"sg13g2_(buf|inv|dlygate)", master) or inst in passed:
+                return inst, pin, inverted, passed
+            inverted ^= master.startswith("sg13g2_inv")
+            passed.append(inst)
+            net = pins[inst].get("A")
+        return None, None, inverted, passed
+
+    out_pad = pad_on_port(design, masters, "scan_out")
+    test_pad = pad_on_port(design, masters, "test_mode")
+    if out_pad is None or test_pad is None:
+        report("scan_out_gate", False, f"no pad on {'scan_out' if out_pad is None else 'test_mode'}")
+        return
+
+    c2p = pins.get(out_pad, {}).get("c2p")
+    driving = drivers.get(c2p, [])
+    if len(driving) != 1:
+        report("scan_out_gate", False, f"the scan_out pad input has {len(driving)} drivers")
+        return
+    gate, _ = driving[0]
+    component = design["components"][gate]
+    if not re.fullmatch(r"sg13g2_and2_\d+", component["master"]):
+        report("scan_out_gate", False, f"the scan_out pad input is driven by {gate} ({component['master']}), "
+                                       f"not by an AND gate")
+        return
+
+    # The chain side must be the last flop that the walk reached, or any
+    # design scan flop where the walk broke off, which scan_chain reports
+    last = order[-1] if ended and order else None
+    found = {}
+    faults = []
+    for pin in ("A", "B"):
+        inst, out, inverted, passed = source(pins[gate].get(pin))
+        on_flop = inst is not None and out == "Q" and not inst.startswith(SPARE_PREFIX) \
+            and design["components"][inst]["master"].startswith("sg13g2_sdf")
+        if (inst, out) == (test_pad, "p2c") and not inverted:
+            found["test_mode"] = passed
+        elif on_flop and not inverted and (last is None or inst == last):
+            found["chain"] = (inst, passed)
+        else:
+            faults.append(f"input {pin} comes from " + (f"{inst} {out}" if inst else "no single driver")
+                          + (", inverted" if inverted else ""))
+    if "test_mode" not in found:
+        faults.append("no input from the test_mode pad")
+    if "chain" not in found:
+        faults.append(f"no input from the chain's last flop {last}" if last else "no input from a scan flop")
+    if component["status"] not in ("PLACED", "FIXED"):
+        faults.append("the gate is not placed")
+    detail = f"{gate} ({component['master']})"
+    if faults:
+        report("scan_out_gate", False, f"{detail}: {'; '.join(faults)}")
+        return
+    flop, buffers = found["chain"]
+    report("scan_out_gate", True,
+           f"{detail} drives the scan_out pad from {flop} Q through {len(buffers)} buffers and from the "
+           f"test_mode pad through {len(found['test_mode'])} buffers")
 
 
 def check_layers(design):
@@ -555,7 +644,8 @@ def main():
     check_utilization(design, masters, core, arguments.routed)
     check_macros(design, masters, settings, core)
     check_sides(design, masters)
-    check_chain(design, masters, used)
+    order, ended = check_chain(design, masters, used)
+    check_scan_out_gate(design, masters, order, ended)
     check_layers(design)
     return 0 if all(results) else 1
 

@@ -122,19 +122,20 @@ ROW ROW_109 CoreSite 300000 712020 FS DO 3557 BY 1 STEP 480 0 ;
 ROW ROW_110 CoreSite 300000 715800 N DO 3557 BY 1 STEP 480 0 ;
 ROW ROW_111 CoreSite 300000 719580 FS DO 3557 BY 1 STEP 480 0 ;
 ROW ROW_112 CoreSite 300000 723360 N DO 3557 BY 1 STEP 480 0 ;
-COMPONENTS 10 ;
+COMPONENTS 11 ;
     - u_core/u_datapath/u_lane0/acc_i0/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 310000 300000 ) FS ;
     - u_core/u_datapath/u_lane1/acc_i1/u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 1294530 300000 ) N ;
     - u_core/u_datapath/u_params/param/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 310000 608360 ) N ;
     - u_core/u_datapath/u_decoupler/coef/u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 1212880 608360 ) N ;
     - u_pad_scan_in sg13g2_IOPadIn + FIXED ( 700000 850000 ) S ;
     - u_pad_scan_out sg13g2_IOPadOut30mA + FIXED ( 1500000 850000 ) S ;
+    - u_pad_test_mode sg13g2_IOPadIn + FIXED ( 600000 850000 ) S ;
     - u_core/u_adc/frame_reg sg13g2_sdfrbp_1 + PLACED ( 900000 500000 ) N ;
     - u_core/u_heater/word_reg sg13g2_sdfrbp_1 + PLACED ( 1000000 500000 ) N ;
     - u_core/u_host_tx/byte_reg sg13g2_sdfrbp_1 + PLACED ( 1100000 500000 ) N ;
     - scan_buffer_0 sg13g2_buf_1 + PLACED ( 950000 438970 ) N ;
 END COMPONENTS
-PINS 10 ;
+PINS 11 ;
     - adc_clk + NET adc_clk + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal5 ( -500 -500 ) ( 500 500 ) + FIXED ( 1150000 30000 ) N ;
     - adc0_data[0] + NET adc0_data[0] + DIRECTION INPUT + USE SIGNAL
@@ -147,6 +148,8 @@ PINS 10 ;
       + PORT + LAYER Metal5 ( -500 -500 ) ( 500 500 ) + FIXED ( 740000 1000000 ) N ;
     - scan_out + NET scan_out + DIRECTION OUTPUT + USE SIGNAL
       + PORT + LAYER Metal5 ( -500 -500 ) ( 500 500 ) + FIXED ( 1540000 1000000 ) N ;
+    - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER Metal5 ( -500 -500 ) ( 500 500 ) + FIXED ( 640000 1000000 ) N ;
     - host_rx_data[0] + NET host_rx_data[0] + DIRECTION INPUT + USE SIGNAL
       + PORT + LAYER Metal5 ( -500 -500 ) ( 500 500 ) + FIXED ( 30000 500000 ) N ;
     - host_tx_data[0] + NET host_tx_data[0] + DIRECTION OUTPUT + USE SIGNAL
@@ -167,7 +170,7 @@ SPECIALNETS 2 ;
       NEW TopMetal1 4000 + SHAPE STRIPE ( 710000 300000 ) ( * 727140 )
       NEW TopMetal2 4000 + SHAPE STRIPE ( 300000 510000 ) ( 2007360 * ) ;
 END SPECIALNETS
-NETS 7 ;
+NETS 9 ;
     - scan_in ( PIN scan_in ) ( u_pad_scan_in pad ) + USE SIGNAL ;
     - scan_in_core ( u_pad_scan_in p2c ) ( u_core/u_adc/frame_reg SCD ) + USE SIGNAL
       + ROUTED Metal2 ( 740000 700000 ) ( * 500000 ) NEW Metal3 ( 740000 500000 ) ( 900000 * ) ;
@@ -177,5 +180,7 @@ NETS 7 ;
     - word ( u_core/u_heater/word_reg Q ) ( u_pad_scan_out c2p ) + USE SIGNAL ;
     - byte_scan ( u_core/u_host_tx/byte_reg SCD ) + USE SIGNAL ;
     - scan_out ( PIN scan_out ) ( u_pad_scan_out pad ) + USE SIGNAL ;
+    - test_mode ( PIN test_mode ) ( u_pad_test_mode pad ) + USE SIGNAL ;
+    - test_mode_core ( u_pad_test_mode p2c ) + USE SIGNAL ;
 END NETS
 END DESIGN
