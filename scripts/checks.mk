@@ -38,12 +38,12 @@ OPENROAD_VIEWS  = TECH_LEF=$(FLOW_TECH_LEF) CELL_LEFS="$(CHECK_LEFS)" SDC_FILE=$
 
 .PHONY: check-scan check-clock check-power check-layout check-paths check-spares check-em checks
 .PHONY: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault
-.PHONY: check-em-fault
+.PHONY: check-layout-fault check-em-fault
 .PHONY: check-em-input-fault check-faults power-breakdown power-breakdown-fault check-pads check-pads-fault
 
 checks:       check-layout check-scan check-clock check-power check-paths check-spares check-pads
-check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-fault check-spares-used-fault \
-              check-em-fault check-em-input-fault check-pads-fault
+check-faults: check-layout-fault check-scan-fault check-clock-fault check-power-fault check-spares-fault \
+              check-spares-used-fault check-em-fault check-em-input-fault check-pads-fault
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan and layer targets, and utilization, of the routed layout
@@ -51,6 +51,22 @@ check-faults: check-scan-fault check-clock-fault check-power-fault check-spares-
 
 check-layout:
 	$(FLOOR_CHECK) --routed --settings flow/config.mk $(CHECK_DEF) $(used_spares)
+
+# The scan_out gate is taken out of a copy and the chain end joined straight
+# to the pad, as before the gate. The chain must still pass and the gate fail.
+SCAN_OUT_GATE   ?= pad_scan_out_gate
+LAYOUT_FAULT    := $(CHECKS_DIR)/layout_fault
+
+check-layout-fault:
+	rm -rf $(LAYOUT_FAULT) && mkdir -p $(LAYOUT_FAULT)
+	sed -e '/^ *- $(SCAN_OUT_GATE) /d' -e 's/( pad_scan_out c2p )//' \
+	    -e 's/( $(SCAN_OUT_GATE) A )/( pad_scan_out c2p )/' -e 's/( $(SCAN_OUT_GATE) [BX] )//' \
+	    $(CHECK_DEF) > $(LAYOUT_FAULT)/$(DESIGN).def
+	! $(FLOOR_CHECK) --routed --settings flow/config.mk $(LAYOUT_FAULT)/$(DESIGN).def $(used_spares) \
+	    > $(LAYOUT_FAULT)/result.txt 2>&1
+	grep "scan_" $(LAYOUT_FAULT)/result.txt
+	grep -q "^PASS scan_chain" $(LAYOUT_FAULT)/result.txt
+	grep -q "^FAIL scan_out_gate: the scan_out pad input is driven by" $(LAYOUT_FAULT)/result.txt
 
 # ----------------------------------------------------------------------------
 # Scan shift
