@@ -1356,6 +1356,13 @@ shifted at 20 MHz on ``scan_clk``. The rules are as follows:
   shifted through the synchronizer and control flops then never resets the
   chain. ``rst_n`` is held high during shift.
 * ``host_tx_clk`` is held low in ``test_mode``.
+* ``scan_out`` is driven by an AND gate (``pad_scan_out_gate``) of the
+  chain's last flop and ``test_mode``, so the pad stays low in operation
+  instead of following the last flop. The RTL ties the pad input low, and
+  the stitching replaces the tie with the gate, because a gate written in
+  the RTL would be folded into the tie without the testbench or the
+  equivalence check noticing. The layout check fails when anything else
+  drives the pad input.
 
 The SRAMs are clocked during shift, and their enables come from flops of the
 chain, so their contents are not kept across scan. The ``shift`` mode is

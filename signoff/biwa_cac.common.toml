@@ -82,7 +82,9 @@ ports  = ["scan_in", "scan_out"]
 stage  = "layout"
 reason = """Scan flops are swapped in after the floorplan and stitched into \
 one chain after global placement. scan_in drives nothing in the RTL and \
-scan_out is tied low there."""
+scan_out is tied low there. The stitching replaces that tie with an AND gate \
+of the chain's last flop and test_mode, so scan_out is rewired but stays low \
+while test_mode is low."""
 
 [[allow]]
 what   = "latch"
