@@ -1163,7 +1163,7 @@ its hold repair would otherwise pad these paths again.
 
 The chain is sized on the routed extraction of each corner, one corner a
 session. The table gives the parts of the path of ``host_tx_data[0]`` on a
-build with four cells (run R46). The slack without the delay is that of
+build with four cells (run R47). The slack without the delay is that of
 the path with the driver and the chain taken out.
 
 ==================================  ============  ============
@@ -1181,7 +1181,7 @@ the window. Four cells would leave 0.47 ns of hold and six 0.31 ns of setup.
 The hold slack must clear the 0.06 ns margin of the hold pass after routing
 (section 14.3), which five cells do by more than ten times.
 
-The results on the final layout with five cells (run R47) are given below,
+The results on the final layout with five cells (run R48) are given below,
 from ``make host-tx-report``, with release 2.1 (R43) beside them. Skew is the
 spread of the eight data arrivals at their pins.
 
