@@ -42,7 +42,9 @@ Port                          Dir  Bits  Edge  Timed by
 ============================  ===  ====  ====  ===============================
 
 In functional operation ``test_mode`` and ``scan_en`` are held low and
-``scan_clk`` may be left low. ``scan_out`` is only defined in scan shift.
+``scan_clk`` may be left low. ``scan_out`` is held low whenever ``test_mode``
+is low, from base revision F (release 3.0) on, and carries the scan chain
+only in test mode.
 
 1.1 Pin timing
 --------------
@@ -422,7 +424,7 @@ lists the register addresses.
 =======  ============  ======  ===========================================
 Address  Name          Access  Content
 =======  ============  ======  ===========================================
-0        ID            R       0x00B1CAE0 (section 7.1)
+0        ID            R       0x00B1CAF0 (section 7.1)
 1        CONTROL       R/W     bit 0 ``loop_enable``; bit 1 core soft
                                reset; bit 2 ADC soft reset; bit 3 host
                                link soft reset
@@ -449,23 +451,24 @@ frame.
 ---------------
 
 The ID register tells the part and its mask revision apart. The table gives
-its fields and their values in releases 1.0, 1.1 and 1.2, and in base
-revision E (release 2.0).
+its fields and their values in releases 1.0, 1.1 and 1.2, in base revision
+E (releases 2.0 and 2.1) and in base revision F (release 3.0).
 
-=======  ===============  ========  ========  ========  ========  ==================================
-Bits     Field            1.0       1.1       1.2       2.0       Changed by
-=======  ===============  ========  ========  ========  ========  ==================================
-31 to 8  part number      0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  never
-7 to 4   base revision    0xC       0xD       0xD       0xE       every new mask set, by one
-3 to 0   metal revision   0x0       0x0       0x1       0x0       every metal-only change of a base
-=======  ===============  ========  ========  ========  ========  ==================================
+=======  ===============  ========  ========  ========  ========  ========  ==================================
+Bits     Field            1.0       1.1       1.2       2.x       3.0       Changed by
+=======  ===============  ========  ========  ========  ========  ========  ==================================
+31 to 8  part number      0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  never
+7 to 4   base revision    0xC       0xD       0xD       0xE       0xF       every new mask set, by one
+3 to 0   metal revision   0x0       0x0       0x1       0x0       0x0       every metal-only change of a base
+=======  ===============  ========  ========  ========  ========  ========  ==================================
 
 Release 1.0 had no fields and read 0x00B1CAC0, which decodes as base revision
 12 and metal revision 0. Release 1.1 reads 0x00B1CAD0. Release 1.2 is the
 first metal-only change of base revision 13 and reads 0x00B1CAD1. Base
 revision E is a new set of all layers, so its metal revision starts again
-at 0 and it reads 0x00B1CAE0. Both of its speed grades (137 MHz and 150 MHz)
-read the same value. The part number and
+at 0 and it reads 0x00B1CAE0. Base revision F is the next set of all
+layers and reads 0x00B1CAF0. Both speed grades (137 MHz and 150 MHz) of a
+base revision read the same value. The part number and
 base revision are constants of the logic. Each metal revision bit is driven
 by one of a pair of tie cells placed side by side, so that a metal-only
 change can set it (the specification, section 12.2).
@@ -632,7 +635,8 @@ after the rise at 137 MHz (36.7 ns at 150 MHz), and core edge 4 at most
 
 With ``test_mode`` high, every clock domain runs on ``scan_clk``, every
 domain reset follows ``rst_n`` directly, the soft resets are masked, and
-``host_tx_clk`` is held low.
+``host_tx_clk`` is held low. ``scan_out`` follows the last flip-flop of the
+chain only while ``test_mode`` is high, and is held low otherwise.
 With ``scan_en`` high as well, every flip-flop of the chip shifts from
 ``scan_in`` to ``scan_out`` on rising edges of ``scan_clk``, in one chain.
 ``rst_n`` is held high during shift.

@@ -548,6 +548,33 @@ A table bus write to a phase row updates the buffered copy at its
 acknowledge. Fetches granted before the write have landed by then, and those
 granted after it read the new row.
 
+Each pipeline stage's data registers load only in the cycles that carry a
+pair, behind a clock gate enabled by the valid of the stage before. The
+table gives the lane's 15 gates (base revision F). The valids, read tags,
+SRAM enables and the phase buffer's control, 41 flip-flops, stay on the
+free clock, and the other 623 of the lane's 664 flip-flops are gated. No
+latency changes, since every gated register loads exactly when it loaded
+before with data that is used.
+
+==============================  ============================================  ======
+Gate                            Enable                                        Flops
+==============================  ============================================  ======
+``u_l0_gate``                   pair accepted                                 33
+``u_l1_gate``                   ``l0_valid``                                  47
+``u_l2_gate``                   ``l1_valid`` (L2 data, first multiplier       91
+                                stage)
+``u_l3_gate``                   ``l2_valid`` (L3 data, second multiplier      61
+                                stage)
+``u_wdata_gate``                ``l3_valid``                                  64
+``u_a_addr_gate``               a port A access                               8
+``u_b_addr_gate``               a port B access                               8
+``u_read_b_gate``               port B read data due                          64
+``u_read_a_gate``               port A read data due                          64
+``u_drain_gate``                a drain read waiting                          7
+``g_entry[k].u_entry_gate``     entry k fetched or written (four gates)       4 x 36
+``u_group0_gate``               group 0 fetched or written                    32
+==============================  ============================================  ======
+
 4.5 param_table
 ---------------
 
@@ -559,7 +586,9 @@ cycle, in this order of priority:
 3. table accesses from ``config_regs``, one at a time.
 
 Read data is registered at the macro output and is valid three cycles after
-the grant, when table reads and writes are also acknowledged. At the
+the grant, when table reads and writes are also acknowledged. The read data,
+address and fetch group registers load only with an access, behind five
+clock gates (84 of the unit's 105 flip-flops, base revision F). At the
 acknowledge of a write to a phase row (rows 0 to 31) the lanes update their
 buffered copy of that row from the write data, which the bus still holds.
 Section 5.3 gives the loads.
@@ -790,7 +819,8 @@ data is captured in a flop at the next edge with no logic in front of it, and
 every SRAM input is driven from a flop.
 
 Clock gates cover the decoupler, the PI unit, the heater port, the host frame
-builder and the register banks. Every flip-flop is a scan flop with an
+builder, the register banks, and from base revision F the demodulation lanes
+and the parameter table. The chip holds 58 of them. Every flip-flop is a scan flop with an
 asynchronous reset.
 
 5 Memories
@@ -1759,6 +1789,17 @@ revision returns to 0 on the tie pairs, and the base revision reads 0xE, so
 ID reads 0x00B1CAE0. The 33 spare clusters keep the recipe and grid of
 section 12.1, and all 561 spares are free again. The chain holds 4,729
 flip-flops, the 4,728 of release 1.1 and the flag.
+
+12.6 Base revision F
+--------------------
+
+Base revision F is the next set of all layers, for release 3.0. Its RTL
+adds the clock gates of the demodulation lanes and the parameter table
+(sections 4.4 and 4.5), every output becomes the 16 mA pad, and the scan
+stitching holds ``scan_out`` low outside test mode (section 10). The base
+revision reads 0xF and the metal revision 0, so ID reads 0x00B1CAF0. The
+spare clusters, the chain's 4,729 flip-flops and both speed grades stay as
+in base revision E. Section 15 gives the power that these changes recover.
 
 13 The 150 MHz speed grade
 ==========================
