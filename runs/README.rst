@@ -55,6 +55,10 @@ R42   2026-12-24   55f4bed     timing, 2.1      +0.356    0.000      +0.078     
 R43   2026-12-24   999de23     SIGNOFF PASS     +0.356    0.000      +0.078     0         0      55.7% of core    ``r43_release.rst``
 R44   2026-12-24   ea6755c     SIGNOFF PASS     +0.356    0.000      +0.078     0         0      55.7% of core    ``r43_release.rst``
 R45   2026-12-24   ea6755c     extra DRC, 2.1   n/a       n/a        n/a        n/a       312    n/a              ``r45_drc_extra_2p1.rst``
+R46   2026-12-24   ea6755c     SIGNOFF PASS     +0.356    0.000      +0.078     0         0      55.7% of core    ``r46_rebuild_2p1.rst``
+R47   2026-12-24   e1954e4     final, host out  n/a       n/a        n/a        0         n/a    n/a              ``r47_host_delay.rst``
+R48   2026-12-24   1c7bda3     final, host out  +0.117    0.000      +0.070     0         n/a    n/a              ``r47_host_delay.rst``
+R50   2026-12-24   ab6e6e4     checks, 2.1      n/a       n/a        n/a        n/a       n/a    n/a              ``r50_library_alignment.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,

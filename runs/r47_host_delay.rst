@@ -1,6 +1,6 @@
-=================================================
+===========================================
 R47 and R48: the host transmit delay, sized
-=================================================
+===========================================
 
 Runs R47 and R48 sized the designed delay of ``host_tx_data`` on base
 revision F with 16 mA output pads, before the lane clock gates and the
@@ -55,7 +55,10 @@ Skew, slow / fast                   0.554 /     0.140 /     0.210 /     n/a
 Hold repair cells on the paths      37          0           0           up to 7 a bit
 ==================================  ==========  ==========  ==========  ==========
 
-The skew of R48 comes mostly from the different wire lengths between the
+The flow's final timing of R48 at 6.666 ns gave +0.117 ns of setup in
+``func`` at the slow corner and +0.070 ns of hold at the fast corner on the
+core's own paths, which the host delay does not touch. The skew of R48
+comes mostly from the different wire lengths between the
 register cluster and the pads, 1.2 to 1.8 mm. ``make host-tx-report-fault``
 took one delay cell out of a copy of the final database and failed as it
 must::
