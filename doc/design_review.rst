@@ -550,3 +550,78 @@ budgets in ``capture``; a clock gate or SRAM enable stuck at 1 cannot be
 seen at the pins, so a locked testbench cannot catch it; the two power
 figures of the same run differ by about 1 mW, and the breakdown states
 which one it uses.
+
+8 Findings on the plan of release 3.0
+=====================================
+
+The plan of release 3.0 recovers the power that the breakdown of release
+2.1 shows serves no function, as base revision F on the same die. Reading
+it against the project, the locked files, the kit's I/O and standard-cell
+Liberty and the sign-off command's help found four faults. Each is fixed in
+the plan and covered as the table states.
+
+.. list-table:: Findings Y1 to Y4
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The pad saving was read from the wrong load column and without the
+       fall energy, as 3.2 pJ an edge. At 10 pF and the typical corner the
+       30 mA pad takes 9.80 pJ on a rise and 39.61 pJ on a fall and the
+       16 mA pad 5.99 and 8.74 pJ, about 17.3 pJ an edge less, or 11.5 and
+       11.8 mW at the two grades. The DAC row of R41 agrees (about 81 pJ a
+       ``dac_clk`` edge). Targets of 105.0 and 106.0 mW would then be met by
+       the pads alone.
+     - high
+     - Targets of 97.0 and 97.5 mW, and a bound on each change's own row of
+       the breakdown: the reset, test and scan pads under 0.1 mW, the host
+       transmit pads at least 8 mW and the DAC pads at least 2.5 mW below
+       2.1, the two lanes' energy per core cycle at most 30 pJ.
+     - The power breakdown of 3.0 at both grades and the sign-off power
+       check (R51).
+   * - Y2
+     - A ``scan_out`` gate written in the RTL does not survive. The RTL
+       ties the pad input low and the scan stitching replaces its driver
+       with the chain end, so the gate is folded into the tie or cut off,
+       and neither the functional bench, equivalence nor the scan bench
+       would notice. With a working gate, the ``func`` bound on
+       ``scan_out`` times no path and fails ``exceptions``.
+     - high
+     - The stitching puts the gate between the chain end and the pad, the
+       layout check holds it and is seen to fail without it, the ``func``
+       bound goes and the reason of the inserted scan ports is updated.
+     - ``check-layout`` and ``check-layout-fault``, ``exceptions`` in
+       ``func``, and the reset, test and scan pads row (R49, R51).
+   * - Y3
+     - A drive rule of the smallest pad that meets the timing budget admits
+       the 4 mA pad on the DAC, since the forwarded ``dac_clk`` cancels its
+       delay. At the slow corner its edge at 10 pF is 14.2 ns, against the
+       13.3 ns high phase of ``dac_clk`` at 150 MHz. Sign-off does not see
+       it, because the outside pins are held to the tables' range and no
+       slew limit is set at the pins.
+     - medium
+     - Every output is the 16 mA pad (3.75 ns edge at the slow corner). The
+       integration notes give each output's edge against its level time,
+       and the reason for holding the pins to the tables' range is restated
+       for the new pad.
+     - ``check-pads`` and ``check-pads-fault`` (the 4 mA pad fails on
+       ``dac_clk``), and slow-corner timing of both levels (R51).
+   * - Y4
+     - The lane saving was given as a floor of 2.8 and 3.7 mW, but R41's
+       75.0 pJ per core cycle of the two lanes is what one idle cycle
+       costs, so gating every flop saves at most that, and the flops that
+       must keep clocking leave less.
+     - low
+     - A ceiling of 2.8 and 3.7 mW, measured as the fall of the lanes'
+       energy per core cycle.
+     - The lanes' rows of the power breakdown at both grades (R51).
+
+Also taken in: with 16 mA pads the host transmit and DAC windows hold at
+both corners, since each clock and its data keep the same pad; the clock
+tree below the lane gates saves a few tenths of a milliwatt; the heater
+latency is not touched.
