@@ -48,7 +48,8 @@ PAD_ROWS = [
 SUPPLY_ROW     = PAD_ROWS[-1][0]
 
 REPAIR_ROWS    = [kind for kind, _ in KINDS]
-OTHER_ROWS     = ["spare cells", "scan lockup latches", "tie cells", "antenna diodes", "fill"]
+OTHER_ROWS     = ["host transmit delay", "spare cells", "scan lockup latches", "tie cells", "antenna diodes",
+                  "fill"]
 
 SYNTHESIZED    = re.compile(r"_\d+_")
 CLOCK_MUX      = re.compile(r"u_core\.u_\w+_clock_mux\..*")
@@ -104,6 +105,8 @@ def row_of(name, master, masters):
         return "other cells", "spare cells"
     if name.startswith("scan_lockup_"):
         return "other cells", "scan lockup latches"
+    if name.startswith(("host_tx_drive_", "host_tx_delay_")):
+        return "other cells", "host transmit delay"
     if name.startswith(("ANTENNA_", "sram_diode_")):
         return "other cells", "antenna diodes"
     if masters.get(master, {}).get("class", "").startswith("BLOCK"):
@@ -316,11 +319,11 @@ def trace(netlist, rows):
     fanin = [sorted({driver[net] for net in netlist[name]["inputs"] if net in driver}) for name in names]
 
     synthesized = [number[name] for name in names if rows.get(name) == ("traced", None)]
-    passes = set(synthesized) | {number[name] for name in names if rows.get(name, ("",))[0] == "repair cells"}
+    passes = set(synthesized) | {number[name] for name in names if (rows.get(name) or ("",))[0] == "repair cells"}
 
     def unit(index):
         name = names[index]
-        section = rows.get(name, ("",))[0]
+        section = (rows.get(name) or ("",))[0]
         if section in ("core units", "SRAMs") or (section == "clock network" and name.startswith("u_core.")):
             return unit_of(name)
         return None
