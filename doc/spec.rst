@@ -2111,3 +2111,154 @@ the host transmit pads, the two MAC lanes with their accumulator SRAMs
 faster clock comes from the timer's treatment of their enable conditions,
 so their 19.8 mW is best read as per sample. No change was made for
 power.
+
+15 Release 3.0
+==============
+
+Release 3.0 is base revision F (section 12.6). It keeps the function, pins,
+outline, pad ring order, SRAMs, spare clusters and both speed grades of
+release 2.1, on one layout built for 6.666 ns, and removes the power that
+the breakdown of 2.1 shows serves no function (R41). The chip sits beside
+the cantilever array, so this power is heat next to the thermal sensors.
+
+15.1 Changes and their derivation
+---------------------------------
+
+The table gives each change with the cause that R41 found and the saving
+expected before layout. Every figure of the breakdown is the sign-off
+command's over the ``power_virus`` loop window at the typical corner.
+
+=========================  ==========================================  ===============
+Change                     Cause and derivation                        Expected at
+                                                                       137 / 150 MHz
+=========================  ==========================================  ===============
+16 mA output pads          The 30 mA pad's internal energy at 10 pF     11.5 / 11.8 mW
+                           is 9.54 pJ on a rise and 39.61 pJ on a
+                           fall, the 16 mA pad's 5.94 and 8.80 pJ,
+                           about 17 pJ an edge less, on about 494 M
+                           host and 170 M DAC edges a second
+                           (integration notes, section 4.5)
+``scan_out`` gate          The chain ends in an accumulator write       3.5 / 3.6 mW
+                           register that toggles in ``func``, on a
+                           10 pF pin
+Lane clock gates           R41's 75.0 pJ a core cycle of the two        at most 2.8 /
+                           lanes is the cost of an idle cycle           3.7 mW
+Parameter table gates      Read data, address and fetch group           about 0.4 mW
+                           registers load every cycle (4.0 pJ a
+                           cycle in R41)
+=========================  ==========================================  ===============
+
+The targets are at most 97.0 mW at 137 MHz and 97.5 mW at 150 MHz for the
+chip, and a bound on each change's own row of the breakdown at both grades:
+the reset, test and scan pads under 0.1 mW, the host transmit pads at least
+8 mW and the DAC pads at least 2.5 mW below 2.1, and the two lanes' energy
+per core cycle at most 30 pJ. ``power_virus`` must still draw more than
+``sustained``.
+
+15.2 Measured power
+-------------------
+
+``make power-breakdown`` on the sign-off folders of the release run R51
+gives the rows below, with release 2.1's (R43, broken down in R41). The
+lanes' rows include their logic but not their SRAMs, whose enable
+conditions make their modelled power fall as the clock rises.
+
+=================================  ========  ========  ========  ========  ============
+Row                                2.1,      3.0,      2.1,      3.0,      Bound
+                                   137 MHz   137 MHz   150 MHz   150 MHz
+=================================  ========  ========  ========  ========  ============
+Chip                               112.21    93.56     113.79    93.57     97.0 / 97.5
+Host transmit pads                 39.14     30.58     39.80     31.09     8 mW lower
+DAC pads                           13.42     10.49     13.95     10.90     2.5 mW lower
+Reset, test and scan pads          3.53      0.00      3.64      0.00      under 0.1
+Lanes 0 and 1                      12.79     9.26      13.77     9.40      none
+Lanes, energy a core cycle         75.0 pJ   11.4 pJ   same      same      at most 30 pJ
+Parameter table                    0.80      0.54      0.85      0.55      none
+Clock tree buffers                 9.13      9.12      9.63      9.36      none
+Clock gates                        0.09      0.36      0.09      0.38      none
+Host transmit delay cells          none      0.09      none      0.09      none
+=================================  ========  ========  ========  ========  ============
+
+All rows are in mW unless stated. The pads save 8.56 and 8.71 mW on the
+host link and 2.93 and 3.04 mW on the DAC, close to the estimate, and
+``scan_out`` no longer toggles. The lanes save 3.54 and 4.36 mW, more than
+the ceiling of section 15.1, because the gates also stop the registers that
+load only on some busy cycles (read data, addresses, the phase buffer)
+and not only the idle ones. The clock network draws about what it drew
+before: the tree's part per core cycle fell from 38.6 to 18.9 pJ, but the
+trees below the 35 new gates added buffers and wire (section 15.4). The
+power check gives ``power_virus`` 93.31 mW against 89.01 mW for
+``sustained`` at 137 MHz and 93.22 against 88.88 mW at 150 MHz.
+
+15.3 ``scan_out`` gate
+----------------------
+
+The RTL ties the ``scan_out`` pad input low, and the scan stitching joins
+the chain end to it, so a gate written in the RTL would be folded into the
+tie or cut off by the stitching. The stitching therefore puts an AND gate
+(``pad_scan_out_gate``) between the chain's last flip-flop and the pad,
+with the core side of the ``test_mode`` pad on its other input, and keeps
+it from repair. The layout check finds that gate on the pad input with
+both inputs traced, and its fault run removes the gate from a copy of the
+final DEF and must fail (``check-layout-fault``). In ``func`` the pin is
+held low by case analysis, so the bound that 2.1 put on it timed no path
+and was removed.
+
+15.4 Clock tree
+---------------
+
+Each new gate drives a tree of its own below it, which the clock tree stage
+builds before the core tree, so the gate sits at the root of its subtree
+and the whole subtree stops with it. The table compares the core tree of
+2.1 (R50, same Liberty) and 3.0 (R51) at the slow corner, from
+``check-clock``.
+
+=================================  ==========  ==========
+Figure                             2.1         3.0
+=================================  ==========  ==========
+Clock gates on the core tree       9           44
+Buffers and inverters              713         849
+Routed clock wire                  95.5 mm     113.6 mm
+Insertion delay, latest sink       2.006 ns    2.110 ns
+Skew, registers and SRAMs          0.390 ns    0.367 ns
+=================================  ==========  ==========
+
+Both stay within the limits of 3.5 ns and 0.6 ns.
+
+15.5 Timing and repair cells
+----------------------------
+
+Both grades sign off ``func``, ``shift`` and ``capture`` at every corner on
+the one layout (R51). The worst ``func`` setup at the slow corner is
++0.381 ns at 137 MHz, on ``host_tx_data[5]``, and +0.121 ns at 150 MHz on
+a core path (2.1: +0.989 and +0.356 ns). Hold is +0.116 ns at the slow
+corner and +0.073 ns at the fast corner in every mode (2.1: +0.185 and
++0.078 ns). The host transmit outputs, with their designed delay
+(section 8), meet setup by 0.381 to 0.643 ns at the slow corner and hold by
+0.776 to 0.888 ns at the fast corner, with 0.262 and 0.118 ns of skew
+between the bits. The five cells, sized on R48's layout to centre the
+data, leave it about 0.2 ns late of centre on the release layout, where
+four cells would centre it by the same derivation. This was not rebuilt.
+
+The table counts the cells that the repairs add after synthesis
+(``make repair-buffers``), against 2.1 (R42).
+
+=================================  =======  =======
+Kind                               2.1      3.0
+=================================  =======  =======
+Hold                               1,053    976
+Setup, buffers (rebuffer)          1,468    1,272
+Setup, rebuilt logic (remap)       37       33
+Fanout limit                       998      924
+Slew limit                         1,130    1,161
+Capacitance limit                  562      666
+Wire length limit                  0        3
+All repair cells                   5,248    5,035
+Host transmit delay (designed)     none     48
+Test-mode offset buffers           7        10
+=================================  =======  =======
+
+No repair cell stands on the host transmit paths, whose delay is designed.
+The hold cells on scan inputs that the clock tree stage adds on placement
+estimates (162 on 2.1, needed by no mode) were not worked on in this
+release, and the hold split was not rerun on 3.0.

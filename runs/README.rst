@@ -58,7 +58,9 @@ R45   2026-12-24   ea6755c     extra DRC, 2.1   n/a       n/a        n/a        
 R46   2026-12-24   ea6755c     SIGNOFF PASS     +0.356    0.000      +0.078     0         0      55.7% of core    ``r46_rebuild_2p1.rst``
 R47   2026-12-24   e1954e4     final, host out  n/a       n/a        n/a        0         n/a    n/a              ``r47_host_delay.rst``
 R48   2026-12-24   1c7bda3     final, host out  +0.117    0.000      +0.070     0         n/a    n/a              ``r47_host_delay.rst``
+R49   2026-12-24   503e0fe     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r49_layout_3p0.rst``
 R50   2026-12-24   ab6e6e4     checks, 2.1      n/a       n/a        n/a        n/a       n/a    n/a              ``r50_library_alignment.rst``
+R51   2026-12-24   adb30f2     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r51_release.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -156,7 +158,7 @@ reason.
 SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
-the figures of both levels from R43, which R44 wrote again unchanged.
+the figures of both levels from R51, release 3.0.
 
 Outside the numbered runs, the kit's extra front-end DRC rules were split
 into 13 groups that run side by side with ``scripts/drc_split.py``, and
