@@ -61,6 +61,7 @@ R48   2026-12-24   1c7bda3     final, host out  +0.117    0.000      +0.070     
 R49   2026-12-24   503e0fe     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r49_layout_3p0.rst``
 R50   2026-12-24   ab6e6e4     checks, 2.1      n/a       n/a        n/a        n/a       n/a    n/a              ``r50_library_alignment.rst``
 R51   2026-12-24   adb30f2     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r51_release.rst``
+R53   2026-12-24   503e0fe     extra DRC, 3.0   n/a       n/a        n/a        n/a       312    n/a              ``r53_drc_extra_3p0.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,

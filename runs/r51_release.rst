@@ -102,4 +102,4 @@ build. Its results are added to this record by a later commit.
 =============
 
 The kit's extra DRC rules are outside sign-off and ran on the 3.0 GDS in
-R53. The power breakdown of 3.0 is in the R49 record.
+R53, with markers only for the recommended pad rules. The power breakdown of 3.0 is in the R49 record.
