@@ -61,6 +61,7 @@ R48   2026-12-24   1c7bda3     final, host out  +0.117    0.000      +0.070     
 R49   2026-12-24   503e0fe     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r49_layout_3p0.rst``
 R50   2026-12-24   ab6e6e4     checks, 2.1      n/a       n/a        n/a        n/a       n/a    n/a              ``r50_library_alignment.rst``
 R51   2026-12-24   adb30f2     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r51_release.rst``
+R52   2026-12-24   54a9d97     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r51_release.rst``
 R53   2026-12-24   503e0fe     extra DRC, 3.0   n/a       n/a        n/a        n/a       312    n/a              ``r53_drc_extra_3p0.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
@@ -159,7 +160,8 @@ reason.
 SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
-the figures of both levels from R51, release 3.0.
+the figures of both levels from R51, release 3.0, which R52 wrote again
+unchanged.
 
 Outside the numbered runs, the kit's extra front-end DRC rules were split
 into 13 groups that run side by side with ``scripts/drc_split.py``, and

@@ -89,14 +89,28 @@ The IR map of the 150 MHz grade is ``runs/r51_ir_map.png``.
 3 Rebuild of the release commit
 ===============================
 
-Run R52 rebuilds the release commit from a second clean checkout beside
-the locked files, with an empty build folder and HOME::
+The recorded figures were committed as the release commit, 54a9d97. Run
+R52 rebuilt it from a second clean checkout beside the locked files, with
+an empty build folder and HOME::
 
     make signoff IR_TITLE="R52"
     git diff --exit-code runs/signoff.csv
 
-followed by the release bar of each level from its own folder on that
-build. Its results are added to this record by a later commit.
+``make signoff`` took 55 min 55 s and exited 0 with SIGNOFF PASS for both
+levels (29 passed each), and ``git diff`` exited 0, so every recorded
+figure of both levels was reproduced byte for byte. The final DEF equals
+R51's below the header. The release bar of each level then ran from its
+own folder on that build, side by side with five jobs each, and ended
+after 21 min 12 s and 23 min 14 s::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS biwa_cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS biwa_cac_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 3.0 is commit 54a9d97. The commits after it add records and
+documents only.
 
 4 Not checked
 =============
