@@ -394,6 +394,23 @@ def check_macros(design, masters, settings, core):
            f"{placed} row macros, south row FS (MX) and north row N (R0)" + (": " + ", ".join(wrong) if wrong else ""))
 
 
+def pad_on_port(design, masters, port):
+    net = design["pins"].get(port, {}).get("net")
+    return next((inst for inst, pin in design["nets"].get(net, {"ends": []})["ends"]
+                 if pin == "pad" and inst in design["components"]
+                 and masters[design["components"][inst]["master"]]["class"].startswith("PAD")), None)
+
+
+def pin_nets(design):
+    """Net on each pin of each instance."""
+    pins = {}
+    for net, body in design["nets"].items():
+        for inst, pin in body["ends"]:
+            if inst != "PIN":
+                pins.setdefault(inst, {})[pin] = net
+    return pins
+
+
 def check_sides(design, masters):
     die = design["die"]
     wrong = []
@@ -401,12 +418,11 @@ def check_sides(design, masters):
     for port, pin in ports.items():
         place = pin["place"]
         if place is None:
-            pads = [inst for inst, _ in design["nets"].get(pin["net"], {"ends": []})["ends"]
-                    if inst in design["components"] and masters[design["components"][inst]["master"]]["class"].startswith("PAD")]
-            if not pads:
+            pad = pad_on_port(design, masters, port)
+            if pad is None:
                 wrong.append(f"{port} has no place and no pad")
                 continue
-            box = box_of(design, masters, pads[0])
+            box = box_of(design, masters, pad)
             place = ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0)
         gaps = {"west": place[0] - die[0], "east": die[2] - place[0], "south": place[1] - die[1], "north": die[3] - place[1]}
         side = min(gaps, key=gaps.get)
@@ -421,16 +437,9 @@ def walk_chain(design):
     scan_flops = {name for name, component in design["components"].items()
                   if component["master"].startswith("sg13g2_sdf")}
     sinks = {}
-    drivers = {}
     for net, body in design["nets"].items():
-        for inst, pin in body["ends"]:
-            if inst == "PIN":
-                continue
-            sinks.setdefault(net, []).append((inst, pin))
-            drivers[(inst, pin)] = net
-    outputs = {}
-    for (inst, pin), net in drivers.items():
-        outputs.setdefault(inst, {})[pin] = net
+        sinks[net] = [(inst, pin) for inst, pin in body["ends"] if inst != "PIN"]
+    outputs = pin_nets(design)
 
     start = design["pins"].get("scan_in", {}).get("net")
     end = design["pins"].get("scan_out", {}).get("net")
@@ -515,22 +524,12 @@ def check_chain(design, masters, used=()):
     return order, ended
 
 
-def pad_on_port(design, masters, port):
-    net = design["pins"].get(port, {}).get("net")
-    return next((inst for inst, pin in design["nets"].get(net, {"ends": []})["ends"]
-                 if pin == "pad" and inst in design["components"]
-                 and masters[design["components"][inst]["master"]]["class"].startswith("PAD")), None)
-
-
 def check_scan_out_gate(design, masters, order, ended):
     """The scan_out pad input must come from an AND of the chain's last flop and test_mode."""
-    pins = {}
+    pins = pin_nets(design)
     drivers = {}
-    for net, body in design["nets"].items():
-        for inst, pin in body["ends"]:
-            if inst == "PIN":
-                continue
-            pins.setdefault(inst, {})[pin] = net
+    for inst, nets in pins.items():
+        for pin, net in nets.items():
             if masters[design["components"][inst]["master"]]["pins"].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append((inst, pin))
 
