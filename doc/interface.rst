@@ -283,7 +283,8 @@ Target  Name         Access  Rows
 4       registers    R/W     registers of section 7, 32 bits each
 ======  ===========  ======  ============================================
 
-A WRITE to a read-only target, or to an unused register, is ignored. A READ
+The target is a 7-bit value. A WRITE to any other target is ignored, and a
+READ of one returns zero. A WRITE to a read-only target, or to an unused register, is ignored. A READ
 of an unused register returns zero. A WRITE produces no response. A READ
 produces one RESPONSE packet. Commands are executed in the order received.
 
@@ -401,10 +402,10 @@ being accumulated never changes what a READ returns.
 A table row is read and written as a whole. Where a host access and the loop
 meet on one row, the outcomes are as follows.
 
-* A WRITE to a parameter or coefficient row that the loop or a demodulation
-  lane reads in the same window: each read returns either the old or the new
-  row. Which one, and so from which cantilever a change takes effect, is free
-  within that window. Every later window uses the new row.
+* A WRITE to a parameter or coefficient row: each read of that row by a
+  window whose accumulation or loop is in progress when the WRITE executes
+  returns either the old or the new row, and every window that starts after
+  the WRITE uses the new row.
 * A READ of the accumulator readout while the lanes accumulate: the lanes
   write the other bank, so the READ returns the completed window's values.
   If a window completes between the READ's arrival and its execution, the
@@ -436,8 +437,9 @@ Address  Name          Access  Content
                                ``integ_valid``; bit 2 ``setpoint_valid``
 =======  ============  ======  ===========================================
 
-``loop_enable`` is cleared by ``rst_n`` only. The soft reset bits are
-self-clearing and read as 0. STATUS bits are sticky: they are set by the
+Bits not listed read as 0 and are ignored on write. ``loop_enable`` is
+cleared by ``rst_n`` only. The soft reset bits are self-clearing and read
+as 0. STATUS bits are sticky: they are set by the
 event and cleared by writing 1, or by ``rst_n``, and the soft resets keep
 them. An event in the same core cycle as a write of 1 to its bit leaves the
 bit set. Section 2 gives the pair that
@@ -445,7 +447,7 @@ sets ``discard``. ``WINDOWS`` counts committed
 windows whether or not the loop ran, and is cleared by ``rst_n`` and by a
 core reset. ``integ_valid`` is set at the first commit of a window for which
 the loop ran. ``setpoint_valid`` is set when the loop has taken a setpoint
-frame.
+frame. ``integ_bank`` is 0 after ``rst_n`` and after a core reset.
 
 7.1 ID register
 ---------------
@@ -534,8 +536,8 @@ loses a setpoint frame that is being received, because both sides of a
 handover are cleared while either side is in reset. A readback frame that is
 already being sent is completed. A host link reset
 doesn't stop the loop: heater frames continue with the setpoint bank in use,
-and readback frames start again with the first window committed after the
-reset has ended. A setpoint frame in progress at a host link reset is lost.
+and readback frames start again with the first window whose loop ends after
+the reset has ended. A setpoint frame in progress at a host link reset is lost.
 
 8.1 Reset timing
 ----------------
@@ -639,4 +641,5 @@ domain reset follows ``rst_n`` directly, the soft resets are masked, and
 chain only while ``test_mode`` is high, and is held low otherwise.
 With ``scan_en`` high as well, every flip-flop of the chip shifts from
 ``scan_in`` to ``scan_out`` on rising edges of ``scan_clk``, in one chain.
-``rst_n`` is held high during shift.
+``rst_n`` is held high during shift. With ``scan_en`` low, ``dac_clk``
+first rises on the second ``scan_clk`` edge after ``rst_n`` rises.

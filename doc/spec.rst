@@ -29,17 +29,17 @@ design behind it.
 ----------------
 
 The main figures of the design are listed below. Figures marked as estimates
-were made before synthesis; the measured figures of the signed-off layout
-of release 1.1 (run R18) are in the README's table and in the integration
-notes, section 7 (Sign-off status).
+were made before synthesis. The measured figures of the current release's
+signed-off layout are in the README's table and in the integration notes,
+section 7 (Sign-off status).
 
 ==================================  ==========================================
 Figure                              Value
 ==================================  ==========================================
 Cantilevers                         128, in two groups of 64
 Core clock                          137 MHz (7.299 ns), slow corner 1.08 V,
-                                    125 C. A 150 MHz grade (6.666 ns) of
-                                    the same die is planned (section 13)
+                                    125 C, and a 150 MHz grade (6.666 ns)
+                                    on the same layout (section 13)
 ADC input                           2 x 14 bits at 100 MS/s, one forwarded
                                     clock
 Window                              1,024 ADC cycles, 10.24 us, 1,402.9 core
@@ -55,7 +55,7 @@ Static IR drop                      at most 2% of 1.2 V (24 mV) per rail at
 Pads                                74 signal, 12 core supply, 6 I/O supply
 Standard cells                      about 32,000 (estimate)
 SRAMs                               9 macros, 0.796 mm2
-Revision                            base revision E, ID 0x00B1CAE0
+Revision                            base revision 0, ID 0x00B1CA00
 ==================================  ==========================================
 
 1.2 Data flow
@@ -1347,7 +1347,8 @@ the cost on release 1.0.
 
 The figures before and after the straps, on release 1.0 and on release 2.0
 at each grade, are listed below. Each is the sign-off command's, for the
-power-virus run over the loop window, with that power times 1.25.
+power-virus run over the loop window, at that run's own power, against
+the limit of 1.6% of section 9.2.
 
 ===================  ==========  ==========  ==========  ==========  ==========
 Figure               1.0 before  1.0 after   2.0 before  2.0 after   2.0 after
@@ -1918,8 +1919,8 @@ Window spacing                              1,403 cycles     1,536 cycles
 Both power figures are for the ``power_virus`` run over its loop window
 (62.1 to 164.5 us of the run, from the first to the last heater frame), at
 the typical corner with extracted parasitics. The sign-off command's figure
-comes from its own gate-level run of the workload, and its IR drop is for
-that power times 1.25. ``check-power`` simulates the same run and the
+comes from its own gate-level run of the workload, and its IR drop is at
+that power, against 1.6% (section 9.2). ``check-power`` simulates the same run and the
 ``sustained`` one on the project's simulator, and the virus draws 1.043
 times the sustained run's power over the loop window, and 1.045 times over
 the whole runs, at both grades. The two tools' figures of the same run
