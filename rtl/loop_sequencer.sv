@@ -95,10 +95,11 @@ module loop_sequencer (
     assign pair_round = word_round;
     assign pair_bank = word_at_start ? ~accum_commit_bank : accum_write_bank;
 
-    // (0, 0) is never the expected position inside a window
+    // (0, 0) is never the expected position inside a window. A marked word
+    // is a discard event wherever it arrives, between windows too.
     assign start = sample_pop & ~word_discard & word_at_start;
-    assign discard_event = sample_pop & ((in_window & (word_discard | ~expected_hit))
-                                       | (fresh & (word_discard | ~word_at_start)));
+    assign discard_event = sample_pop & (word_discard | (in_window & ~expected_hit)
+                                       | (fresh & ~word_at_start));
     assign commit = pair_accept & ~word_at_start & (word_round == 4'd15) & (word_index == 6'd63);
     assign round15_start = pair_accept & (word_round == 4'd15) & (word_index == 6'd0);
     assign window_left = discard_event & ~start;
