@@ -544,13 +544,14 @@ package cac_model;
             offered = 1'b0;
         endfunction
 
-        // A window that loses a pair changes nothing but STATUS.discard
+        // A window that loses a pair changes nothing but STATUS.discard. A
+        // frame error or a lost pair sets the flag between windows as well.
         function void discard_window();
             if (in_window) begin
                 saturation_cut();
                 in_window = 1'b0;
-                flag_discard();
             end
+            flag_discard();
         endfunction
 
         function void flag_discard();
@@ -581,16 +582,9 @@ package cac_model;
                 if (error) begin
                     locked = 1'b0;
                     if (core_blocked) return 0;
-                    if (core_fresh) begin
-                        core_fresh = 1'b0;
-                        flag_discard();
-                        return EVENT_DISCARD;
-                    end
-                    if (in_window) begin
-                        discard_window();
-                        return EVENT_DISCARD;
-                    end
-                    return 0;
+                    core_fresh = 1'b0;
+                    discard_window();
+                    return EVENT_DISCARD;
                 end
             end
             if (core_blocked) return 0;
