@@ -97,6 +97,7 @@ module core_datapath #(
     logic        phase_write;
     logic [3:0]  fetch_group;
     logic        window_left;
+    logic        window_cut;
     logic        loop_busy;
     logic        pi_start;
     logic [7:0]  pi_index;
@@ -186,6 +187,7 @@ module core_datapath #(
         .pair_round          (pair_round),
         .pair_bank           (pair_bank),
         .window_left         (window_left),
+        .window_cut          (window_cut),
         .drain_block0        (drain_block0),
         .drain_block1        (drain_block1),
         .round15_write0      (round15_write0),
@@ -235,6 +237,7 @@ module core_datapath #(
         .fetch_valid      (fetch0_valid),
         .fetch_group      (fetch_group),
         .fetch_restart    (window_left),
+        .window_cut       (window_cut),
         .fetch_rdata      (param_rdata),
         .phase_write      (phase_write),
         .phase_write_row  (tbl_addr[4:0]),
@@ -273,6 +276,7 @@ module core_datapath #(
         .fetch_valid      (fetch1_valid),
         .fetch_group      (fetch_group),
         .fetch_restart    (window_left),
+        .window_cut       (window_cut),
         .fetch_rdata      (param_rdata),
         .phase_write      (phase_write),
         .phase_write_row  (tbl_addr[4:0]),

@@ -25,6 +25,7 @@ module demod_lane #(
     input  logic        fetch_valid,
     input  logic [3:0]  fetch_group,       // group of the row arriving with fetch_valid
     input  logic        fetch_restart,     // window left: the next pair is (0, 0)
+    input  logic        window_cut,        // this pair (0, 0) cuts a window
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic [63:0] fetch_rdata,       // phase in bits 7:0 of each slot
     // table bus write to a phase row, at its acknowledge
@@ -174,7 +175,9 @@ module demod_lane #(
     assign group1_ready = buffer_valid[1] ? (buffer_group[1] == 4'd1)
                                           : ((next_fetch - 4'd1) <= {2'b00, live});
     assign miss = head_needs_phase & ~head_hit & ~head_coming;
-    assign group0_restart = pair_accept & (head_group == 4'd0) & ~group1_ready;
+    // A window cut short leaves rows of its later groups in the buffer, so
+    // the start that cuts it fetches again from group 1
+    assign group0_restart = pair_accept & (head_group == 4'd0) & (~group1_ready | window_cut);
     assign flush = miss | restart_pending | group0_restart;
     assign done = pair_accept & (head_index[1:0] == 2'd3);
     assign expected_group_next = pair_accept ? (head_group + 4'(done)) : expected_group;

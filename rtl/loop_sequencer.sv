@@ -26,6 +26,7 @@ module loop_sequencer (
     output logic [3:0]  pair_round,
     output logic        pair_bank,
     output logic        window_left,     // window left early: the next pair is (0, 0)
+    output logic        window_cut,      // this pair (0, 0) cuts the window in progress
     input  logic        drain_block0,
     input  logic        drain_block1,
     input  logic        round15_write0,  // lane 0 round-15 write
@@ -103,6 +104,7 @@ module loop_sequencer (
     assign commit = pair_accept & ~word_at_start & (word_round == 4'd15) & (word_index == 6'd63);
     assign round15_start = pair_accept & (word_round == 4'd15) & (word_index == 6'd0);
     assign window_left = discard_event & ~start;
+    assign window_cut = start & in_window;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
