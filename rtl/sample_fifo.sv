@@ -17,19 +17,23 @@ module sample_fifo (
     input  logic        scan_en
 );
 
-    logic [38:0] memory [8];
-    logic [3:0]  wr_bin_q;
-    logic [3:0]  wr_gray_q;
-    logic [3:0]  rd_bin_q;
-    logic [3:0]  rd_gray_q;
-    logic [3:0]  rd_gray_sync;
-    logic [3:0]  wr_gray_sync;
+    // Sixteen words cover a phase miss of the lanes at either grade
+    localparam int DEPTH = 16;
+    localparam int POINTER_BITS = $clog2(DEPTH) + 1;
+
+    logic [38:0]             memory [DEPTH];
+    logic [POINTER_BITS-1:0] wr_bin_q;
+    logic [POINTER_BITS-1:0] wr_gray_q;
+    logic [POINTER_BITS-1:0] rd_bin_q;
+    logic [POINTER_BITS-1:0] rd_gray_q;
+    logic [POINTER_BITS-1:0] rd_gray_sync;
+    logic [POINTER_BITS-1:0] wr_gray_sync;
 
     // ------------------------------------------------------------------------
     // Pointer synchronizers
     // ------------------------------------------------------------------------
 
-    for (genvar i = 0; i < 4; i++) begin : g_sync
+    for (genvar i = 0; i < POINTER_BITS; i++) begin : g_sync
         sync_bit u_rd_to_wr (
             .clk   (wr_clk),
             .rst_n (wr_rst_n),
@@ -49,12 +53,13 @@ module sample_fifo (
     // Write side
     // ------------------------------------------------------------------------
 
-    logic       write;
-    logic [3:0] wr_bin_next;
+    logic                    write;
+    logic [POINTER_BITS-1:0] wr_bin_next;
 
-    assign full        = (wr_gray_q == {~rd_gray_sync[3:2], rd_gray_sync[1:0]});
+    assign full        = (wr_gray_q == {~rd_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
+                                        rd_gray_sync[POINTER_BITS-3:0]});
     assign write       = push & ~full;
-    assign wr_bin_next = wr_bin_q + 4'd1;
+    assign wr_bin_next = wr_bin_q + 1'b1;
 
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
@@ -67,13 +72,13 @@ module sample_fifo (
     end
 
     // Each entry has its own clock gate in place of a load enable
-    for (genvar k = 0; k < 8; k++) begin : g_entry
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
         logic entry_clk;
         logic [38:0] word_q;
 
         clock_gate u_gate (
             .clk         (wr_clk),
-            .enable      (write && (wr_bin_q[2:0] == 3'(k))),
+            .enable      (write && (wr_bin_q[POINTER_BITS-2:0] == (POINTER_BITS-1)'(k))),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -94,14 +99,14 @@ module sample_fifo (
     // ------------------------------------------------------------------------
 
     // The head word sits in a register so that the core sees flop outputs
-    logic       memory_empty;
-    logic       load;
-    logic [3:0] rd_bin_next;
-    logic       head_clk;
+    logic                    memory_empty;
+    logic                    load;
+    logic [POINTER_BITS-1:0] rd_bin_next;
+    logic                    head_clk;
 
     assign memory_empty = (rd_gray_q == wr_gray_sync);
     assign load         = ~memory_empty & (~head_valid | pop);
-    assign rd_bin_next  = rd_bin_q + 4'd1;
+    assign rd_bin_next  = rd_bin_q + 1'b1;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n) begin
         if (!rd_rst_n) begin
@@ -128,7 +133,7 @@ module sample_fifo (
         if (!rd_rst_n) begin
             head_word <= '0;
         end else begin
-            head_word <= memory[rd_bin_q[2:0]];
+            head_word <= memory[rd_bin_q[POINTER_BITS-2:0]];
         end
     end
 
