@@ -359,7 +359,7 @@ The units are listed below, one module per file.
    * - ``sample_fifo``
      - ``cac_core``
      - adc to core
-     - 8 words of two samples, position and discard flag
+     - 16 words of two samples, position and discard flag
    * - ``demod_lane`` (x2)
      - ``core_datapath``
      - core
@@ -469,15 +469,55 @@ the flag set is never accumulated.
 4.3 sample_fifo
 ---------------
 
-The sample FIFO holds 8 words in flip-flops, with Gray-coded pointers
-synchronized by two flops on each side. A word written by ``adc_capture`` can
-be read by the core three core cycles later. The write side runs at 0.73
-words per core cycle, so the FIFO stays near empty while the core reads one
-word per cycle, and its depth covers the stalls of section 5.3.
+The sample FIFO holds 16 words in flip-flops, with 5-bit Gray-coded pointers
+synchronized by two flops on each side, a clock gate for each entry and a
+head register in front of the core. A word written by ``adc_capture`` can be
+read by the core three core cycles later. The write side runs at 0.73 words
+per core cycle, so the FIFO stays near empty while the core reads one word
+per cycle.
+
+The depth is set by a phase miss of the lanes (section 4.4), the longest
+hold of the head. At the miss the buffer is flushed, both lanes then need
+one row each from ``param``, and a sequencer read can take one cycle before
+them, so the last grant comes three cycles after the miss. Its row is in the
+buffer three cycles later, and the head is taken in the next cycle, 7 core
+cycles after the miss. A lane that still has three fetches in flight at the
+flush asks one cycle later, in the cycle that the other lane's grant uses.
+No drain read waits during the hold, because port B is free as soon as no
+pair enters, and table accesses take only cycles in which no lane asks.
+After the hold, a drain read can hold the head for one cycle in four, and
+the FIFO then drains at 0.75 words per cycle at least.
+
+The write side counts a word from its write until it sees the read pointer
+pass it. The word is loaded into the head register at most four core cycles
+after the write (up to two core periods until a synchronizer edge takes it
+under the crossing rule, one for the second stage and one for the load), and
+the load reaches the write side one core period and three ADC cycles later.
+The table derives the most words that the write side can count, which must
+stay below the depth.
+
+=========================================  =======  =======
+Step                                       137 MHz  150 MHz
+=========================================  =======  =======
+Head hold of a miss, 7 core cycles (ns)    51.1     46.7
+Write to head load, 4 core cycles (ns)     29.2     26.7
+Load seen by the write side (ns)           37.3     36.7
+Span counted by the write side (ns)        117.6    110.0
+Words written in the span, one per 10 ns   12       11
+Drain read after the hold                  1        1
+Words counted at most                      13       12
+Depth                                      16       16
+Margin                                     3        4
+=========================================  =======  =======
+
+No miss occurs in operation, because the phase buffer holds rows of the
+window in progress only (section 4.4). The depth covers one miss, not a
+series of them.
 
 The core takes the head word by these rules:
 
-* A word with the discard flag set discards a window in progress.
+* A word with the discard flag set discards a window in progress, and sets
+  ``STATUS.discard`` wherever it arrives, between windows as well.
 * A word at round 0, index 0 without the flag discards a window in progress
   and starts a new window.
 * Inside a window, any other word is accumulated if it has the expected next
@@ -542,7 +582,12 @@ starts again at the group needed, in any of these cases:
 
 * the head word's group is neither buffered nor on its way,
 * the window is left early,
-* a group-0 pair is taken while group 1 is not on its way.
+* a group-0 pair is taken while group 1 is not on its way,
+* round 0, index 0 starts a window while another is in progress.
+
+In the last two cases fetching starts again at group 1, and group 0 comes
+from its copy. A window that is cut therefore leaves none of its rows in the
+buffer.
 
 A table bus write to a phase row updates the buffered copy at its
 acknowledge. Fetches granted before the write have landed by then, and those
