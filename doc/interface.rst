@@ -91,7 +91,7 @@ A frame error discards the window in progress and unlocks the capture. The
 pair of the failing cycle is not used. The next window starts at the next
 cycle in which both frames are high, as after reset.
 
-The pairs reach the core through a sample FIFO of eight pairs. A pair that
+The pairs reach the core through a sample FIFO of 16 pairs. A pair that
 arrives while the FIFO is full is lost, and the pairs already in it are kept.
 This can only happen while the core clock runs slower than specified.
 
