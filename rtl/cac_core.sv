@@ -73,10 +73,8 @@ module cac_core #(
     logic soft_sample;
     logic soft_link;
     logic core_source_n;
-    logic adc_source_n;
     logic host_source_n;
     logic sample_source_n;
-    logic link_source_n;
     logic rst_cfg_n;
     logic rst_core_n;
     logic rst_host_core_n;
@@ -86,18 +84,18 @@ module cac_core #(
     logic rst_host_n;
     logic rst_link_n;
 
-    // A crossing with state on both sides is reset by either domain's source,
-    // so that either one clears it at once and each side leaves reset on its
-    // own clock as early as its own domain does
+    // Core clock synchronizers
+    // The soft resets are core flops, so their clears here land just after a
+    // core edge. A crossing with state on both sides is reset from either
+    // side's soft reset.
     assign core_source_n   = rst_n & ~soft_core;
-    assign adc_source_n    = rst_n & ~soft_adc;
     assign host_source_n   = rst_n & ~soft_host;
     assign sample_source_n = rst_n & ~soft_sample;
-    assign link_source_n   = rst_n & ~soft_link;
 
     reset_sync u_rst_cfg (
         .clk         (clk_core),
         .async_rst_n (rst_n),
+        .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_cfg_n)
@@ -106,6 +104,7 @@ module cac_core #(
     reset_sync u_rst_core (
         .clk         (clk_core),
         .async_rst_n (core_source_n),
+        .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_core_n)
@@ -114,6 +113,7 @@ module cac_core #(
     reset_sync u_rst_host_core (
         .clk         (clk_core),
         .async_rst_n (host_source_n),
+        .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_host_core_n)
@@ -122,14 +122,21 @@ module cac_core #(
     reset_sync u_rst_sample_rd (
         .clk         (clk_core),
         .async_rst_n (sample_source_n),
+        .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_sample_rd_n)
     );
 
+    // ADC and host clock synchronizers
+    // Only rst_n clears these. A soft reset is taken as data on the domain's
+    // own clock, because a clear at an arbitrary phase would reset part of
+    // the domain while the rest of it, and the setpoint SRAM's port A, still
+    // act on the same edge.
     reset_sync u_rst_adc (
         .clk         (clk_adc),
-        .async_rst_n (adc_source_n),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (~soft_adc),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_adc_n)
@@ -137,7 +144,8 @@ module cac_core #(
 
     reset_sync u_rst_sample_wr (
         .clk         (clk_adc),
-        .async_rst_n (sample_source_n),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (~soft_sample),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_sample_wr_n)
@@ -145,7 +153,8 @@ module cac_core #(
 
     reset_sync u_rst_host (
         .clk         (clk_host),
-        .async_rst_n (host_source_n),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (~soft_host),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_host_n)
@@ -153,7 +162,8 @@ module cac_core #(
 
     reset_sync u_rst_link (
         .clk         (clk_host),
-        .async_rst_n (link_source_n),
+        .async_rst_n (rst_n),
+        .sync_rst_n  (~soft_link),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (rst_link_n)

@@ -6,6 +6,7 @@
 module reset_sync (
     input  logic clk,
     input  logic async_rst_n,
+    input  logic sync_rst_n,
     input  logic pad_rst_n,
     input  logic test_mode,
     output logic rst_out_n
@@ -14,12 +15,15 @@ module reset_sync (
     logic stage1;
     logic stage2;
 
+    // async_rst_n asserts the domain reset at once. sync_rst_n is taken
+    // through both flops like data, so it is asserted and released only on
+    // edges of clk.
     always_ff @(posedge clk or negedge async_rst_n) begin
         if (!async_rst_n) begin
             stage1 <= 1'b0;
             stage2 <= 1'b0;
         end else begin
-            stage1 <= 1'b1;
+            stage1 <= sync_rst_n;
             stage2 <= stage1;
         end
     end
