@@ -103,11 +103,11 @@ modes  = ["func"]
 reason = "the pad reset is asserted asynchronously and released by a reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["*u_config_regs*soft_adc_q*", "*u_config_regs*soft_host_q*",
           "*u_config_regs*soft_link_q*", "*u_config_regs*soft_sample_q*"]
 modes  = ["func"]
-reason = "soft resets are core flops held for 16 core cycles, released by the reset synchronizer of each other domain that they clear; the core's own soft reset does not cross"
+reason = "soft resets are core flops held for 16 core cycles, longer than ten ADC or host periods. Each other domain that they clear takes them as data into its reset synchronizer, which asserts and releases the domain reset on that domain's clock. In the core they clear the core synchronizers just after a core edge and do not cross"
 
 # Capture mode. The tester holds rst_n high in both test modes, which the
 # constraints state by case analysis, so the reset has no crossing there.
