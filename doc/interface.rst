@@ -540,9 +540,9 @@ reset has ended. A setpoint frame in progress at a host link reset is lost.
 8.1 Reset timing
 ----------------
 
-Every reset is asserted at once and released in each clock domain that it
-clears through a two-stage synchronizer on that domain's clock. Edges below
-are rising edges of the clock of the domain or port concerned.
+Every reset is released in each clock domain that it clears through a
+two-stage synchronizer on that domain's clock. Edges below are rising edges
+of the clock of the domain or port concerned.
 
 A change that crosses from one clock to another, such as the end of a reset
 or a command entering the core, is taken by the first edge of the receiving
@@ -560,12 +560,20 @@ domain is the edge of its clock that takes the rise.
 A soft reset is caused by the WRITE to ``CONTROL`` that sets its bit. Edge
 *H* of ``host_rx_clk`` samples the WRITE's last byte, and the command enters
 the command buffer on edge *H* + 2. ``core_clk`` edge *C* takes it into the
-core. The soft reset is asserted just after core edge *S* = *C* + 3 in every
-domain that it clears, and held for 16 core cycles, up to core edge *S* + 16.
-A WRITE that sets a soft reset bit while one is held joins it, and the 16
-cycles start again. Edge 1 of the core domain is core edge *S* + 17, and
-edge 1 of the ADC and host domains is the edge of their clock that takes the
-end of the reset at core edge *S* + 16.
+core. The soft reset is set on core edge *S* = *C* + 3 and held for 16 core
+cycles, up to core edge *S* + 16. A WRITE that sets a soft reset bit while one
+is held joins it, and the 16 cycles start again.
+
+The core domain is in reset from just after core edge *S*. The ADC and host
+domains take the start of the reset through their synchronizers as they take
+its end. Edge *A* of each of these domains is the edge of its clock that
+takes the start at core edge *S*, and the domain is in reset from just after
+its edge *A* + 1, as a whole. Edge *A* is therefore the last edge on which
+it acts.
+
+Edge 1 of the core domain is core edge *S* + 17, and edge 1 of the ADC and
+host domains is the edge of their clock that takes the end of the reset at
+core edge *S* + 16.
 
 Each domain is held in reset up to and including its edge 2, and runs from
 edge 3. At the ports this gives the boundaries listed below. A transfer
@@ -599,11 +607,14 @@ side decodes a byte one edge after the receiver has sampled it, so a core
 reset refuses setpoint frames one edge less than a host link reset does.
 
 From the assertion on, a domain in reset drops what it holds. A host link
-reset cuts the packet being received and the packet being sent, of which the
-byte launched on the last edge before the assertion may already read 0x00,
-and loses the commands and responses in the buffers. A core or ADC reset
-loses the pairs in the sample FIFO. A core reset also cuts a heater frame in
-progress.
+reset cuts the packet being received and the packet being sent, and
+``host_tx_data`` is 0x00 from the byte launched on host edge *A* + 1 on. It
+loses the commands and responses in the buffers and the setpoint frame in
+progress, whose writes before the reset go to the free bank only. A core
+reset sends a readback frame whole if its first byte is launched on or before
+host edge *A* + 1, and otherwise loses the frame with its handover. A core or
+ADC reset loses the pairs in the sample FIFO. A core reset also cuts a heater
+frame in progress.
 
 After ``rst_n`` the first window is the one whose round 0 locks the capture.
 After an ADC reset the capture locks on the first frame from edge 3 on, which

@@ -233,8 +233,17 @@ high in both. The scan plan and the test protocol are in section 10.
 ``rst_n`` is brought into each domain by a ``reset_sync`` wrapper, which
 asserts the domain reset at once and releases it after two edges of the
 domain's clock. Three self-clearing bits of ``CONTROL`` reset one domain
-alone. ``config_regs`` holds each soft reset for 16 core cycles. The domain
-resets are listed below.
+alone. ``config_regs`` holds each soft reset in a core flop for 16 core
+cycles, at least 106.7 ns, which is more than ten ADC or host periods.
+
+In the core domain the soft reset clears the ``reset_sync`` flops directly.
+It comes from a core flop, so the domain reset falls just after a core edge
+and its recovery is timed on the core clock. In the ADC and host domains the
+soft reset enters the first ``reset_sync`` flop as data and is cleared there
+by ``rst_n`` only. These domains are therefore put into reset, as well as
+released, two edges of their own clock after the change, and every flop of a
+domain and the SRAM ports on its clock see the reset from the same edge on.
+The domain resets are listed below.
 
 ===============  =========  ====================  ===========================
 Domain reset     Clock      Asserted by           Resets
@@ -250,11 +259,14 @@ Domain reset     Clock      Asserted by           Resets
 
 Every crossing with state on both sides (the sample FIFO, ``cmd_fifo``,
 ``resp_fifo``, and the setpoint and readback handovers) is cleared while
-either side is in reset. Each side has its own ``reset_sync``, clocked by its
-own clock, whose input is the AND of both domains' resets. The other side's
-reset therefore reaches it at once and is released on its own clock, and a
-side leaving reset accepts no transfer until the other side's reset has ended
-as well. No port accepts a transfer while the logic behind it is in reset.
+either side is in reset. Each side is reset by a ``reset_sync`` on its own
+clock. The core side enters reset just after the soft reset is set, and the
+ADC or host side two edges of its clock later. What that side takes in
+between never reaches the core side, which is already in reset, and is
+dropped when its own reset is asserted. Both sides are released on their
+own clocks, and a side leaving reset accepts no transfer until the other
+side's reset has ended as well. No port accepts a transfer while the logic
+behind it is in reset.
 
 3.4 What each reset clears and keeps
 ------------------------------------
@@ -807,8 +819,9 @@ Wrapper                   Contents
 ``clock_gate``            ``sg13g2_slgcp_1``, test enable on ``scan_en``
 ``clock_mux``             ``sg13g2_mux2_2``
 ``sync_bit``              two flops, reset value as a parameter
-``reset_sync``            asynchronous assertion, release after two edges,
-                          bypassed in ``test_mode``
+``reset_sync``            two flops, asserted at once by their clear or
+                          after two edges by their data input, released
+                          after two edges, bypassed in ``test_mode``
 ========================  ===================================================
 
 The SRAM wrappers tie ``A_DLY`` and ``B_DLY`` high, the bit masks to all ones
