@@ -6,6 +6,7 @@
 module sample_fifo (
     input  logic        wr_clk,
     input  logic        wr_rst_n,
+    input  logic        wr_early_rst_n,
     input  logic        push,
     input  logic [38:0] push_word,
     output logic        full,
@@ -56,7 +57,12 @@ module sample_fifo (
     logic                    write;
     logic [POINTER_BITS-1:0] wr_bin_next;
 
-    assign full        = (wr_gray_q == {~rd_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
+    // A soft reset clears the read side first, and the write side may see
+    // the cleared read pointer one edge before its own reset if the two
+    // synchronizers resolve apart. The write side's reset request, one edge
+    // ahead of wr_rst_n, masks full so that the capture reports no loss.
+    assign full        = wr_early_rst_n
+                       & (wr_gray_q == {~rd_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
                                         rd_gray_sync[POINTER_BITS-3:0]});
     assign write       = push & ~full;
     assign wr_bin_next = wr_bin_q + 1'b1;
