@@ -72,7 +72,7 @@
             "+test=reset_adc",
             "+test=reset_host",
             "+test=reset_chip",
-            "+test=frame_error",
+            "+test=frame_error,frame_error_outside",
             "+test=overflow",
             "+test=tables",
             "+test=iq_readout",

@@ -572,6 +572,7 @@ module biwa_cac_tb;
 
     always @(posedge adc_clk) begin
         int events;
+        bit was_locked;
         if (in_band($realtime, frame_band_from, frame_band_until) && pin_frame) begin
             schedule_error("ADC frame on an edge that the reset leaves open");
         end
@@ -585,7 +586,12 @@ module biwa_cac_tb;
                 if (pin_start) model.discard_known = 1'b0;
             end
             if ($realtime > adc_feed_from - 0.01) begin
+                was_locked = model.locked;
                 events = model.adc_cycle(adc0_frame, adc1_frame, signed14(adc0_data), signed14(adc1_data));
+                // The model flags a frame error only inside a window. The
+                // failing pair sets STATUS.discard in every locked cycle,
+                // also between windows, so the flag is set here as well.
+                if (was_locked && !model.locked && !model.core_blocked) model.status_discard = 1'b1;
                 if ((events & EVENT_WINDOW_START) != 0 && $realtime < dirty_until) model.window_dirty = 1'b1;
                 if (verbose && (events & (EVENT_WINDOW_START | EVENT_COMMIT | EVENT_DISCARD)) != 0) begin
                     $display("[%0.3f ns] window %0d events %b", $realtime, model.serial, 5'(events));
@@ -669,6 +675,7 @@ module biwa_cac_tb;
         bit          sent;
         bit          void_hooks;
         real         first_edge;
+        string       note;
         function new();
             kind = PACKET_RAW;
             not_before = 0.0;
@@ -682,6 +689,7 @@ module biwa_cac_tb;
             sent = 1'b0;
             void_hooks = 1'b0;
             first_edge = -1.0;
+            note = "";
         endfunction
     endclass
 
@@ -699,6 +707,7 @@ module biwa_cac_tb;
         bit          status_read;
         int          sat_event;
         bit          strict;
+        string       note;
     endclass
 
     host_packet     host_queue [$];
@@ -807,6 +816,7 @@ module biwa_cac_tb;
         r.status_read = (p.target == TARGET_REGISTERS && p.address == REG_STATUS);
         r.sat_event = model.sat_event;
         r.strict = p.strict;
+        r.note = (p.note == "") ? "" : {" (", p.note, ")"};
         if (p.in_loop) begin
             model.read_integ_in_loop(p.address, r.data, r.other, r.mask);
             response_q.push_back(r);
@@ -990,11 +1000,11 @@ module biwa_cac_tb;
         end
         if ((data & r.mask) != (r.data & r.mask) && (data & r.mask) != (r.other & r.mask)) begin
             if (r.other != r.data) begin
-                fail($sformatf("READ target %0d row %0d expected 0x%016h or 0x%016h got 0x%016h (mask 0x%016h)",
-                               target, address, r.data, r.other, data, r.mask));
+                fail($sformatf("READ target %0d row %0d expected 0x%016h or 0x%016h got 0x%016h (mask 0x%016h)%s",
+                               target, address, r.data, r.other, data, r.mask, r.note));
             end else begin
-                fail($sformatf("READ target %0d row %0d expected 0x%016h got 0x%016h (mask 0x%016h)",
-                               target, address, r.data, data, r.mask));
+                fail($sformatf("READ target %0d row %0d expected 0x%016h got 0x%016h (mask 0x%016h)%s",
+                               target, address, r.data, data, r.mask, r.note));
             end
         end
     endfunction
@@ -2180,6 +2190,7 @@ module biwa_cac_tb;
             while (outstanding_reads >= READ_LIMIT) @(posedge host_rx_clk);
             p = make_read(TARGET_REGISTERS, REG_STATUS);
             p.strict = 1'b1;
+            p.note = why;
             send(p);
         endtask
 
@@ -2460,6 +2471,65 @@ module biwa_cac_tb;
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
         endtask
 
+        // --------------------------------------------------------------------
+        // Frame errors outside a window
+        // --------------------------------------------------------------------
+
+        // Round 0, index 0 of the next window carries the error
+        task automatic error_at_window_start(int kind);
+            error_window = gen_window + 1;
+            error_round = 0;
+            error_index = 0;
+            error_kind = kind;
+        endtask
+
+        // Every READ of STATUS here follows a clear, so that only the frame
+        // error can have set bit 0
+        task automatic run_frame_error_outside();
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on();
+            start_loop();
+
+            // no frames just after a loop window has committed
+            wait_window_time(4500.0);
+            write_status(3'b001);
+            expect_status(3'b000, "cleared before the frame error");
+            error_at_window_start(ERROR_NO_FRAME);
+            wait_next_window();
+            wait_next_window();
+            wait_window_time(4500.0);
+            expect_status(3'b001, "frame error at round 0, index 0 after a loop window");
+            write_status(3'b001);
+            expect_status(3'b000, "cleared");
+
+            // frame 0 alone just after a window without the loop
+            stop_loop();
+            error_at_window_start(ERROR_FRAME0_ALONE);
+            wait_next_window();
+            wait_next_window();
+            wait_window_time(4500.0);
+            expect_status(3'b001, "frame error at round 0, index 0 after a window without the loop");
+
+            // A core reset in round 7, whose discard is cleared once the
+            // first pair has reached the core. Frame 1 alone at index 10 of
+            // round 10 then falls outside any window of the core.
+            write_status(3'b001);
+            wait_window_time(4800.0);
+            set_control(4'b0010);
+            wait_until(core_open_at + 200.0);
+            inject_frame_error(10, 10, ERROR_FRAME1_ALONE);
+            expect_status(3'b001, "first pair after the core reset");
+            write_status(3'b001);
+            expect_status(3'b000, "discard of the core reset cleared");
+            wait_next_window();
+            wait_window_time(4500.0);
+            expect_status(3'b001, "frame error after a core reset, outside any window");
+            write_status(3'b001);
+            enable_loop(1'b1);
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
+        endtask
+
         // +test= takes one test, or several separated by commas, which run
         // in turn in one simulation, each from its own rst_n, so that the
         // bench stays within its twelve runs
@@ -2494,6 +2564,7 @@ module biwa_cac_tb;
                 "saturation":   run_saturation();
                 "host_framing": run_host_framing();
                 "saturation_flag": run_saturation_flag();
+                "frame_error_outside": run_frame_error_outside();
                 default: fail({"unknown test ", name});
             endcase
         endtask
