@@ -69,7 +69,7 @@
             "+test=sustained",
             "+test=power_virus",
             "+test=reset_core",
-            "+test=reset_adc",
+            "+test=reset_adc,reset_adc_frame",
             "+test=reset_host",
             "+test=reset_chip",
             "+test=frame_error,frame_error_outside",

@@ -68,6 +68,7 @@ module biwa_cac_tb;
     localparam real ROUND15_NS    = 9600.0;
     localparam real LAST_PAIR_NS  = 10230.0;
     localparam real CORE_OFFSET   = 0.2;
+    localparam real CORE_ALIGN_NS = 3.0;
     localparam real ROUND_NS      = 640.0;
 
     // Heater latency budget, in core cycles at the core edge. The ADC cycle
@@ -125,6 +126,10 @@ module biwa_cac_tb;
         return low + int'($urandom % 32'(high - low + 1));
     endfunction
 
+    function automatic real distance(real a, real b);
+        return (a > b) ? a - b : b - a;
+    endfunction
+
     function automatic real next_edge(real t, real offset, real period);
         real k;
         k = $ceil((t - offset) / period - 1.0e-6);
@@ -139,6 +144,12 @@ module biwa_cac_tb;
     real core_high = 3.649;
     real core_low  = 3.650;
 
+    // Rising edges lie at core_offset + k * core_period. A test can hold
+    // the clock low until core_align_at, which fixes the phase of the core
+    // clock against the ADC and host clocks whatever ran before it.
+    real core_offset   = CORE_OFFSET;
+    real core_align_at = -1.0;
+
     initial begin
         #(CORE_OFFSET);
         forever begin
@@ -148,6 +159,11 @@ module biwa_cac_tb;
             #(core_high);
             core_clk = 1'b0;
             #(core_low);
+            if (core_align_at > $realtime) begin
+                #(core_align_at - $realtime);
+                core_offset = core_align_at - core_period * $floor(core_align_at / core_period);
+                core_align_at = -1.0;
+            end
         end
     end
 
@@ -1255,8 +1271,8 @@ module biwa_cac_tb;
 
     function automatic void dac_boundaries(real start, real early, real late, bit same_clock);
         dac_low_from = start;
-        dac_rise_from = domain_edge(early, DAC_FIRST_EDGE, CORE_OFFSET, core_period, same_clock, 1'b0);
-        dac_rise_by = domain_edge(late, DAC_FIRST_EDGE, CORE_OFFSET, core_period, same_clock, 1'b1);
+        dac_rise_from = domain_edge(early, DAC_FIRST_EDGE, core_offset, core_period, same_clock, 1'b0);
+        dac_rise_by = domain_edge(late, DAC_FIRST_EDGE, core_offset, core_period, same_clock, 1'b1);
         dac_exempt_until = dac_rise_by + core_period;
         dac_watch = 1'b1;
     endfunction
@@ -1264,8 +1280,8 @@ module biwa_cac_tb;
     // t is the host edge that samples the WRITE's last byte
     function automatic void soft_reset(int bits, real t);
         real start_early, start_late;
-        start_early = soft_reset_start(t, HOST_PERIOD, CORE_OFFSET, core_period, 1'b0);
-        start_late = soft_reset_start(t, HOST_PERIOD, CORE_OFFSET, core_period, 1'b1);
+        start_early = soft_reset_start(t, HOST_PERIOD, core_offset, core_period, 1'b0);
+        start_late = soft_reset_start(t, HOST_PERIOD, core_offset, core_period, 1'b1);
         soft_end_early = start_early + real'(SOFT_RESET_CYCLES) * core_period;
         soft_end_late = start_late + real'(SOFT_RESET_CYCLES) * core_period;
         reset_write_edge = t;
@@ -1329,7 +1345,7 @@ module biwa_cac_tb;
         real h, r, b;
         h = next_edge(target - 400.0, HOST_OFFSET, HOST_PERIOD);
         while (h < target - 60.0) begin
-            r = soft_reset_end(h, HOST_PERIOD, CORE_OFFSET, core_period, late);
+            r = soft_reset_end(h, HOST_PERIOD, core_offset, core_period, late);
             if (late) b = first_taken(r, first_edge, ADC_OFFSET, ADC_PERIOD, 1'b0);
             else b = last_refused(r, first_edge, ADC_OFFSET, ADC_PERIOD, 1'b0);
             if (b > target - 0.01 && b < target + 0.01) return h;
@@ -1562,6 +1578,14 @@ module biwa_cac_tb;
 
         task automatic wait_reads();
             while (outstanding_reads > 0) @(posedge host_rx_clk);
+        endtask
+
+        // rst_n is held low while the core clock waits for its phase
+        task automatic power_on_aligned();
+            rst_n = 1'b0;
+            core_align_at = next_edge($realtime + 2.0 * core_period, ADC_OFFSET, ADC_PERIOD) + CORE_ALIGN_NS;
+            wait_until(core_align_at + 1.0);
+            power_on();
         endtask
 
         task automatic power_on();
@@ -2530,6 +2554,70 @@ module biwa_cac_tb;
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
         endtask
 
+        // --------------------------------------------------------------------
+        // ADC resets next to a frame
+        // --------------------------------------------------------------------
+
+        // Host edge of the WRITE's last byte that puts core edge S nearest
+        // to the target
+        function automatic real write_edge_near(real target, output real start);
+            real h, s, best;
+            best = -1.0;
+            h = next_edge(target - 70.0, HOST_OFFSET, HOST_PERIOD);
+            while (h < target - 20.0) begin
+                s = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+                if (best < 0.0 || distance(s, target) < distance(start, target)) begin
+                    best = h;
+                    start = s;
+                end
+                h += HOST_PERIOD;
+            end
+            return best;
+        endfunction
+
+        // An ADC reset with edge S at offset ns from the ADC edge that
+        // samples index 0 of the round. The capture locks on the next frame,
+        // and the window that it starts must commit.
+        task automatic adc_reset_near_frame(int round, real offset);
+            real frame, h, start;
+            frame = gen_window_start + real'(round) * ROUND_NS;
+            h = write_edge_near(frame + offset, start);
+            while (host_queue.size() > 0 || host_current != null) @(posedge host_rx_clk);
+            if (h - 13.0 * HOST_PERIOD < $realtime + HOST_PERIOD) schedule_error("ADC reset planned too late");
+            expected_write_edge = h;
+            $display("[%0.3f ns] ADC reset, S %0.1f ns from index 0 of round %0d, window %0d",
+                     $realtime, start - frame, round, model.serial);
+            send_at(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h5), h - 13.0 * HOST_PERIOD);
+            gen_realign_at = frame + ROUND_NS;
+            wait_until(frame + ROUND_NS + 1.0);
+        endtask
+
+        // Offsets of S in ns cover 60 ns before to 120 ns after the frame,
+        // where the window after the reset was seen to be lost. The host
+        // edges allow S only to within about 5 ns of the offset.
+        localparam int  ADC_RESETS = 8;
+        localparam int  RESET_ROUNDS [ADC_RESETS]  = '{2, 5, 9, 13, 3, 7, 11, 6};
+        localparam real RESET_OFFSETS [ADC_RESETS] = '{-20.0, 0.0, -60.0, -36.0, 100.0, 20.0, 60.0, 120.0};
+
+        task automatic run_reset_adc_frame();
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on_aligned();
+            start_loop();
+            for (int k = 0; k < ADC_RESETS; k++) begin
+                wait_window_time(real'(RESET_ROUNDS[k]) * ROUND_NS - 400.0);
+                adc_reset_near_frame(RESET_ROUNDS[k], RESET_OFFSETS[k]);
+                wait_window_time(4500.0);
+                read_row(TARGET_REGISTERS, REG_STATUS);
+                write_status(3'b001);
+                read_row(TARGET_REGISTERS, REG_WINDOWS);
+                wait_next_window();
+            end
+            wait_window_time(4500.0);
+            read_row(TARGET_REGISTERS, REG_WINDOWS);
+            read_row(TARGET_REGISTERS, REG_LOOP_STATE);
+        endtask
+
         // +test= takes one test, or several separated by commas, which run
         // in turn in one simulation, each from its own rst_n, so that the
         // bench stays within its twelve runs
@@ -2565,6 +2653,7 @@ module biwa_cac_tb;
                 "host_framing": run_host_framing();
                 "saturation_flag": run_saturation_flag();
                 "frame_error_outside": run_frame_error_outside();
+                "reset_adc_frame":     run_reset_adc_frame();
                 default: fail({"unknown test ", name});
             endcase
         endtask
