@@ -869,6 +869,9 @@ module biwa_cac_tb;
     real         readback_head_at = -1.0;
     int          responses = 0;
     int          torn_packets = 0;
+    int          cut_readbacks = 0;
+    int          cut_responses = 0;
+    readback_frame tx_readback_expected;
 
     always @(posedge host_tx_clk) begin
         if (tx_on && rst_n && tx_last_rise > 0.0) begin
@@ -882,6 +885,27 @@ module biwa_cac_tb;
     // Data is launched on the rising edge, so it is taken at the falling edge
     always @(negedge host_tx_clk) tx_byte(host_tx_data, tx_last_rise);
 
+    // host_tx_data may change only at a rising edge of host_tx_clk. The
+    // check waits one picosecond, so that a clock edge at the same instant
+    // has been seen whichever of the two events runs first.
+    bit          tx_edge_check = 1'b0;
+    int          tx_changes = 0;
+
+    always @(host_tx_data) begin
+        real t;
+        logic [7:0] b;
+        t = $realtime;
+        b = host_tx_data;
+        if (tx_edge_check && tx_on && rst_n) begin
+            #0.001;
+            tx_changes++;
+            if (t - tx_last_rise > 0.0005) begin
+                fail($sformatf("host_tx_data changed to 0x%02h at %0.3f ns, %0.3f ns after a rising edge of host_tx_clk",
+                               b, t, t - tx_last_rise));
+            end
+        end
+    end
+
     // t is the launch edge. A byte launched just before the reset takes
     // effect may be cut, and the transmitter sends idle bytes until edge 3.
     function automatic void tx_byte(logic [7:0] b, real t);
@@ -889,7 +913,10 @@ module biwa_cac_tb;
             fail($sformatf("host_tx_data 0x%02h launched at %0.1f ns, in the host link reset", b, t));
         end
         if (!tx_on || !rst_n || in_band(t, tx_cut_from, tx_idle_until)) begin
-            if (tx_in_packet) torn_packets++;
+            if (tx_in_packet) begin
+                torn_packets++;
+                check_cut_packet();
+            end
             tx_in_packet = 1'b0;
             return;
         end
@@ -909,6 +936,7 @@ module biwa_cac_tb;
             if (b == HEAD_READBACK) begin
                 tx_length = READBACK_BYTES;
                 readback_head_at = t;
+                tx_readback_expected = (readback_q.size() > 0) ? readback_q[0] : null;
             end else if (b == HEAD_RESPONSE) tx_length = RESPONSE_BYTES;
             else begin
                 fail($sformatf("host_tx unknown packet byte 0x%02h", b));
@@ -919,6 +947,30 @@ module biwa_cac_tb;
             tx_in_packet = 1'b1;
         end else if (b != 8'h00) begin
             fail($sformatf("host_tx idle byte 0x%02h", b));
+        end
+    endfunction
+
+    // The bytes sent before a cut are the start of the packet expected
+    function automatic void check_cut_packet();
+        byte_queue_t expected;
+        if (tx_packet[0] == HEAD_READBACK) begin
+            if (tx_readback_expected == null) return;
+            expected = readback_packet(tx_readback_expected.sequence_number, tx_readback_expected.flags,
+                                       tx_readback_expected.deflection, tx_readback_expected.corrected);
+        end else begin
+            if (response_q.size() == 0) return;
+            expected = read_packet(response_q[0].target, response_q[0].address);
+            expected[0] = HEAD_RESPONSE;
+            if (response_q[0].mask == '1) put_value(expected, response_q[0].data, 64);
+        end
+        if (tx_packet[0] == HEAD_READBACK) cut_readbacks++;
+        else cut_responses++;
+        for (int i = 0; i < tx_packet.size() && i < expected.size(); i++) begin
+            if (tx_packet[i] != expected[i]) begin
+                fail($sformatf("packet 0x%02h cut after %0d bytes, byte %0d expected 0x%02h got 0x%02h",
+                               tx_packet[0], tx_packet.size(), i, expected[i], tx_packet[i]));
+                break;
+            end
         end
     endfunction
 
@@ -1045,6 +1097,14 @@ module biwa_cac_tb;
         if (fields == "") return 1'b1;
         fail($sformatf("ID register 0x%08h, expected 0x%08h%s", data[31:0], CHIP_ID, fields));
         return 1'b0;
+    endfunction
+
+    // READs whose responses the chip must send
+    function automatic int required_reads();
+        int count;
+        count = 0;
+        foreach (response_q[k]) if (!response_q[k].optional) count++;
+        return count;
     endfunction
 
     // Removes the READs that the chip was allowed to drop
@@ -1311,7 +1371,7 @@ module biwa_cac_tb;
             frame_band_until = adc_feed_from;
         end
         if (bits[2]) begin
-            if (response_q.size() > 0) schedule_error("host reset with READs outstanding");
+            if (required_reads() > 0) schedule_error("host reset with READs outstanding");
             if (near_window_end(t, 200.0, 1000.0)) schedule_error("host reset next to a window end");
             model.host_reset();
             model.saturation_orphan();
@@ -2618,6 +2678,101 @@ module biwa_cac_tb;
             read_row(TARGET_REGISTERS, REG_LOOP_STATE);
         endtask
 
+        // --------------------------------------------------------------------
+        // Host link resets at many phases of the host clock
+        // --------------------------------------------------------------------
+
+        function automatic real host_phase(real t);
+            return t - HOST_OFFSET - HOST_PERIOD * $floor((t - HOST_OFFSET) / HOST_PERIOD);
+        endfunction
+
+        // Host edge of the WRITE's last byte, among the next 60 from
+        // earliest on, that puts core edge S nearest to the given time after
+        // it. S follows the WRITE by between three and four core cycles plus
+        // two host cycles, so the phases of S against host_rx_clk span one
+        // core period.
+        function automatic real write_edge_for_delay(real earliest, real delay);
+            real h, s, best, error, best_error;
+            best = -1.0;
+            best_error = 1.0e9;
+            h = next_edge(earliest, HOST_OFFSET, HOST_PERIOD);
+            for (int n = 0; n < 60; n++) begin
+                s = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+                error = distance(s - h, delay);
+                if (error < best_error) begin
+                    best_error = error;
+                    best = h;
+                end
+                h += HOST_PERIOD;
+            end
+            return best;
+        endfunction
+
+        // A host link reset with S at the delay after the WRITE, cutting the
+        // response of a READ sent just before the WRITE, or the readback
+        // frame on the link
+        task automatic host_reset_after(real delay, bit response);
+            host_packet read, write;
+            real h, start;
+            while (host_queue.size() > 0 || host_current != null) @(posedge host_rx_clk);
+            h = write_edge_for_delay($realtime + 300.0, delay);
+            start = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+            expected_write_edge = h;
+            write = make_write(TARGET_REGISTERS, REG_CONTROL, 64'h9);
+            if (response) begin
+                read = make_read(TARGET_PARAM, CUT_ROW);
+                read.optional = 1'b1;
+                read.not_before = h - 17.0 * HOST_PERIOD;
+                host_queue.push_back(read);
+            end
+            send_at(write, h - 13.0 * HOST_PERIOD);
+            // before the bytes that the reset may cut
+            wait_until(start - 2.0 * HOST_PERIOD);
+            if (!tx_in_packet) schedule_error("host link reset with no packet on host_tx_data");
+            else if (response && tx_packet[0] != HEAD_RESPONSE) schedule_error("host link reset without the response on host_tx_data");
+            else if (!response && tx_packet[0] != HEAD_READBACK) schedule_error("host link reset without a readback frame on host_tx_data");
+            $display("[%0.3f ns] host link reset, S %0.2f ns after a host_rx_clk edge, %s cut",
+                     $realtime, host_phase(start), response ? "response" : "readback frame");
+            wait_until((tx_idle_until > link_take_from ? tx_idle_until : link_take_from) + 2.0 * HOST_PERIOD);
+            settle_optional();
+        endtask
+
+        // Three windows, each with a readback frame cut first and responses
+        // after it, take the phases in an order that spreads them
+        localparam int  HOST_RESETS_PER_WINDOW = 6;
+        localparam int  HOST_PHASES            = 18;
+
+        // A storage row whose 7-bit groups are all non-zero, so that every
+        // data byte of its response differs from an idle byte
+        localparam int  CUT_ROW = 200;
+
+        task automatic run_reset_host_phase();
+            int k;
+            real delay;
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on_aligned();
+            write_row(TARGET_PARAM, CUT_ROW, '1);
+            start_loop();
+            tx_edge_check = 1'b1;
+            k = 0;
+            for (int w = 0; w < HOST_PHASES / HOST_RESETS_PER_WINDOW; w++) begin
+                wait_reads();
+                wait_window_time(4700.0);
+                for (int n = 0; n < HOST_RESETS_PER_WINDOW; n++) begin
+                    delay = real'(COMMAND_HOST_EDGES) * HOST_PERIOD + core_period
+                          * (real'(COMMAND_CORE_EDGES) + (real'((7 * k) % HOST_PHASES) + 0.5) / real'(HOST_PHASES));
+                    host_reset_after(delay, n > 0);
+                    k++;
+                end
+                wait_next_window();
+            end
+            $display("host link resets: %0d, readback frames cut %0d, responses cut %0d, host_tx_data changes %0d",
+                     k, cut_readbacks, cut_responses, tx_changes);
+            if (cut_readbacks < HOST_PHASES / HOST_RESETS_PER_WINDOW) schedule_error("fewer readback frames cut than planned");
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
+        endtask
+
         // +test= takes one test, or several separated by commas, which run
         // in turn in one simulation, each from its own rst_n, so that the
         // bench stays within its twelve runs
@@ -2654,6 +2809,7 @@ module biwa_cac_tb;
                 "saturation_flag": run_saturation_flag();
                 "frame_error_outside": run_frame_error_outside();
                 "reset_adc_frame":     run_reset_adc_frame();
+                "reset_host_phase":    run_reset_host_phase();
                 default: fail({"unknown test ", name});
             endcase
         endtask
