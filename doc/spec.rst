@@ -1455,10 +1455,20 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
      - ADC soft reset in mid-window with the stream running on, and a frame
        on the last ADC edge that the capture ignores and on the first on which
        it locks
+   * - ``reset_adc_frame``
+     - eight ADC soft resets with core edge S from 60 ns before to 120 ns
+       after the ADC edge of a frame, in rounds 2 to 13. The window on which
+       the capture locks next is committed with its heater and readback
+       frames and counted in ``WINDOWS``
    * - ``reset_host``
      - host link soft reset during a setpoint frame. Heater frames continue
        through it, a READ on the last host edge refused gets no response, and
        one on the first edge accepted is answered
+   * - ``reset_host_phase``
+     - eighteen host link soft resets with core edge S spread over its
+       phases against ``host_rx_clk``, each cutting a readback frame or a
+       response. ``host_tx_data`` changes only at rising edges of
+       ``host_tx_clk``, and the bytes sent before each cut are correct
    * - ``reset_chip``
      - ``rst_n`` in mid-traffic with the ADC stream running on, a frame and a
        packet on the last edges refused and on the first accepted. No heater
@@ -1468,6 +1478,10 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
      - each kind of frame error, among them a mismatched frame at round 15,
        index 40. Integrators, heater frames and readback frames follow the
        model
+   * - ``frame_error_outside``
+     - a frame error at round 0, index 0 just after a committed window, with
+       the loop on and with it off, and one after a core reset outside any
+       window of the core. Each sets ``STATUS.discard`` after a clear
    * - ``overflow``
      - a core clock below its rate until the sample FIFO overflows, and a
        full command buffer. The next complete window is correct. The core
