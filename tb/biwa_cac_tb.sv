@@ -2682,6 +2682,15 @@ module biwa_cac_tb;
         // Host link resets at many phases of the host clock
         // --------------------------------------------------------------------
 
+        // Three windows, each with a readback frame cut first and responses
+        // after it, take the phases in an order that spreads them
+        localparam int  HOST_RESETS_PER_WINDOW = 6;
+        localparam int  HOST_PHASES            = 18;
+
+        // A storage row whose 7-bit groups are all non-zero, so that every
+        // data byte of its response differs from an idle byte
+        localparam int  CUT_ROW = 200;
+
         function automatic real host_phase(real t);
             return t - HOST_OFFSET - HOST_PERIOD * $floor((t - HOST_OFFSET) / HOST_PERIOD);
         endfunction
@@ -2736,15 +2745,6 @@ module biwa_cac_tb;
             wait_until((tx_idle_until > link_take_from ? tx_idle_until : link_take_from) + 2.0 * HOST_PERIOD);
             settle_optional();
         endtask
-
-        // Three windows, each with a readback frame cut first and responses
-        // after it, take the phases in an order that spreads them
-        localparam int  HOST_RESETS_PER_WINDOW = 6;
-        localparam int  HOST_PHASES            = 18;
-
-        // A storage row whose 7-bit groups are all non-zero, so that every
-        // data byte of its response differs from an idle byte
-        localparam int  CUT_ROW = 200;
 
         task automatic run_reset_host_phase();
             int k;
