@@ -68,6 +68,7 @@ module biwa_cac_tb;
     localparam real ROUND15_NS    = 9600.0;
     localparam real LAST_PAIR_NS  = 10230.0;
     localparam real CORE_OFFSET   = 0.2;
+    localparam real CORE_ALIGN_NS = 3.0;
     localparam real ROUND_NS      = 640.0;
 
     // Heater latency budget, in core cycles at the core edge. The ADC cycle
@@ -125,6 +126,10 @@ module biwa_cac_tb;
         return low + int'($urandom % 32'(high - low + 1));
     endfunction
 
+    function automatic real distance(real a, real b);
+        return (a > b) ? a - b : b - a;
+    endfunction
+
     function automatic real next_edge(real t, real offset, real period);
         real k;
         k = $ceil((t - offset) / period - 1.0e-6);
@@ -139,6 +144,12 @@ module biwa_cac_tb;
     real core_high = 3.649;
     real core_low  = 3.650;
 
+    // Rising edges lie at core_offset + k * core_period. A test can hold
+    // the clock low until core_align_at, which fixes the phase of the core
+    // clock against the ADC and host clocks whatever ran before it.
+    real core_offset   = CORE_OFFSET;
+    real core_align_at = -1.0;
+
     initial begin
         #(CORE_OFFSET);
         forever begin
@@ -148,6 +159,11 @@ module biwa_cac_tb;
             #(core_high);
             core_clk = 1'b0;
             #(core_low);
+            if (core_align_at > $realtime) begin
+                #(core_align_at - $realtime);
+                core_offset = core_align_at - core_period * $floor(core_align_at / core_period);
+                core_align_at = -1.0;
+            end
         end
     end
 
@@ -572,6 +588,7 @@ module biwa_cac_tb;
 
     always @(posedge adc_clk) begin
         int events;
+        bit was_locked;
         if (in_band($realtime, frame_band_from, frame_band_until) && pin_frame) begin
             schedule_error("ADC frame on an edge that the reset leaves open");
         end
@@ -585,7 +602,12 @@ module biwa_cac_tb;
                 if (pin_start) model.discard_known = 1'b0;
             end
             if ($realtime > adc_feed_from - 0.01) begin
+                was_locked = model.locked;
                 events = model.adc_cycle(adc0_frame, adc1_frame, signed14(adc0_data), signed14(adc1_data));
+                // The model flags a frame error only inside a window. The
+                // failing pair sets STATUS.discard in every locked cycle,
+                // also between windows, so the flag is set here as well.
+                if (was_locked && !model.locked && !model.core_blocked) model.status_discard = 1'b1;
                 if ((events & EVENT_WINDOW_START) != 0 && $realtime < dirty_until) model.window_dirty = 1'b1;
                 if (verbose && (events & (EVENT_WINDOW_START | EVENT_COMMIT | EVENT_DISCARD)) != 0) begin
                     $display("[%0.3f ns] window %0d events %b", $realtime, model.serial, 5'(events));
@@ -669,6 +691,7 @@ module biwa_cac_tb;
         bit          sent;
         bit          void_hooks;
         real         first_edge;
+        string       note;
         function new();
             kind = PACKET_RAW;
             not_before = 0.0;
@@ -682,6 +705,7 @@ module biwa_cac_tb;
             sent = 1'b0;
             void_hooks = 1'b0;
             first_edge = -1.0;
+            note = "";
         endfunction
     endclass
 
@@ -699,6 +723,7 @@ module biwa_cac_tb;
         bit          status_read;
         int          sat_event;
         bit          strict;
+        string       note;
     endclass
 
     host_packet     host_queue [$];
@@ -807,6 +832,7 @@ module biwa_cac_tb;
         r.status_read = (p.target == TARGET_REGISTERS && p.address == REG_STATUS);
         r.sat_event = model.sat_event;
         r.strict = p.strict;
+        r.note = (p.note == "") ? "" : {" (", p.note, ")"};
         if (p.in_loop) begin
             model.read_integ_in_loop(p.address, r.data, r.other, r.mask);
             response_q.push_back(r);
@@ -843,6 +869,9 @@ module biwa_cac_tb;
     real         readback_head_at = -1.0;
     int          responses = 0;
     int          torn_packets = 0;
+    int          cut_readbacks = 0;
+    int          cut_responses = 0;
+    readback_frame tx_readback_expected;
 
     always @(posedge host_tx_clk) begin
         if (tx_on && rst_n && tx_last_rise > 0.0) begin
@@ -856,6 +885,27 @@ module biwa_cac_tb;
     // Data is launched on the rising edge, so it is taken at the falling edge
     always @(negedge host_tx_clk) tx_byte(host_tx_data, tx_last_rise);
 
+    // host_tx_data may change only at a rising edge of host_tx_clk. The
+    // check waits one picosecond, so that a clock edge at the same instant
+    // has been seen whichever of the two events runs first.
+    bit          tx_edge_check = 1'b0;
+    int          tx_changes = 0;
+
+    always @(host_tx_data) begin
+        real t;
+        logic [7:0] b;
+        t = $realtime;
+        b = host_tx_data;
+        if (tx_edge_check && tx_on && rst_n) begin
+            #0.001;
+            tx_changes++;
+            if (t - tx_last_rise > 0.0005) begin
+                fail($sformatf("host_tx_data changed to 0x%02h at %0.3f ns, %0.3f ns after a rising edge of host_tx_clk",
+                               b, t, t - tx_last_rise));
+            end
+        end
+    end
+
     // t is the launch edge. A byte launched just before the reset takes
     // effect may be cut, and the transmitter sends idle bytes until edge 3.
     function automatic void tx_byte(logic [7:0] b, real t);
@@ -863,7 +913,10 @@ module biwa_cac_tb;
             fail($sformatf("host_tx_data 0x%02h launched at %0.1f ns, in the host link reset", b, t));
         end
         if (!tx_on || !rst_n || in_band(t, tx_cut_from, tx_idle_until)) begin
-            if (tx_in_packet) torn_packets++;
+            if (tx_in_packet) begin
+                torn_packets++;
+                check_cut_packet();
+            end
             tx_in_packet = 1'b0;
             return;
         end
@@ -883,6 +936,7 @@ module biwa_cac_tb;
             if (b == HEAD_READBACK) begin
                 tx_length = READBACK_BYTES;
                 readback_head_at = t;
+                tx_readback_expected = (readback_q.size() > 0) ? readback_q[0] : null;
             end else if (b == HEAD_RESPONSE) tx_length = RESPONSE_BYTES;
             else begin
                 fail($sformatf("host_tx unknown packet byte 0x%02h", b));
@@ -893,6 +947,30 @@ module biwa_cac_tb;
             tx_in_packet = 1'b1;
         end else if (b != 8'h00) begin
             fail($sformatf("host_tx idle byte 0x%02h", b));
+        end
+    endfunction
+
+    // The bytes sent before a cut are the start of the packet expected
+    function automatic void check_cut_packet();
+        byte_queue_t expected;
+        if (tx_packet[0] == HEAD_READBACK) begin
+            if (tx_readback_expected == null) return;
+            expected = readback_packet(tx_readback_expected.sequence_number, tx_readback_expected.flags,
+                                       tx_readback_expected.deflection, tx_readback_expected.corrected);
+        end else begin
+            if (response_q.size() == 0) return;
+            expected = read_packet(response_q[0].target, response_q[0].address);
+            expected[0] = HEAD_RESPONSE;
+            if (response_q[0].mask == '1) put_value(expected, response_q[0].data, 64);
+        end
+        if (tx_packet[0] == HEAD_READBACK) cut_readbacks++;
+        else cut_responses++;
+        for (int i = 0; i < tx_packet.size() && i < expected.size(); i++) begin
+            if (tx_packet[i] != expected[i]) begin
+                fail($sformatf("packet 0x%02h cut after %0d bytes, byte %0d expected 0x%02h got 0x%02h",
+                               tx_packet[0], tx_packet.size(), i, expected[i], tx_packet[i]));
+                break;
+            end
         end
     endfunction
 
@@ -990,11 +1068,11 @@ module biwa_cac_tb;
         end
         if ((data & r.mask) != (r.data & r.mask) && (data & r.mask) != (r.other & r.mask)) begin
             if (r.other != r.data) begin
-                fail($sformatf("READ target %0d row %0d expected 0x%016h or 0x%016h got 0x%016h (mask 0x%016h)",
-                               target, address, r.data, r.other, data, r.mask));
+                fail($sformatf("READ target %0d row %0d expected 0x%016h or 0x%016h got 0x%016h (mask 0x%016h)%s",
+                               target, address, r.data, r.other, data, r.mask, r.note));
             end else begin
-                fail($sformatf("READ target %0d row %0d expected 0x%016h got 0x%016h (mask 0x%016h)",
-                               target, address, r.data, data, r.mask));
+                fail($sformatf("READ target %0d row %0d expected 0x%016h got 0x%016h (mask 0x%016h)%s",
+                               target, address, r.data, data, r.mask, r.note));
             end
         end
     endfunction
@@ -1019,6 +1097,14 @@ module biwa_cac_tb;
         if (fields == "") return 1'b1;
         fail($sformatf("ID register 0x%08h, expected 0x%08h%s", data[31:0], CHIP_ID, fields));
         return 1'b0;
+    endfunction
+
+    // READs whose responses the chip must send
+    function automatic int required_reads();
+        int count;
+        count = 0;
+        foreach (response_q[k]) if (!response_q[k].optional) count++;
+        return count;
     endfunction
 
     // Removes the READs that the chip was allowed to drop
@@ -1245,8 +1331,8 @@ module biwa_cac_tb;
 
     function automatic void dac_boundaries(real start, real early, real late, bit same_clock);
         dac_low_from = start;
-        dac_rise_from = domain_edge(early, DAC_FIRST_EDGE, CORE_OFFSET, core_period, same_clock, 1'b0);
-        dac_rise_by = domain_edge(late, DAC_FIRST_EDGE, CORE_OFFSET, core_period, same_clock, 1'b1);
+        dac_rise_from = domain_edge(early, DAC_FIRST_EDGE, core_offset, core_period, same_clock, 1'b0);
+        dac_rise_by = domain_edge(late, DAC_FIRST_EDGE, core_offset, core_period, same_clock, 1'b1);
         dac_exempt_until = dac_rise_by + core_period;
         dac_watch = 1'b1;
     endfunction
@@ -1254,8 +1340,8 @@ module biwa_cac_tb;
     // t is the host edge that samples the WRITE's last byte
     function automatic void soft_reset(int bits, real t);
         real start_early, start_late;
-        start_early = soft_reset_start(t, HOST_PERIOD, CORE_OFFSET, core_period, 1'b0);
-        start_late = soft_reset_start(t, HOST_PERIOD, CORE_OFFSET, core_period, 1'b1);
+        start_early = soft_reset_start(t, HOST_PERIOD, core_offset, core_period, 1'b0);
+        start_late = soft_reset_start(t, HOST_PERIOD, core_offset, core_period, 1'b1);
         soft_end_early = start_early + real'(SOFT_RESET_CYCLES) * core_period;
         soft_end_late = start_late + real'(SOFT_RESET_CYCLES) * core_period;
         reset_write_edge = t;
@@ -1285,7 +1371,7 @@ module biwa_cac_tb;
             frame_band_until = adc_feed_from;
         end
         if (bits[2]) begin
-            if (response_q.size() > 0) schedule_error("host reset with READs outstanding");
+            if (required_reads() > 0) schedule_error("host reset with READs outstanding");
             if (near_window_end(t, 200.0, 1000.0)) schedule_error("host reset next to a window end");
             model.host_reset();
             model.saturation_orphan();
@@ -1319,7 +1405,7 @@ module biwa_cac_tb;
         real h, r, b;
         h = next_edge(target - 400.0, HOST_OFFSET, HOST_PERIOD);
         while (h < target - 60.0) begin
-            r = soft_reset_end(h, HOST_PERIOD, CORE_OFFSET, core_period, late);
+            r = soft_reset_end(h, HOST_PERIOD, core_offset, core_period, late);
             if (late) b = first_taken(r, first_edge, ADC_OFFSET, ADC_PERIOD, 1'b0);
             else b = last_refused(r, first_edge, ADC_OFFSET, ADC_PERIOD, 1'b0);
             if (b > target - 0.01 && b < target + 0.01) return h;
@@ -1552,6 +1638,14 @@ module biwa_cac_tb;
 
         task automatic wait_reads();
             while (outstanding_reads > 0) @(posedge host_rx_clk);
+        endtask
+
+        // rst_n is held low while the core clock waits for its phase
+        task automatic power_on_aligned();
+            rst_n = 1'b0;
+            core_align_at = next_edge($realtime + 2.0 * core_period, ADC_OFFSET, ADC_PERIOD) + CORE_ALIGN_NS;
+            wait_until(core_align_at + 1.0);
+            power_on();
         endtask
 
         task automatic power_on();
@@ -2180,6 +2274,7 @@ module biwa_cac_tb;
             while (outstanding_reads >= READ_LIMIT) @(posedge host_rx_clk);
             p = make_read(TARGET_REGISTERS, REG_STATUS);
             p.strict = 1'b1;
+            p.note = why;
             send(p);
         endtask
 
@@ -2460,6 +2555,224 @@ module biwa_cac_tb;
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
         endtask
 
+        // --------------------------------------------------------------------
+        // Frame errors outside a window
+        // --------------------------------------------------------------------
+
+        // Round 0, index 0 of the next window carries the error
+        task automatic error_at_window_start(int kind);
+            error_window = gen_window + 1;
+            error_round = 0;
+            error_index = 0;
+            error_kind = kind;
+        endtask
+
+        // Every READ of STATUS here follows a clear, so that only the frame
+        // error can have set bit 0
+        task automatic run_frame_error_outside();
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on();
+            start_loop();
+
+            // no frames just after a loop window has committed
+            wait_window_time(4500.0);
+            write_status(3'b001);
+            expect_status(3'b000, "cleared before the frame error");
+            error_at_window_start(ERROR_NO_FRAME);
+            wait_next_window();
+            wait_next_window();
+            wait_window_time(4500.0);
+            expect_status(3'b001, "frame error at round 0, index 0 after a loop window");
+            write_status(3'b001);
+            expect_status(3'b000, "cleared");
+
+            // frame 0 alone just after a window without the loop
+            stop_loop();
+            error_at_window_start(ERROR_FRAME0_ALONE);
+            wait_next_window();
+            wait_next_window();
+            wait_window_time(4500.0);
+            expect_status(3'b001, "frame error at round 0, index 0 after a window without the loop");
+
+            // A core reset in round 7, whose discard is cleared once the
+            // first pair has reached the core. Frame 1 alone at index 10 of
+            // round 10 then falls outside any window of the core.
+            write_status(3'b001);
+            wait_window_time(4800.0);
+            set_control(4'b0010);
+            wait_until(core_open_at + 200.0);
+            inject_frame_error(10, 10, ERROR_FRAME1_ALONE);
+            expect_status(3'b001, "first pair after the core reset");
+            write_status(3'b001);
+            expect_status(3'b000, "discard of the core reset cleared");
+            wait_next_window();
+            wait_window_time(4500.0);
+            expect_status(3'b001, "frame error after a core reset, outside any window");
+            write_status(3'b001);
+            enable_loop(1'b1);
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
+        endtask
+
+        // --------------------------------------------------------------------
+        // ADC resets next to a frame
+        // --------------------------------------------------------------------
+
+        // Host edge of the WRITE's last byte that puts core edge S nearest
+        // to the target
+        function automatic real write_edge_near(real target, output real start);
+            real h, s, best;
+            best = -1.0;
+            h = next_edge(target - 70.0, HOST_OFFSET, HOST_PERIOD);
+            while (h < target - 20.0) begin
+                s = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+                if (best < 0.0 || distance(s, target) < distance(start, target)) begin
+                    best = h;
+                    start = s;
+                end
+                h += HOST_PERIOD;
+            end
+            return best;
+        endfunction
+
+        // An ADC reset with edge S at offset ns from the ADC edge that
+        // samples index 0 of the round. The capture locks on the next frame,
+        // and the window that it starts must commit.
+        task automatic adc_reset_near_frame(int round, real offset);
+            real frame, h, start;
+            frame = gen_window_start + real'(round) * ROUND_NS;
+            h = write_edge_near(frame + offset, start);
+            while (host_queue.size() > 0 || host_current != null) @(posedge host_rx_clk);
+            if (h - 13.0 * HOST_PERIOD < $realtime + HOST_PERIOD) schedule_error("ADC reset planned too late");
+            expected_write_edge = h;
+            $display("[%0.3f ns] ADC reset, S %0.1f ns from index 0 of round %0d, window %0d",
+                     $realtime, start - frame, round, model.serial);
+            send_at(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h5), h - 13.0 * HOST_PERIOD);
+            gen_realign_at = frame + ROUND_NS;
+            wait_until(frame + ROUND_NS + 1.0);
+        endtask
+
+        // Offsets of S in ns cover 60 ns before to 120 ns after the frame,
+        // where the window after the reset was seen to be lost. The host
+        // edges allow S only to within about 5 ns of the offset.
+        localparam int  ADC_RESETS = 8;
+        localparam int  RESET_ROUNDS [ADC_RESETS]  = '{2, 5, 9, 13, 3, 7, 11, 6};
+        localparam real RESET_OFFSETS [ADC_RESETS] = '{-20.0, 0.0, -60.0, -36.0, 100.0, 20.0, 60.0, 120.0};
+
+        task automatic run_reset_adc_frame();
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on_aligned();
+            start_loop();
+            for (int k = 0; k < ADC_RESETS; k++) begin
+                wait_window_time(real'(RESET_ROUNDS[k]) * ROUND_NS - 400.0);
+                adc_reset_near_frame(RESET_ROUNDS[k], RESET_OFFSETS[k]);
+                wait_window_time(4500.0);
+                read_row(TARGET_REGISTERS, REG_STATUS);
+                write_status(3'b001);
+                read_row(TARGET_REGISTERS, REG_WINDOWS);
+                wait_next_window();
+            end
+            wait_window_time(4500.0);
+            read_row(TARGET_REGISTERS, REG_WINDOWS);
+            read_row(TARGET_REGISTERS, REG_LOOP_STATE);
+        endtask
+
+        // --------------------------------------------------------------------
+        // Host link resets at many phases of the host clock
+        // --------------------------------------------------------------------
+
+        // Three windows, each with a readback frame cut first and responses
+        // after it, take the phases in an order that spreads them
+        localparam int  HOST_RESETS_PER_WINDOW = 6;
+        localparam int  HOST_PHASES            = 18;
+
+        // A storage row whose 7-bit groups are all non-zero, so that every
+        // data byte of its response differs from an idle byte
+        localparam int  CUT_ROW = 200;
+
+        function automatic real host_phase(real t);
+            return t - HOST_OFFSET - HOST_PERIOD * $floor((t - HOST_OFFSET) / HOST_PERIOD);
+        endfunction
+
+        // Host edge of the WRITE's last byte, among the next 60 from
+        // earliest on, that puts core edge S nearest to the given time after
+        // it. S follows the WRITE by between three and four core cycles plus
+        // two host cycles, so the phases of S against host_rx_clk span one
+        // core period.
+        function automatic real write_edge_for_delay(real earliest, real delay);
+            real h, s, best, error, best_error;
+            best = -1.0;
+            best_error = 1.0e9;
+            h = next_edge(earliest, HOST_OFFSET, HOST_PERIOD);
+            for (int n = 0; n < 60; n++) begin
+                s = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+                error = distance(s - h, delay);
+                if (error < best_error) begin
+                    best_error = error;
+                    best = h;
+                end
+                h += HOST_PERIOD;
+            end
+            return best;
+        endfunction
+
+        // A host link reset with S at the delay after the WRITE, cutting the
+        // response of a READ sent just before the WRITE, or the readback
+        // frame on the link
+        task automatic host_reset_after(real delay, bit response);
+            host_packet read, write;
+            real h, start;
+            while (host_queue.size() > 0 || host_current != null) @(posedge host_rx_clk);
+            h = write_edge_for_delay($realtime + 300.0, delay);
+            start = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+            expected_write_edge = h;
+            write = make_write(TARGET_REGISTERS, REG_CONTROL, 64'h9);
+            if (response) begin
+                read = make_read(TARGET_PARAM, CUT_ROW);
+                read.optional = 1'b1;
+                read.not_before = h - 17.0 * HOST_PERIOD;
+                host_queue.push_back(read);
+            end
+            send_at(write, h - 13.0 * HOST_PERIOD);
+            // before the bytes that the reset may cut
+            wait_until(start - 2.0 * HOST_PERIOD);
+            if (!tx_in_packet) schedule_error("host link reset with no packet on host_tx_data");
+            else if (response && tx_packet[0] != HEAD_RESPONSE) schedule_error("host link reset without the response on host_tx_data");
+            else if (!response && tx_packet[0] != HEAD_READBACK) schedule_error("host link reset without a readback frame on host_tx_data");
+            $display("[%0.3f ns] host link reset, S %0.2f ns after a host_rx_clk edge, %s cut",
+                     $realtime, host_phase(start), response ? "response" : "readback frame");
+            wait_until((tx_idle_until > link_take_from ? tx_idle_until : link_take_from) + 2.0 * HOST_PERIOD);
+            settle_optional();
+        endtask
+
+        task automatic run_reset_host_phase();
+            int k;
+            real delay;
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on_aligned();
+            write_row(TARGET_PARAM, CUT_ROW, '1);
+            start_loop();
+            tx_edge_check = 1'b1;
+            k = 0;
+            for (int w = 0; w < HOST_PHASES / HOST_RESETS_PER_WINDOW; w++) begin
+                wait_reads();
+                wait_window_time(4700.0);
+                for (int n = 0; n < HOST_RESETS_PER_WINDOW; n++) begin
+                    delay = real'(COMMAND_HOST_EDGES) * HOST_PERIOD + core_period
+                          * (real'(COMMAND_CORE_EDGES) + (real'((7 * k) % HOST_PHASES) + 0.5) / real'(HOST_PHASES));
+                    host_reset_after(delay, n > 0);
+                    k++;
+                end
+                wait_next_window();
+            end
+            $display("host link resets: %0d, readback frames cut %0d, responses cut %0d, host_tx_data changes %0d",
+                     k, cut_readbacks, cut_responses, tx_changes);
+            if (cut_readbacks < HOST_PHASES / HOST_RESETS_PER_WINDOW) schedule_error("fewer readback frames cut than planned");
+            window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
+        endtask
+
         // +test= takes one test, or several separated by commas, which run
         // in turn in one simulation, each from its own rst_n, so that the
         // bench stays within its twelve runs
@@ -2494,6 +2807,9 @@ module biwa_cac_tb;
                 "saturation":   run_saturation();
                 "host_framing": run_host_framing();
                 "saturation_flag": run_saturation_flag();
+                "frame_error_outside": run_frame_error_outside();
+                "reset_adc_frame":     run_reset_adc_frame();
+                "reset_host_phase":    run_reset_host_phase();
                 default: fail({"unknown test ", name});
             endcase
         endtask
