@@ -588,7 +588,6 @@ module biwa_cac_tb;
 
     always @(posedge adc_clk) begin
         int events;
-        bit was_locked;
         if (in_band($realtime, frame_band_from, frame_band_until) && pin_frame) begin
             schedule_error("ADC frame on an edge that the reset leaves open");
         end
@@ -602,12 +601,7 @@ module biwa_cac_tb;
                 if (pin_start) model.discard_known = 1'b0;
             end
             if ($realtime > adc_feed_from - 0.01) begin
-                was_locked = model.locked;
                 events = model.adc_cycle(adc0_frame, adc1_frame, signed14(adc0_data), signed14(adc1_data));
-                // The model flags a frame error only inside a window. The
-                // failing pair sets STATUS.discard in every locked cycle,
-                // also between windows, so the flag is set here as well.
-                if (was_locked && !model.locked && !model.core_blocked) model.status_discard = 1'b1;
                 if ((events & EVENT_WINDOW_START) != 0 && $realtime < dirty_until) model.window_dirty = 1'b1;
                 if (verbose && (events & (EVENT_WINDOW_START | EVENT_COMMIT | EVENT_DISCARD)) != 0) begin
                     $display("[%0.3f ns] window %0d events %b", $realtime, model.serial, 5'(events));
@@ -1377,7 +1371,9 @@ module biwa_cac_tb;
             model.saturation_orphan();
             link_boundaries(soft_end_early, soft_end_late, 1'b0);
             tx_cut_from = start_early - HOST_PERIOD;
-            tx_idle_from = start_late;
+            // The host domain takes the start on its edge A and is in reset
+            // from edge A + 1
+            tx_idle_from = domain_edge(start_late, 2, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b1);
             tx_idle_until = domain_edge(soft_end_early, RECEIVE_FIRST_EDGE, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
             readback_q.delete();
             readback_deadline.delete();
