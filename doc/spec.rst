@@ -482,8 +482,11 @@ the flag set is never accumulated.
 ---------------
 
 The sample FIFO holds 16 words in flip-flops, with 5-bit Gray-coded pointers
-synchronized by two flops on each side, a clock gate for each entry and a
-head register in front of the core. A word written by ``adc_capture`` can be
+synchronized by two flops into the core and three into the ADC side, a clock
+gate for each entry and a head register in front of the core. The third
+stage makes the write side see a read pointer cleared by a soft reset no
+earlier than its own reset, which the ADC clock takes through two flops, so
+that the capture never reports a loss that the reset itself caused. A word written by ``adc_capture`` can be
 read by the core three core cycles later. The write side runs at 0.73 words
 per core cycle, so the FIFO stays near empty while the core reads one word
 per cycle.
@@ -504,7 +507,7 @@ The write side counts a word from its write until it sees the read pointer
 pass it. The word is loaded into the head register at most four core cycles
 after the write (up to two core periods until a synchronizer edge takes it
 under the crossing rule, one for the second stage and one for the load), and
-the load reaches the write side one core period and three ADC cycles later.
+the load reaches the write side one core period and four ADC cycles later.
 The table derives the most words that the write side can count, which must
 stay below the depth.
 
@@ -513,13 +516,13 @@ Step                                       137 MHz  150 MHz
 =========================================  =======  =======
 Head hold of a miss, 7 core cycles (ns)    51.1     46.7
 Write to head load, 4 core cycles (ns)     29.2     26.7
-Load seen by the write side (ns)           37.3     36.7
-Span counted by the write side (ns)        117.6    110.0
-Words written in the span, one per 10 ns   12       11
+Load seen by the write side (ns)           47.3     46.7
+Span counted by the write side (ns)        127.6    120.0
+Words written in the span, one per 10 ns   13       12
 Drain read after the hold                  1        1
-Words counted at most                      13       12
+Words counted at most                      14       13
 Depth                                      16       16
-Margin                                     3        4
+Margin                                     2        3
 =========================================  =======  =======
 
 No miss occurs in operation, because the phase buffer holds rows of the

@@ -83,7 +83,6 @@ module cac_core #(
     logic rst_sample_rd_n;
     logic rst_host_n;
     logic rst_link_n;
-    logic sample_wr_early_n;
 
     // Core clock synchronizers
     // The soft resets are core flops, so their clears here land just after a
@@ -99,8 +98,7 @@ module cac_core #(
         .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_cfg_n),
-        .early_rst_n ()
+        .rst_out_n   (rst_cfg_n)
     );
 
     reset_sync u_rst_core (
@@ -109,8 +107,7 @@ module cac_core #(
         .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_core_n),
-        .early_rst_n ()
+        .rst_out_n   (rst_core_n)
     );
 
     reset_sync u_rst_host_core (
@@ -119,8 +116,7 @@ module cac_core #(
         .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_host_core_n),
-        .early_rst_n ()
+        .rst_out_n   (rst_host_core_n)
     );
 
     reset_sync u_rst_sample_rd (
@@ -129,8 +125,7 @@ module cac_core #(
         .sync_rst_n  (1'b1),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_sample_rd_n),
-        .early_rst_n ()
+        .rst_out_n   (rst_sample_rd_n)
     );
 
     // ADC and host clock synchronizers
@@ -144,8 +139,7 @@ module cac_core #(
         .sync_rst_n  (~soft_adc),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_adc_n),
-        .early_rst_n ()
+        .rst_out_n   (rst_adc_n)
     );
 
     reset_sync u_rst_sample_wr (
@@ -154,8 +148,7 @@ module cac_core #(
         .sync_rst_n  (~soft_sample),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_sample_wr_n),
-        .early_rst_n (sample_wr_early_n)
+        .rst_out_n   (rst_sample_wr_n)
     );
 
     reset_sync u_rst_host (
@@ -164,8 +157,7 @@ module cac_core #(
         .sync_rst_n  (~soft_host),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_host_n),
-        .early_rst_n ()
+        .rst_out_n   (rst_host_n)
     );
 
     reset_sync u_rst_link (
@@ -174,8 +166,7 @@ module cac_core #(
         .sync_rst_n  (~soft_link),
         .pad_rst_n   (rst_n),
         .test_mode   (test_mode),
-        .rst_out_n   (rst_link_n),
-        .early_rst_n ()
+        .rst_out_n   (rst_link_n)
     );
 
     // ------------------------------------------------------------------------
@@ -202,18 +193,17 @@ module cac_core #(
     );
 
     sample_fifo u_sample_fifo (
-        .wr_clk         (clk_adc),
-        .wr_rst_n       (rst_sample_wr_n),
-        .wr_early_rst_n (sample_wr_early_n),
-        .push           (capture_push),
-        .push_word      (capture_word),
-        .full           (sample_full),
-        .rd_clk         (clk_core),
-        .rd_rst_n       (rst_sample_rd_n),
-        .head_valid     (sample_valid),
-        .head_word      (sample_word),
-        .pop            (sample_pop),
-        .scan_en        (scan_en)
+        .wr_clk     (clk_adc),
+        .wr_rst_n   (rst_sample_wr_n),
+        .push       (capture_push),
+        .push_word  (capture_word),
+        .full       (sample_full),
+        .rd_clk     (clk_core),
+        .rd_rst_n   (rst_sample_rd_n),
+        .head_valid (sample_valid),
+        .head_word  (sample_word),
+        .pop        (sample_pop),
+        .scan_en    (scan_en)
     );
 
     // ------------------------------------------------------------------------

@@ -9,8 +9,7 @@ module reset_sync (
     input  logic sync_rst_n,
     input  logic pad_rst_n,
     input  logic test_mode,
-    output logic rst_out_n,
-    output logic early_rst_n
+    output logic rst_out_n
 );
 
     logic stage1;
@@ -28,8 +27,6 @@ module reset_sync (
             stage2 <= stage1;
         end
     end
-
-    assign early_rst_n = stage1;
 
     // In test mode the domain reset follows the pad directly, so that data
     // shifted through these flops never resets the scan chain. The bypass is

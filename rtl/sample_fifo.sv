@@ -6,7 +6,6 @@
 module sample_fifo (
     input  logic        wr_clk,
     input  logic        wr_rst_n,
-    input  logic        wr_early_rst_n,
     input  logic        push,
     input  logic [38:0] push_word,
     output logic        full,
@@ -28,6 +27,7 @@ module sample_fifo (
     logic [POINTER_BITS-1:0] rd_bin_q;
     logic [POINTER_BITS-1:0] rd_gray_q;
     logic [POINTER_BITS-1:0] rd_gray_sync;
+    logic [POINTER_BITS-1:0] rd_gray_seen;
     logic [POINTER_BITS-1:0] wr_gray_sync;
 
     // ------------------------------------------------------------------------
@@ -50,6 +50,18 @@ module sample_fifo (
         );
     end
 
+    // A soft reset clears the read side on the core clock and the write side
+    // two ADC edges after it takes the request. The third stage keeps the
+    // cleared read pointer from reaching the write side before its own reset,
+    // which would show a full FIFO and mark a lost pair in the capture.
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            rd_gray_seen <= '0;
+        end else begin
+            rd_gray_seen <= rd_gray_sync;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------------
@@ -57,13 +69,8 @@ module sample_fifo (
     logic                    write;
     logic [POINTER_BITS-1:0] wr_bin_next;
 
-    // A soft reset clears the read side first, and the write side may see
-    // the cleared read pointer one edge before its own reset if the two
-    // synchronizers resolve apart. The write side's reset request, one edge
-    // ahead of wr_rst_n, masks full so that the capture reports no loss.
-    assign full        = wr_early_rst_n
-                       & (wr_gray_q == {~rd_gray_sync[POINTER_BITS-1:POINTER_BITS-2],
-                                        rd_gray_sync[POINTER_BITS-3:0]});
+    assign full        = (wr_gray_q == {~rd_gray_seen[POINTER_BITS-1:POINTER_BITS-2],
+                                        rd_gray_seen[POINTER_BITS-3:0]});
     assign write       = push & ~full;
     assign wr_bin_next = wr_bin_q + 1'b1;
 
