@@ -1877,6 +1877,29 @@ revision reads 0xF and the metal revision 0, so ID reads 0x00B1CAF0. The
 spare clusters, the chain's 4,729 flip-flops and both speed grades stay as
 in base revision E. Section 15 gives the power that these changes recover.
 
+12.7 Base revision 0
+--------------------
+
+Base revision 0 is the next set of all layers, for release 3.1. The
+four-bit field counts mask sets modulo 16, so it follows F and ID reads
+0x00B1CA00. Its RTL differs from base revision F in four places:
+
+* every word with the discard flag sets ``STATUS.discard``, between windows
+  as well (section 4.3);
+* a round 0, index 0 pair that cuts a window flushes the lanes' phase row
+  buffers as a window left early does (section 4.4);
+* the sample FIFO holds 16 words instead of 8, with a third write-side stage
+  on the read pointer (section 4.3);
+* the ADC and host domains take the start of a soft reset through their
+  reset synchronizers as they take its end, so that each domain enters reset
+  on an edge of its own clock (section 3.3).
+
+The chain holds 5,054 flip-flops, the 4,729 of base revision F and 325 in
+the sample FIFO (eight words of 39 bits, one more bit in each of its four
+pointer registers and two synchronizers, and the third stage). The spare
+clusters, the pad ring, the die and both speed grades stay as in base
+revision F.
+
 13 The 150 MHz speed grade
 ==========================
 
