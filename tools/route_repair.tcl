@@ -7,10 +7,10 @@
 # from the global route's estimate. The extraction takes the slow corner's
 # rules, whose capacitance sign-off's setup reads. The repair extracts one
 # model for every corner, so hold is left to the pass on each corner's own
-# extraction that follows it. Two rounds end before the third, which
-# stopped the router with an internal error on this layout.
+# extraction that follows it. One round ends before the second, which
+# stopped the router with an internal error (LPN-0009) on this layout.
 source [file join [file dirname [info script]] .. flow modes.tcl]
-repair_routed_timing -rounds 2 -skip_hold \
+repair_routed_timing -rounds 1 -skip_hold \
     -extract_args [list -ext_model_file $::env(REPAIR_RCX_RULES)] \
     -design_args [list -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)]
 
