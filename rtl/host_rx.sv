@@ -164,8 +164,10 @@ module host_rx (
         .q     (core_bank_sync)
     );
 
-    // A frame whose last write is still in flight counts as offered
-    assign pending = (req_q ^ ack_sync) | last_q;
+    // A frame whose last write is still in flight counts as offered. The
+    // acknowledge is read one flop after its synchronizer, so that a core
+    // reset's cleared toggle reaches it no earlier than the link reset.
+    assign pending = (req_q ^ ack_seen_q) | last_q;
 
     // Until the first offer the core cannot change banks, so the free bank is
     // read from the core. After it, each acknowledge hands the other bank back.
