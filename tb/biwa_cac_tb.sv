@@ -1371,9 +1371,9 @@ module biwa_cac_tb;
             model.saturation_orphan();
             link_boundaries(soft_end_early, soft_end_late, 1'b0);
             tx_cut_from = start_early - HOST_PERIOD;
-            // The host domain takes the start on its edge A and is in reset
-            // from edge A + 1
-            tx_idle_from = domain_edge(start_late, 2, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b1);
+            // The host domain takes the start on its edge A, and host_tx_data
+            // is 0x00 from the byte launched on edge A + 2
+            tx_idle_from = domain_edge(start_late, 3, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b1);
             tx_idle_until = domain_edge(soft_end_early, RECEIVE_FIRST_EDGE, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
             readback_q.delete();
             readback_deadline.delete();
