@@ -573,9 +573,8 @@ is held joins it, and the 16 cycles start again.
 The core domain is in reset from just after core edge *S*. The ADC and host
 domains take the start of the reset through their synchronizers as they take
 its end. Edge *A* of each of these domains is the edge of its clock that
-takes the start at core edge *S*, and the domain is in reset from just after
-its edge *A* + 1, as a whole. Edge *A* is therefore the last edge on which
-it acts.
+takes the start at core edge *S*. The domain still takes its edge *A* + 1
+and is in reset from just after it, with the exceptions given below.
 
 Edge 1 of the core domain is core edge *S* + 17, and edge 1 of the ADC and
 host domains is the edge of their clock that takes the end of the reset at
@@ -614,7 +613,8 @@ reset refuses setpoint frames one edge less than a host link reset does.
 
 From the assertion on, a domain in reset drops what it holds. A host link
 reset cuts the packet being received and the packet being sent, and
-``host_tx_data`` is 0x00 from the byte launched on host edge *A* + 1 on. It
+``host_tx_data`` is 0x00 from the byte launched on host edge *A* + 2 on,
+so that it changes only on rising edges of ``host_tx_clk``. It
 loses the commands and responses in the buffers and the setpoint frame in
 progress, whose writes before the reset go to the free bank only. A core
 reset sends a readback frame whole if its first byte is launched on or before

@@ -241,9 +241,14 @@ It comes from a core flop, so the domain reset falls just after a core edge
 and its recovery is timed on the core clock. In the ADC and host domains the
 soft reset enters the first ``reset_sync`` flop as data and is cleared there
 by ``rst_n`` only. These domains are therefore put into reset, as well as
-released, two edges of their own clock after the change, and every flop of a
-domain and the SRAM ports on its clock see the reset from the same edge on.
-The domain resets are listed below.
+released, two edges of their own clock after the change, so their flops and
+the SRAM ports on their clocks are cleared just after an edge, never between
+edges. ``host_tx_data`` is cleared one edge later through its data path, so
+that the pins change only on edges of ``host_tx_clk``, and only ``rst_n``
+clears it at once. Two synchronizers that take the same request on one clock
+(``rst_host_n`` and ``rst_link_n``, ``rst_adc_n`` and the sample FIFO's write
+side) can enter and leave reset one edge apart. The domain resets are listed
+below.
 
 ===============  =========  ====================  ===========================
 Domain reset     Clock      Asserted by           Resets
@@ -263,10 +268,15 @@ either side is in reset. Each side is reset by a ``reset_sync`` on its own
 clock. The core side enters reset just after the soft reset is set, and the
 ADC or host side two edges of its clock later. What that side takes in
 between never reaches the core side, which is already in reset, and is
-dropped when its own reset is asserted. Both sides are released on their
-own clocks, and a side leaving reset accepts no transfer until the other
-side's reset has ended as well. No port accepts a transfer while the logic
-behind it is in reset.
+dropped when its own reset is asserted. The core side's cleared state may
+cross one edge earlier than the reset request, so it is read on the far
+side one flop later than usual: through a third stage on the sample FIFO's
+read pointer, and one flop after the setpoint acknowledge's synchronizer in
+``host_rx``. Both sides are released on their own clocks. A word written
+while the other side is still in reset is kept and read once that side has
+left reset, as the sample FIFO does with the pairs that the capture writes
+just after a core reset. No port accepts a transfer while the logic behind
+it is in reset.
 
 3.4 What each reset clears and keeps
 ------------------------------------
@@ -881,7 +891,8 @@ every SRAM input is driven from a flop.
 
 Clock gates cover the decoupler, the PI unit, the heater port, the host frame
 builder, the register banks, and from base revision F the demodulation lanes
-and the parameter table. The chip holds 58 of them. Every flip-flop is a scan flop with an
+and the parameter table, and every entry of the FIFOs. The chip holds 66 of
+them. Every flip-flop is a scan flop with an
 asynchronous reset.
 
 5 Memories
