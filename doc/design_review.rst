@@ -625,3 +625,71 @@ Also taken in: with 16 mA pads the host transmit and DAC windows hold at
 both corners, since each clock and its data keep the same pad; the clock
 tree below the lane gates saves a few tenths of a milliwatt; the heater
 latency is not touched.
+
+9 Findings on the repairs of base revision 0
+============================================
+
+The repairs of base revision 0 (specification, section 12.7) were read as
+a change to the reset structure, the sample FIFO and the phase row buffer,
+and worked through case by case against the interface description. The
+reading found two faults at the pins and three statements of the documents
+that the RTL did not hold. Each is fixed as the table states.
+
+.. list-table:: Findings Z1 to Z5
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - A core reset clears ``sp_ack_toggle`` just after core edge *S*, and
+       the link side now takes the reset through its own synchronizer. If
+       the acknowledge's synchronizer takes the cleared toggle one host edge
+       before the reset request, ``pending`` rises on edge *A*, and a
+       SETPOINT header sampled then sets ``setpoint_dropped``, which a core
+       reset does not clear. The next readback frame reports a drop that
+       never happened.
+     - medium
+     - ``pending`` reads the acknowledge one flop after its synchronizer
+       (``ack_seen_q``), which the link reset clears.
+     - Not by the bench, whose zero-delay crossings take both changes on
+       one edge. A copy of the core with the link request delayed by one
+       host edge failed before the fix and passed after it, outside the
+       project.
+   * - Z2
+     - On a soft reset ``host_tx_data`` went to 0x00 through the host
+       domain reset's asynchronous clear, just after edge *A* + 1, by the
+       clear-to-output arc, which the timer does not check against the
+       5.0 ns output window. The host could sample a byte in transition.
+     - medium
+     - The domain reset clears the byte through its data path on edge
+       *A* + 2. Only ``rst_n`` clears it at once, and its release finds the
+       input held at 0.
+     - The ``reset_host_phase`` run's edge check, and the host output
+       timing of sign-off, which now times that path.
+   * - Z3
+     - Interface section 8.1 said that edge *A* is the last edge on which a
+       domain acts and that it enters reset as a whole. It still takes edge
+       *A* + 1, and ``rst_host_n`` and ``rst_link_n`` (or ``rst_adc_n`` and
+       the sample FIFO's write side) can be one edge apart.
+     - low
+     - The section states both.
+     - Documents only.
+   * - Z4
+     - Specification section 3.3 said that a side leaving reset accepts no
+       transfer until the other side's reset has ended. After a core reset
+       the capture can write pairs one edge before the core side of the
+       sample FIFO runs again.
+     - low
+     - The section says that such words are kept and read afterwards, as
+       interface section 8.1 requires.
+     - The ``reset_core`` run.
+   * - Z5
+     - Specification section 4.14 gave 58 clock gates and interface section
+       7 the ID of base revision F.
+     - low
+     - 66 gates, and ID 0x00B1CA00 with a column of its own.
+     - Documents only.
