@@ -1650,7 +1650,10 @@ clusters of the same recipe on a regular grid over the logic band, 11
 columns by 3 rows with cluster centres from (700, 610) um, 240 um apart in x
 and 170 um in y. The outer columns lie beside the host link logic at the
 west and east ends of the band, so that every register of the design is
-within about 150 um of a cluster (144.9 um in R18). A cluster whose grid
+within about 150 um of a cluster. Beside the setpoint buffer the band
+reaches 325 um west of the first column, so the floorplan keeps cells out
+of the strip from the core edge to 120 um short of that column
+(``SPARE_WEST_REACH``). A cluster whose grid
 point falls on a macro or its halo takes the nearest free pair of rows: the
 one at (700, 780) um stands 76 um north of its point, above the setpoint
 SRAM. The table gives the recipe of one cluster and the

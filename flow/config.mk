@@ -98,6 +98,11 @@ export SPARE_ORIGIN            = 700 610
 export SPARE_PITCH             = 240 170
 export SPARE_GRID              = 11 3
 
+# Beside the setpoint buffer the band reaches 325 um west of the first spare
+# column, farther than a cluster serves. The floorplan keeps cells out of the
+# strip from the core edge to this distance short of that column.
+export SPARE_WEST_REACH        = 120
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

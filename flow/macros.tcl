@@ -119,3 +119,9 @@ foreach row {SOUTH NORTH} {
         [expr {round(($cx + $channel / 2.0) * $dbu)}] [expr {round($top * $dbu)}]]
     $blockage setSoft
 }
+
+# West end of the band, out of the first spare column's reach
+set west_edge [expr {[lindex $::env(SPARE_ORIGIN) 0] - $::env(SPARE_WEST_REACH)}]
+odb::dbBlockage_create $block \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($west_edge * $dbu)}] [expr {round($y1 * $dbu)}]
