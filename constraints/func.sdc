@@ -115,9 +115,8 @@ foreach {launch capture} {
 # Reset and test pins
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous and only reaches the reset synchronizers and the
-# host transmit data register's clear in this mode, so it gets a bound in
-# place of an input delay and no hold check
+# rst_n is asynchronous and only reaches the reset synchronizers in this
+# mode, so it gets a bound in place of an input delay and no hold check
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -260,7 +260,6 @@ module cac_core #(
     host_tx u_host_tx (
         .clk              (clk_host),
         .rst_n            (rst_host_n),
-        .pad_rst_n        (rst_n),
         .link_rst_n       (rst_link_n),
         .scan_en          (scan_en),
         .tx_data          (host_tx_data),

@@ -6,7 +6,6 @@
 module host_tx (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        pad_rst_n,
     input  logic        link_rst_n,
     input  logic        scan_en,
     output logic [7:0]  tx_data,
@@ -272,14 +271,12 @@ module host_tx (
         endcase
     end
 
-    // The domain reset clears the pins' byte through the data path on the
-    // next edge, so that a soft reset changes host_tx_data only on an edge.
-    // Only the pad reset clears it at once, and its release finds the input
-    // held at 0 by the domain reset.
-    always_ff @(posedge clk or negedge pad_rst_n) begin
-        if (!pad_rst_n) begin
-            tx_data <= '0;
-        end else if (!rst_n) begin
+    // The pins' byte has a synchronous clear, so that every reset changes
+    // host_tx_data only on an edge through a timed path. An asynchronous
+    // clear would reach the pins after the edge by its clear-to-output arc,
+    // which the timer does not check against the output window.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             tx_data <= '0;
         end else begin
             tx_data <= next_byte;

@@ -100,7 +100,7 @@ reason = "lockup latches where the scan chain passes from one clock domain to th
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the pad reset is asserted asynchronously and released by a reset synchronizer in each domain; the host transmit data register, which it also clears, is held at 0 by the host domain's synchronized reset through its release"
+reason = "the pad reset is asserted asynchronously and released by a reset synchronizer in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
