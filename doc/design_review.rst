@@ -665,9 +665,11 @@ that the RTL did not hold. Each is fixed as the table states.
        clear-to-output arc, which the timer does not check against the
        5.0 ns output window. The host could sample a byte in transition.
      - medium
-     - The domain reset clears the byte through its data path on edge
-       *A* + 2. Only ``rst_n`` clears it at once, and its release finds the
-       input held at 0.
+     - The byte has a synchronous clear, so every reset clears it on an
+       edge, on edge *A* + 2 for a soft reset. A clear from ``rst_n`` at
+       once was tried and failed sign-off's crossing check, which takes a
+       flip-flop cleared by ``rst_n`` as the first stage of a reset
+       synchronizer.
      - The ``reset_host_phase`` run's edge check, and the host output
        timing of sign-off, which now times that path.
    * - Z3

@@ -560,8 +560,9 @@ later. Counted from the earliest edge that can take the change, the last
 refused edge below is always refused, and counted from the latest, the first
 accepted edge is always accepted.
 
-``rst_n`` is asserted in every domain as soon as it falls. Edge 1 of each
-domain is the edge of its clock that takes the rise.
+``rst_n`` is asserted in every domain as soon as it falls, and
+``host_tx_data`` goes to 0x00 on the next rising edge of ``host_tx_clk``.
+Edge 1 of each domain is the edge of its clock that takes the rise.
 
 A soft reset is caused by the WRITE to ``CONTROL`` that sets its bit. Edge
 *H* of ``host_rx_clk`` samples the WRITE's last byte, and the command enters

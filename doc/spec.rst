@@ -243,9 +243,9 @@ soft reset enters the first ``reset_sync`` flop as data and is cleared there
 by ``rst_n`` only. These domains are therefore put into reset, as well as
 released, two edges of their own clock after the change, so their flops and
 the SRAM ports on their clocks are cleared just after an edge, never between
-edges. ``host_tx_data`` is cleared one edge later through its data path, so
-that the pins change only on edges of ``host_tx_clk``, and only ``rst_n``
-clears it at once. Two synchronizers that take the same request on one clock
+edges. The eight ``host_tx_data`` flip-flops have a synchronous clear, so
+they take the domain reset one edge later, also after ``rst_n``, and the
+pins change only on edges of ``host_tx_clk``. Two synchronizers that take the same request on one clock
 (``rst_host_n`` and ``rst_link_n``, ``rst_adc_n`` and the sample FIFO's write
 side) can enter and leave reset one edge apart. The domain resets are listed
 below.
@@ -893,7 +893,8 @@ Clock gates cover the decoupler, the PI unit, the heater port, the host frame
 builder, the register banks, and from base revision F the demodulation lanes
 and the parameter table, and every entry of the FIFOs. The chip holds 66 of
 them. Every flip-flop is a scan flop with an
-asynchronous reset.
+asynchronous reset, except the eight of ``host_tx_data``, whose clear is
+synchronous (section 3.3).
 
 5 Memories
 ==========
