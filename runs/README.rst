@@ -63,6 +63,10 @@ R50   2026-12-24   ab6e6e4     checks, 2.1      n/a       n/a        n/a        
 R51   2026-12-24   adb30f2     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r51_release.rst``
 R52   2026-12-24   54a9d97     SIGNOFF PASS     +0.121    0.000      +0.073     0         0      55.9% of core    ``r51_release.rst``
 R53   2026-12-24   503e0fe     extra DRC, 3.0   n/a       n/a        n/a        n/a       312    n/a              ``r53_drc_extra_3p0.rst``
+R54   2026-12-25   7af4755     GDS, base 0      +0.090    0.000      +0.076     4 edges   0      57% of core      ``r54_repairs.rst``
+R55   2026-12-25   c543280     checks, spares   +0.090    0.000      +0.076     4 edges   n/a    57% of core      ``r57_release.rst``
+R56   2026-12-25   87f2aca     sign-off, cross  +0.141    0.000      +0.063     2 edges   n/a    57.1% of core    ``r57_release.rst``
+R57   2026-12-25   d37eb1e     SIGNOFF PASS     +0.319    0.000      +0.063     2 edges   0      57.1% of core    ``r57_release.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -160,8 +164,7 @@ reason.
 SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
-the figures of both levels from R51, release 3.0, which R52 wrote again
-unchanged.
+the figures of both levels from R57, release 3.1.
 
 Outside the numbered runs, the kit's extra front-end DRC rules were split
 into 13 groups that run side by side with ``scripts/drc_split.py``, and
