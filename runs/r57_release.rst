@@ -122,4 +122,18 @@ violation. The IR map of R57 is ``r57_ir_map.png``.
 4 R58: rebuild of the release commit
 ====================================
 
-R58 is recorded below once it has ended.
+Run R58 rebuilt the release commit 81f3696, which holds R57's figures in
+``runs/signoff.csv``, from a second clean checkout beside the locked files
+with an empty build folder and HOME. ``make signoff`` took 43 min 47 s and
+exited 0, with SIGNOFF PASS at both levels (29 passed each) and the same EM
+ratios. Its final DEF equals R57's, and the recorded figures are unchanged::
+
+    git diff --exit-code runs/signoff.csv     (exit 0)
+
+The release bar of each level then ran on R58's build, each from a folder
+of its own::
+
+    signoff run signoff/biwa_cac.toml --release --out build/release_bar -j 5
+    signoff run signoff/biwa_cac_150.toml --release --out build/release_bar_150 -j 5
+
+@BARS@
