@@ -136,4 +136,10 @@ of its own::
     signoff run signoff/biwa_cac.toml --release --out build/release_bar -j 5
     signoff run signoff/biwa_cac_150.toml --release --out build/release_bar_150 -j 5
 
-@BARS@
+Both gave SIGNOFF PASS with 30 checks passed, the lock (3 of 3) and the
+record (21 of 21) among them::
+
+    SIGNOFF PASS biwa_cac: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS biwa_cac_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 3.1 is commit 81f3696.
