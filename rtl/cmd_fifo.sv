@@ -66,7 +66,9 @@ module cmd_fifo (
         end
     end
 
-    // Each entry has its own clock gate in place of a load enable
+    // Each entry has its own clock gate in place of a load enable. A soft
+    // reset reaches the two sides on edges of different clocks, so the words
+    // have no reset and only the pointers qualify them.
     for (genvar k = 0; k < 4; k++) begin : g_entry
         logic entry_clk;
         logic [79:0] word_q;
@@ -78,12 +80,8 @@ module cmd_fifo (
             .gated_clk   (entry_clk)
         );
 
-        always_ff @(posedge entry_clk or negedge wr_rst_n) begin
-            if (!wr_rst_n) begin
-                word_q <= '0;
-            end else begin
-                word_q <= push_word;
-            end
+        always_ff @(posedge entry_clk) begin
+            word_q <= push_word;
         end
 
         assign memory[k] = word_q;

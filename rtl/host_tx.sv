@@ -67,8 +67,9 @@ module host_tx (
     assign settled       = (settle_q == 2'd3);
     assign toggle_change = settled & (toggle_sync ^ toggle_seen_q);
 
-    // rb_bank is stable from the toggle on, so it is sampled directly once
-    // the synchronized toggle has changed
+    // rb_bank changes only on the core edge that flips the toggle, and no
+    // reset clears it, so it is sampled directly once the synchronized toggle
+    // has changed
     always_ff @(posedge clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
             toggle_seen_q   <= 1'b0;

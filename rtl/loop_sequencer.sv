@@ -220,7 +220,6 @@ module loop_sequencer (
             loop_start <= 1'b0;
             frame_start <= 1'b0;
             rb_req_toggle <= 1'b0;
-            rb_bank <= 1'b0;
         end else begin
             if (loop_launch) begin
                 loop_busy <= 1'b1;
@@ -264,8 +263,16 @@ module loop_sequencer (
             frame_start <= commit & loop_waiting;
             if (readback_write_last) begin
                 rb_req_toggle <= ~rb_req_toggle;
-                rb_bank <= loop_readback_bank;
             end
+        end
+    end
+
+    // The host link reads rb_bank directly once it sees the toggle change,
+    // which can be after a core reset. No reset clears it, so it holds the
+    // bank of the last handover until the next one.
+    always_ff @(posedge clk) begin
+        if (readback_write_last) begin
+            rb_bank <= loop_readback_bank;
         end
     end
 
