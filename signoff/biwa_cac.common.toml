@@ -136,7 +136,7 @@ reason = "Gray-coded FIFO pointers, which change one bit per word"
 [[crossing]]
 scheme = "qualified"
 from   = ["*u_sample_fifo*g_entry*word_q*", "*u_cmd_fifo*g_entry*word_q*", "*u_resp_fifo*g_entry*word_q*"]
-reason = "FIFO words are read only behind the synchronized write pointer"
+reason = "FIFO words are read only behind the synchronized write pointer, and have no reset, so a soft reset never changes a word that the other side may be reading"
 
 # Setpoint and readback handovers
 [[crossing]]
@@ -147,7 +147,7 @@ reason = "handover toggles and the bank in use, levels that change once per fram
 [[crossing]]
 scheme = "qualified"
 from   = ["*rb_bank*"]
-reason = "the readback bank is taken in the host domain when the synchronized toggle changes, and is stable from the toggle on"
+reason = "the readback bank is taken in the host domain when the synchronized toggle changes. It changes only with the toggle and has no reset, so it is stable from the toggle on"
 
 # ----------------------------------------------------------------------------
 # Power
