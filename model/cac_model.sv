@@ -37,7 +37,7 @@ package cac_model;
 
     // ID register fields
     localparam logic [23:0] PART_NUMBER    = 24'h00B1CA;
-    localparam logic [3:0]  BASE_REVISION  = 4'h0;
+    localparam logic [3:0]  BASE_REVISION  = 4'h1;
     localparam logic [3:0]  METAL_REVISION = 4'h0;
     localparam logic [31:0] CHIP_ID        = {PART_NUMBER, BASE_REVISION, METAL_REVISION};
 

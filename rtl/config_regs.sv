@@ -47,8 +47,8 @@ module config_regs (
 );
 
     localparam logic [23:0] PART_NUMBER   = 24'h00B1CA;
-    // The base revision counts mask sets modulo 16, so 0x0 follows 0xF
-    localparam logic [3:0]  BASE_REVISION = 4'h0;
+    // The base revision counts mask sets modulo 16
+    localparam logic [3:0]  BASE_REVISION = 4'h1;
 
     localparam logic [7:0] ADDR_ID         = 8'd0;
     localparam logic [7:0] ADDR_CONTROL    = 8'd1;
