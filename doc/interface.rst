@@ -425,7 +425,7 @@ lists the register addresses.
 =======  ============  ======  ===========================================
 Address  Name          Access  Content
 =======  ============  ======  ===========================================
-0        ID            R       0x00B1CA00 (section 7.1)
+0        ID            R       0x00B1CA10 (section 7.1)
 1        CONTROL       R/W     bit 0 ``loop_enable``; bit 1 core soft
                                reset; bit 2 ADC soft reset; bit 3 host
                                link soft reset
@@ -454,16 +454,16 @@ frame. ``integ_bank`` is 0 after ``rst_n`` and after a core reset.
 
 The ID register tells the part and its mask revision apart. The table gives
 its fields and their values in releases 1.0, 1.1 and 1.2, in base revision
-E (releases 2.0 and 2.1), in base revision F (release 3.0) and in base
-revision 0 (release 3.1).
+E (releases 2.0 and 2.1), in base revision F (release 3.0), in base
+revision 0 (release 3.1) and in base revision 1 (release 3.2).
 
-=======  ===============  ========  ========  ========  ========  ========  ========  ==================================
-Bits     Field            1.0       1.1       1.2       2.x       3.0       3.1       Changed by
-=======  ===============  ========  ========  ========  ========  ========  ========  ==================================
-31 to 8  part number      0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  never
-7 to 4   base revision    0xC       0xD       0xD       0xE       0xF       0x0       every new mask set, by one, modulo 16
-3 to 0   metal revision   0x0       0x0       0x1       0x0       0x0       0x0       every metal-only change of a base
-=======  ===============  ========  ========  ========  ========  ========  ========  ==================================
+=======  ===============  ========  ========  ========  ========  ========  ========  ========  ==================================
+Bits     Field            1.0       1.1       1.2       2.x       3.0       3.1       3.2       Changed by
+=======  ===============  ========  ========  ========  ========  ========  ========  ========  ==================================
+31 to 8  part number      0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  0x00B1CA  never
+7 to 4   base revision    0xC       0xD       0xD       0xE       0xF       0x0       0x1       every new mask set, by one, modulo 16
+3 to 0   metal revision   0x0       0x0       0x1       0x0       0x0       0x0       0x0       every metal-only change of a base
+=======  ===============  ========  ========  ========  ========  ========  ========  ========  ==================================
 
 Release 1.0 had no fields and read 0x00B1CAC0, which decodes as base revision
 12 and metal revision 0. Release 1.1 reads 0x00B1CAD0. Release 1.2 is the
@@ -471,9 +471,9 @@ first metal-only change of base revision 13 and reads 0x00B1CAD1. Base
 revision E is a new set of all layers, so its metal revision starts again
 at 0 and it reads 0x00B1CAE0. Base revision F is the next set of all
 layers and reads 0x00B1CAF0. The four-bit field counts mask sets modulo 16,
-so the set after F, base revision 0, reads 0x00B1CA00. No part read base
-revision 0 before, since release 1.0 read 0xC, so the field still tells
-every part apart. Both speed grades (137 MHz and 150 MHz) of a
+so the set after F, base revision 0, reads 0x00B1CA00, and base revision 1
+reads 0x00B1CA10. No part read base revision 0 or 1 before, since release
+1.0 read 0xC, so the field still tells every part apart. Both speed grades (137 MHz and 150 MHz) of a
 base revision read the same value. The part number and
 base revision are constants of the logic. Each metal revision bit is driven
 by one of a pair of tie cells placed side by side, so that a metal-only

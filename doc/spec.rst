@@ -55,7 +55,7 @@ Static IR drop                      at most 2% of 1.2 V (24 mV) per rail at
 Pads                                74 signal, 12 core supply, 6 I/O supply
 Standard cells                      about 32,000 (estimate)
 SRAMs                               9 macros, 0.796 mm2
-Revision                            base revision 0, ID 0x00B1CA00
+Revision                            base revision 1, ID 0x00B1CA10
 ==================================  ==========================================
 
 1.2 Data flow
@@ -243,12 +243,14 @@ soft reset enters the first ``reset_sync`` flop as data and is cleared there
 by ``rst_n`` only. These domains are therefore put into reset, as well as
 released, two edges of their own clock after the change, so their flops and
 the SRAM ports on their clocks are cleared just after an edge, never between
-edges. The eight ``host_tx_data`` flip-flops have a synchronous clear, so
+edges. The values that they read from the core side without a synchronizer
+have no reset (see below), so these do not change between their edges
+either. The eight ``host_tx_data`` flip-flops have a synchronous clear, so
 they take the domain reset one edge later, also after ``rst_n``, and the
-pins change only on edges of ``host_tx_clk``. Two synchronizers that take the same request on one clock
-(``rst_host_n`` and ``rst_link_n``, ``rst_adc_n`` and the sample FIFO's write
-side) can enter and leave reset one edge apart. The domain resets are listed
-below.
+pins change only on edges of ``host_tx_clk``. Two synchronizers that take
+the same request on one clock (``rst_host_n`` and ``rst_link_n``,
+``rst_adc_n`` and the sample FIFO's write side) can enter and leave reset
+one edge apart. The domain resets are listed below.
 
 ===============  =========  ====================  ===========================
 Domain reset     Clock      Asserted by           Resets
@@ -262,21 +264,27 @@ Domain reset     Clock      Asserted by           Resets
                             ``CONTROL`` bit 3
 ===============  =========  ====================  ===========================
 
-Every crossing with state on both sides (the sample FIFO, ``cmd_fifo``,
-``resp_fifo``, and the setpoint and readback handovers) is cleared while
-either side is in reset. Each side is reset by a ``reset_sync`` on its own
-clock. The core side enters reset just after the soft reset is set, and the
-ADC or host side two edges of its clock later. What that side takes in
-between never reaches the core side, which is already in reset, and is
-dropped when its own reset is asserted. The core side's cleared state may
-cross one edge earlier than the reset request, so it is read on the far
-side one flop later than usual: through a third stage on the sample FIFO's
-read pointer, and one flop after the setpoint acknowledge's synchronizer in
-``host_rx``. Both sides are released on their own clocks. A word written
-while the other side is still in reset is kept and read once that side has
-left reset, as the sample FIFO does with the pairs that the capture writes
-just after a core reset. No port accepts a transfer while the logic behind
-it is in reset.
+The pointers and toggles of every crossing with state on both sides (the
+sample FIFO, ``cmd_fifo``, ``resp_fifo``, and the setpoint and readback
+handovers) are cleared while either side is in reset. Each side is reset by
+a ``reset_sync`` on its own clock. The core side enters reset just after the
+soft reset is set, and the ADC or host side two edges of its clock later.
+What that side takes in between never reaches the core side, which is
+already in reset, and is dropped when its own reset is asserted. The core
+side's cleared state may cross one edge earlier than the reset request, so
+it is read on the far side one flop later than usual: through a third stage
+on the sample FIFO's read pointer, and one flop after the setpoint
+acknowledge's synchronizer in ``host_rx``. Both sides are released on their
+own clocks. A word written while the other side is still in reset is kept
+and read once that side has left reset, as the sample FIFO does with the
+pairs that the capture writes just after a core reset. No port accepts a
+transfer while the logic behind it is in reset.
+
+The words of the three FIFOs and the readback bank select ``rb_bank`` are
+read by the other side directly, behind a synchronized pointer or toggle,
+and the host or ADC side can still run for two edges of its clock after the
+core side has entered reset. They have no reset, so a soft reset never
+changes a value that the other side may be reading.
 
 3.4 What each reset clears and keeps
 ------------------------------------
@@ -294,7 +302,8 @@ below gives the same rules in terms of the units and crossings.
      - Keeps
    * - ``rst_n``
      - every flip-flop, including ``CONTROL.loop_enable``, ``STATUS`` and
-       ``WINDOWS``
+       ``WINDOWS``, except the FIFO words and ``rb_bank``, which have no
+       reset (section 3.3)
      - the contents of the nine SRAMs, which are undefined after power-up
    * - Core
      - all of ``core_datapath`` (sample position and window state, lanes,
@@ -493,7 +502,8 @@ the flag set is never accumulated.
 
 The sample FIFO holds 16 words in flip-flops, with 5-bit Gray-coded pointers
 synchronized by two flops into the core and three into the ADC side, a clock
-gate for each entry and a head register in front of the core. The third
+gate for each entry and a head register in front of the core. The words
+have no reset (section 3.3). The third
 stage makes the write side see a read pointer cleared by a soft reset no
 earlier than its own reset, which the ADC clock takes through two flops, so
 that the capture never reports a loss that the reset itself caused. A word written by ``adc_capture`` can be
@@ -859,7 +869,8 @@ pulses, which are forced off in ``test_mode``. It is reset by ``rst_n`` only.
 
 Both FIFOs are four words deep, in flip-flops, with Gray-coded pointers. A
 command word holds the type, target, address and 64 data bits, and a
-response word the target, address and data.
+response word the target, address and data. As in the sample FIFO, the
+words have no reset (section 3.3).
 
 4.14 Wrappers
 -------------
@@ -894,7 +905,8 @@ builder, the register banks, and from base revision F the demodulation lanes
 and the parameter table, and every entry of the FIFOs. The chip holds 66 of
 them. Every flip-flop is a scan flop with an
 asynchronous reset, except the eight of ``host_tx_data``, whose clear is
-synchronous (section 3.3).
+synchronous, and the 1,261 of the FIFO words and ``rb_bank``, whose reset
+input is tied off (section 3.3).
 
 5 Memories
 ==========
@@ -1914,6 +1926,18 @@ the sample FIFO (eight words of 39 bits, one more bit in each of its four
 pointer registers and two synchronizers, and the third stage). The spare
 clusters, the pad ring, the die and both speed grades stay as in base
 revision F.
+
+12.8 Base revision 1
+--------------------
+
+Base revision 1 is the next set of all layers, for release 3.2, and ID reads
+0x00B1CA10. Its RTL differs from base revision 0 in one respect. The words
+of the sample FIFO, ``cmd_fifo`` and ``resp_fifo`` and the readback bank
+select ``rb_bank`` have no reset (section 3.3). A soft reset therefore
+changes no value that the host link or the ADC capture reads from the other
+side while it still runs up to its edge *A* + 1. The chain, the spare
+clusters, the pad ring, the die and both speed grades stay as in base
+revision 0.
 
 13 The 150 MHz speed grade
 ==========================
