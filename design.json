@@ -70,7 +70,7 @@
             "+test=power_virus",
             "+test=reset_core",
             "+test=reset_adc,reset_adc_frame",
-            "+test=reset_host,reset_host_phase",
+            "+test=reset_host,reset_host_phase,reset_host_response",
             "+test=reset_chip",
             "+test=frame_error,frame_error_outside",
             "+test=overflow",

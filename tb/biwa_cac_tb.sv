@@ -857,6 +857,7 @@ module biwa_cac_tb;
     real         tx_idle_until = -1.0;
     real         tx_last_rise = -1.0;
     bit          tx_in_packet = 1'b0;
+    real         tx_packet_end_at = -1.0;
     int          tx_length = 0;
     byte_queue_t tx_packet;
     int          readback_frames = 0;
@@ -866,6 +867,11 @@ module biwa_cac_tb;
     int          cut_readbacks = 0;
     int          cut_responses = 0;
     readback_frame tx_readback_expected;
+
+    // With tx_own_check set, the bytes launched up to host edge A + 1 of a
+    // host link reset are taken as the packet's own and checked
+    bit          tx_own_check = 1'b0;
+    real         tx_own_until = -1.0;
 
     always @(posedge host_tx_clk) begin
         if (tx_on && rst_n && tx_last_rise > 0.0) begin
@@ -903,10 +909,12 @@ module biwa_cac_tb;
     // t is the launch edge. A byte launched just before the reset takes
     // effect may be cut, and the transmitter sends idle bytes until edge 3.
     function automatic void tx_byte(logic [7:0] b, real t);
+        real cut_from;
         if (tx_on && rst_n && in_band(t, tx_idle_from, tx_idle_until) && b != 8'h00) begin
             fail($sformatf("host_tx_data 0x%02h launched at %0.1f ns, in the host link reset", b, t));
         end
-        if (!tx_on || !rst_n || in_band(t, tx_cut_from, tx_idle_until)) begin
+        cut_from = (tx_own_check && tx_own_until > tx_cut_from) ? tx_own_until : tx_cut_from;
+        if (!tx_on || !rst_n || in_band(t, cut_from, tx_idle_until)) begin
             if (tx_in_packet) begin
                 torn_packets++;
                 check_cut_packet();
@@ -919,6 +927,7 @@ module biwa_cac_tb;
                 tx_packet.push_back(b);
                 if (tx_packet.size() == tx_length) begin
                     tx_in_packet = 1'b0;
+                    tx_packet_end_at = t;
                     tx_process();
                 end
                 return;
@@ -1375,6 +1384,7 @@ module biwa_cac_tb;
             // is 0x00 from the byte launched on edge A + 2
             tx_idle_from = domain_edge(start_late, 3, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b1);
             tx_idle_until = domain_edge(soft_end_early, RECEIVE_FIRST_EDGE, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
+            tx_own_until = domain_edge(start_early, 2, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
             readback_q.delete();
             readback_deadline.delete();
         end
@@ -1388,6 +1398,7 @@ module biwa_cac_tb;
         frame_band_until = adc_feed_from;
         link_boundaries(t, t, 1'b0);
         tx_cut_from = t;
+        tx_own_until = -1.0;
         tx_idle_from = t;
         tx_idle_until = domain_edge(t, RECEIVE_FIRST_EDGE, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
         dac_boundaries(t, t, t, 1'b0);
@@ -2769,6 +2780,82 @@ module biwa_cac_tb;
             window_traffic(SIGNAL_PLANT, 1'b1, 1'b0);
         endtask
 
+        // --------------------------------------------------------------------
+        // Host link resets over back-to-back responses
+        // --------------------------------------------------------------------
+
+        // Every 7-bit group of the row is non-zero, so no byte of its
+        // response from the target on looks like an idle byte
+        localparam int  FULL_ROW      = 250;
+        localparam int  RESPONSE_GAPS = 24;
+
+        bit  response_positions [RESPONSE_BYTES];
+
+        // Four READs of the row, then the reset WRITE after gap idle bytes
+        task automatic host_reset_over_responses(int gap);
+            host_packet write, read;
+            real first, h, start, edge_a;
+            int position;
+            while (host_queue.size() > 0 || host_current != null || tx_in_packet) @(posedge host_rx_clk);
+            if (window_time($realtime) < 1300.0 || window_time($realtime) > 8600.0) wait_window_time(1300.0);
+            first = next_edge($realtime + 2.0 * HOST_PERIOD, HOST_OFFSET, HOST_PERIOD);
+            for (int k = 0; k < 4; k++) begin
+                read = make_read(TARGET_PARAM, FULL_ROW);
+                read.optional = 1'b1;
+                if (k == 0) read.not_before = first;
+                host_queue.push_back(read);
+            end
+            h = first + real'(4 * 4 + gap + 13) * HOST_PERIOD;
+            start = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+            expected_write_edge = h;
+            write = make_write(TARGET_REGISTERS, REG_CONTROL, 64'h8);
+            write.not_before = h - 13.0 * HOST_PERIOD;
+            host_queue.push_back(write);
+
+            // byte of the response launched on the first edge that can be A
+            edge_a = domain_edge(start, 1, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
+            wait_until(edge_a + 0.5 * HOST_PERIOD + 1.0);
+            position = -1;
+            if (tx_packet.size() > 0 && tx_packet[0] == HEAD_RESPONSE) begin
+                if (tx_in_packet) position = tx_packet.size() - 1;
+                else if (tx_packet_end_at > edge_a - 0.01 && tx_packet_end_at < edge_a + 0.01) position = RESPONSE_BYTES - 1;
+            end
+            if (position < 0) schedule_error("host link reset with no response byte on edge A");
+            else response_positions[position] = 1'b1;
+            if (verbose) $display("[%0.3f ns] host link reset, gap %0d, response byte %0d on edge A", $realtime, gap, position);
+            while (!write.sent) @(posedge host_rx_clk);
+            wait_until((tx_idle_until > link_take_from ? tx_idle_until : link_take_from) + 2.0 * HOST_PERIOD);
+            settle_optional();
+        endtask
+
+        task automatic run_reset_host_response();
+            int covered, resets;
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on_aligned();
+            write_row(TARGET_PARAM, FULL_ROW, '1);
+            read_row(TARGET_PARAM, FULL_ROW);
+            wait_reads();
+            resets = 0;
+            tx_edge_check = 1'b1;
+            tx_own_check = 1'b1;
+            // A second pass, at other phases of the core clock, fills the
+            // byte positions that the first one skipped
+            covered = 0;
+            for (int n = 0; n < 2 * RESPONSE_GAPS && (n < RESPONSE_GAPS || covered < RESPONSE_BYTES); n++) begin
+                host_reset_over_responses(n % RESPONSE_GAPS);
+                covered = 0;
+                foreach (response_positions[k]) covered += response_positions[k];
+                resets++;
+            end
+            tx_own_check = 1'b0;
+            $display("host link resets over responses: %0d, byte positions on edge A %0d of %0d, responses cut %0d",
+                     resets, covered, RESPONSE_BYTES, cut_responses);
+            if (covered < RESPONSE_BYTES) schedule_error("a response byte position was never on edge A");
+            read_row(TARGET_PARAM, FULL_ROW);
+            read_row(TARGET_REGISTERS, REG_ID);
+        endtask
+
         // +test= takes one test, or several separated by commas, which run
         // in turn in one simulation, each from its own rst_n, so that the
         // bench stays within its twelve runs
@@ -2806,6 +2893,7 @@ module biwa_cac_tb;
                 "frame_error_outside": run_frame_error_outside();
                 "reset_adc_frame":     run_reset_adc_frame();
                 "reset_host_phase":    run_reset_host_phase();
+                "reset_host_response": run_reset_host_response();
                 default: fail({"unknown test ", name});
             endcase
         endtask
