@@ -68,7 +68,7 @@
         "plusargs": [
             "+test=sustained",
             "+test=power_virus",
-            "+test=reset_core",
+            "+test=reset_core,reset_core_handover",
             "+test=reset_adc,reset_adc_frame",
             "+test=reset_host,reset_host_phase,reset_host_response",
             "+test=reset_chip",

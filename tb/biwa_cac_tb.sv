@@ -867,6 +867,7 @@ module biwa_cac_tb;
     int          cut_readbacks = 0;
     int          cut_responses = 0;
     readback_frame tx_readback_expected;
+    readback_frame tx_readback_previous;
 
     // With tx_own_check set, the bytes launched up to host edge A + 1 of a
     // host link reset are taken as the packet's own and checked
@@ -996,6 +997,12 @@ module biwa_cac_tb;
         model.saturation_resolve(expected.serial);
         if (verbose) $display("[%0.3f ns] readback frame of window %0d", $realtime, expected.serial);
         bytes = readback_packet(expected.sequence_number, expected.flags, expected.deflection, expected.corrected);
+        if (tx_readback_previous != null && tx_readback_previous.serial != expected.serial
+                && rows_match(tx_packet, tx_readback_previous) && !rows_match(tx_packet, expected)) begin
+            fail($sformatf("readback window %0d sequence %0d carries the rows of window %0d",
+                           expected.serial, tx_packet[1], tx_readback_previous.serial));
+        end
+        tx_readback_previous = expected;
         shown = 0;
         for (int i = 0; i < READBACK_BYTES; i++) begin
             if (tx_packet[i] != bytes[i]) begin
@@ -1015,6 +1022,13 @@ module biwa_cac_tb;
                 if (shown >= 8) break;
             end
         end
+    endfunction
+
+    function automatic bit rows_match(const ref byte_queue_t packet, input readback_frame frame);
+        byte_queue_t bytes;
+        bytes = readback_packet(frame.sequence_number, frame.flags, frame.deflection, frame.corrected);
+        for (int i = 3; i < READBACK_BYTES; i++) if (packet[i] != bytes[i]) return 1'b0;
+        return 1'b1;
     endfunction
 
     function automatic void check_response();
@@ -1125,6 +1139,7 @@ module biwa_cac_tb;
 
     bit          dac_on = 1'b0;
     bit          dac_in_frame = 1'b0;
+    real         dac_cut_at = -1.0;
     int          dac_word = 0;
     heater_frame dac_expected;
     real         dac_expected_end = 0.0;
@@ -1162,8 +1177,10 @@ module biwa_cac_tb;
     real         dac_low_from = 0.0;
     real         dac_rise_from = 0.0;
     real         dac_rise_by = 0.0;
+    real         dac_rise_at = -1.0;
 
     always @(posedge dac_clk) begin
+        dac_rise_at = $realtime;
         if (dac_on && dac_watch && $realtime > dac_low_from + 0.01) begin
             if ($realtime < dac_rise_from - 0.01 || $realtime > dac_rise_by + 0.01) begin
                 fail($sformatf("dac_clk first rose at %0.3f ns after the reset, expected %0.3f to %0.3f ns",
@@ -1191,6 +1208,13 @@ module biwa_cac_tb;
         int latency;
         word = value[15:0];
         frame = value[16];
+        if (dac_cut_at > 0.0 && $realtime > dac_cut_at + 0.01) begin
+            if (dac_in_frame) begin
+                $display("[%0.3f ns] heater frame of window %0d cut at word %0d", $realtime, dac_expected.serial, dac_word);
+            end
+            dac_in_frame = 1'b0;
+            dac_cut_at = -1.0;
+        end
         if (!dac_in_frame) begin
             if (!frame) begin
                 if (word != 16'd0) fail($sformatf("dac_data 0x%04h between frames", word));
@@ -1312,6 +1336,10 @@ module biwa_cac_tb;
     real         soft_end_early = 0.0;
     real         soft_end_late = 0.0;
 
+    // Set while a test places core resets on the readback handover, which
+    // may cut the heater frame in progress
+    bit          handover_reset = 1'b0;
+
     function automatic void abort_monitors();
         if (dac_in_frame) begin
             $display("[%0.3f ns] heater frame of window %0d cut at word %0d", $realtime, dac_expected.serial, dac_word);
@@ -1354,9 +1382,14 @@ module biwa_cac_tb;
         expected_write_edge = -1.0;
         if (verbose) $display("[%0.3f ns] soft reset %b from %0.3f/%0.3f to %0.3f/%0.3f ns", t, 3'(bits),
                               start_early, start_late, soft_end_early, soft_end_late);
-        if (bits[0]) begin
+        if (bits[0] && handover_reset) begin
+            if (heater_q.size() > 0) schedule_error("core reset before the heater frame starts");
+            if (dac_in_frame) dac_cut_at = start_late;
+        end else if (bits[0]) begin
             if (heater_q.size() > 0 || dac_in_frame) schedule_error("core reset with a heater frame pending");
             if (window_time(t) < real'(HANDOVER_CYCLES) * core_period) schedule_error("core reset before the readback handover");
+        end
+        if (bits[0]) begin
             if (start_late - last_commit_time < rows_written_ns()) model.readout_cut();
             model.core_reset();
             model.core_blocked = 1'b1;
@@ -2781,6 +2814,202 @@ module biwa_cac_tb;
         endtask
 
         // --------------------------------------------------------------------
+        // Core resets across the readback handover
+        // --------------------------------------------------------------------
+
+        // S in core cycles from the predicted handover, or one cycle later
+        // where the host edges cannot reach it. After a core reset the
+        // windows write readback banks 0, 1, 0 and so on, so the bank of
+        // each handover after the first is set by the windows left between
+        // the resets. Two cycles after the handover always lies between it
+        // and the host edge that takes the synchronized toggle.
+        localparam int  HANDOVER_RESETS = 8;
+        localparam int  HANDOVER_CYCLES_FROM [HANDOVER_RESETS] = '{11, 2, -5, 2, 0, 2, 2, 1};
+        localparam int  HANDOVER_BANKS [HANDOVER_RESETS]       = '{-1, 1, 0, 1, 1, 0, 1, 1};
+
+        // Placement only. The handover is taken to lie on a core edge of a
+        // fixed phase of dac_clk, the first after a fixed time from the
+        // window start, and the link to launch the frame's first byte 30 to
+        // 40 ns after it. Each measured frame keeps the pairs of phase and
+        // time that agree with it.
+        localparam real HEAD_LAG_LOW  = 30.0;
+        localparam real HEAD_LAG_HIGH = 40.0;
+
+        int  handover_sent = 0;
+        int  handover_lost = 0;
+        int  guess_phase [$];
+        real guess_lag [$];
+
+        function automatic real dac_grid_edge(real t, int phase);
+            real base, slot;
+            slot = 4.0 * core_period;
+            base = dac_rise_at + real'(phase) * core_period;
+            return base + slot * $ceil((t - base) / slot - 1.0e-6);
+        endfunction
+
+        function automatic bit guess_fits(int phase, real lag, real start, real head);
+            real point;
+            point = dac_grid_edge(start + lag, phase);
+            return point > head - HEAD_LAG_HIGH - 0.01 && point < head - HEAD_LAG_LOW - 0.01;
+        endfunction
+
+        // First byte of the readback frame in the present window
+        task automatic measure_head();
+            real start, head;
+            int kept;
+            start = gen_window_start;
+            while (readback_head_at < start && $realtime < start + 9000.0) @(posedge host_rx_clk);
+            if (readback_head_at < start) begin
+                schedule_error("no readback frame to place the handover reset by");
+                return;
+            end
+            head = readback_head_at;
+            kept = 0;
+            for (int k = 0; k < guess_lag.size(); k++) begin
+                if (guess_fits(guess_phase[k], guess_lag[k], start, head)) begin
+                    guess_phase[kept] = guess_phase[k];
+                    guess_lag[kept] = guess_lag[k];
+                    kept++;
+                end
+            end
+            while (guess_lag.size() > kept) begin
+                void'(guess_phase.pop_back());
+                void'(guess_lag.pop_back());
+            end
+            if (kept == 0) begin
+                for (int phase = 0; phase < 4; phase++) begin
+                    for (real lag = head - start - HEAD_LAG_HIGH - 4.0 * core_period; lag < head - start - HEAD_LAG_LOW; lag += 0.25) begin
+                        if (guess_fits(phase, lag, start, head)) begin
+                            guess_phase.push_back(phase);
+                            guess_lag.push_back(lag);
+                        end
+                    end
+                end
+            end
+            if (verbose) $display("[%0.3f ns] readback frame %0.1f ns into the window, %0d placements agree",
+                                  $realtime, head - start, guess_lag.size());
+        endtask
+
+        // The point that most of the kept placements give
+        function automatic real predicted_handover();
+            real points [$];
+            int votes [$];
+            int best;
+            foreach (guess_lag[k]) begin
+                real point;
+                int found;
+                point = dac_grid_edge(gen_window_start + guess_lag[k], guess_phase[k]);
+                found = -1;
+                foreach (points[n]) if (distance(points[n], point) < 0.01) found = n;
+                if (found < 0) begin
+                    points.push_back(point);
+                    votes.push_back(1);
+                end else begin
+                    votes[found]++;
+                end
+            end
+            best = 0;
+            foreach (votes[n]) if (votes[n] > votes[best]) best = n;
+            return points[best];
+        endfunction
+
+        function automatic real write_edge_for_cycles(real base, int cycles, output real start);
+            real target, h, s;
+            for (int extra = 0; extra < 2; extra++) begin
+                target = base + real'(cycles + extra) * core_period;
+                h = next_edge(target - 70.0, HOST_OFFSET, HOST_PERIOD);
+                while (h < target - 20.0) begin
+                    s = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b0);
+                    if (distance(s, target) < 0.01) begin
+                        start = s;
+                        return h;
+                    end
+                    h += HOST_PERIOD;
+                end
+            end
+            return -1.0;
+        endfunction
+
+        // A frame that the reset loses takes its sequence number and flags
+        // with it, so the next frame carries both
+        function automatic void readback_lost();
+            readback_frame lost;
+            lost = readback_q.pop_front();
+            void'(readback_deadline.pop_front());
+            model.saturation_resolve(lost.serial);
+            model.sequence_number = (model.sequence_number + 127) % 128;
+            if (lost.flags[0]) model.flag_setpoint_drop = 1'b1;
+            if (lost.flags[1]) model.flag_command_drop = 1'b1;
+            foreach (readback_q[k]) readback_q[k].sequence_number = (readback_q[k].sequence_number + 127) % 128;
+        endfunction
+
+        // The frame is sent whole or lost whole, and a frame that has left
+        // before edge A must be sent
+        task automatic core_reset_at_handover(int cycles, int bank);
+            real handover, h, start, start_late, edge_a, last_edge;
+            int serial;
+            while ((tx_in_packet || readback_q.size() > 1) && window_time($realtime) < 2000.0) @(posedge host_rx_clk);
+            if (readback_q.size() != 1 || readback_head_at > last_commit_time) schedule_error("handover reset without a frame to hand over");
+            serial = readback_q[0].serial;
+            handover = predicted_handover();
+            h = write_edge_for_cycles(handover, cycles, start);
+            if (h < 0.0) schedule_error("no host edge puts S on the planned core edge");
+            if (h - 13.0 * HOST_PERIOD < $realtime + HOST_PERIOD) schedule_error("handover reset planned too late");
+            start_late = soft_reset_start(h, HOST_PERIOD, core_offset, core_period, 1'b1);
+            edge_a = domain_edge(start, 1, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b0);
+            last_edge = domain_edge(start_late, 2, HOST_OFFSET, HOST_PERIOD, 1'b0, 1'b1);
+            handover_reset = 1'b1;
+            expected_write_edge = h;
+            send_at(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h3), h - 13.0 * HOST_PERIOD);
+            wait_until(last_edge + 0.5 * HOST_PERIOD + 1.0);
+            handover_reset = 1'b0;
+            if (readback_head_at > last_commit_time) begin
+                handover_sent++;
+                $display("[%0.3f ns] core reset, S %0.0f cycles from the handover, bank %0d: frame of window %0d started %0.1f ns after S",
+                         $realtime, (start - handover) / core_period, bank, serial, readback_head_at - start);
+            end else begin
+                handover_lost++;
+                $display("[%0.3f ns] core reset, S %0.0f cycles from the handover, bank %0d: frame of window %0d lost",
+                         $realtime, (start - handover) / core_period, bank, serial);
+                if (handover + HEAD_LAG_HIGH + HOST_PERIOD < edge_a - 0.01) begin
+                    fail($sformatf("readback frame of window %0d lost, handed over at %0.1f ns, edge A at %0.1f ns", serial, handover, edge_a));
+                end
+                readback_lost();
+            end
+        endtask
+
+        task automatic run_reset_core_handover();
+            plan_sustained();
+            pack_tables(1'b0);
+            power_on_aligned();
+            start_loop();
+            wait_reads();
+            wait_next_window();
+            measure_head();
+            wait_next_window();
+            measure_head();
+            wait_next_window();
+            for (int k = 0; k < HANDOVER_RESETS; k++) begin
+                if (k > 0) begin
+                    wait_next_window();
+                    wait_next_window();
+                    if (HANDOVER_BANKS[k] == 1) begin
+                        measure_head();
+                        wait_next_window();
+                    end
+                end
+                core_reset_at_handover(HANDOVER_CYCLES_FROM[k], HANDOVER_BANKS[k]);
+            end
+            $display("handover resets: %0d frames sent, %0d lost", handover_sent, handover_lost);
+            if (handover_sent == 0) fail("no readback frame sent across a handover reset");
+            wait_next_window();
+            wait_next_window();
+            wait_window_time(4500.0);
+            read_row(TARGET_REGISTERS, REG_WINDOWS);
+            read_row(TARGET_REGISTERS, REG_LOOP_STATE);
+        endtask
+
+        // --------------------------------------------------------------------
         // Host link resets over back-to-back responses
         // --------------------------------------------------------------------
 
@@ -2893,6 +3122,7 @@ module biwa_cac_tb;
                 "frame_error_outside": run_frame_error_outside();
                 "reset_adc_frame":     run_reset_adc_frame();
                 "reset_host_phase":    run_reset_host_phase();
+                "reset_core_handover": run_reset_core_handover();
                 "reset_host_response": run_reset_host_response();
                 default: fail({"unknown test ", name});
             endcase
