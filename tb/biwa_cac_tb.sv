@@ -869,9 +869,8 @@ module biwa_cac_tb;
     readback_frame tx_readback_expected;
     readback_frame tx_readback_previous;
 
-    // With tx_own_check set, the bytes launched up to host edge A + 1 of a
-    // host link reset are taken as the packet's own and checked
-    bit          tx_own_check = 1'b0;
+    // The bytes launched up to host edge A + 1 of a host link reset are
+    // the packet's own and are checked
     real         tx_own_until = -1.0;
 
     always @(posedge host_tx_clk) begin
@@ -914,7 +913,7 @@ module biwa_cac_tb;
         if (tx_on && rst_n && in_band(t, tx_idle_from, tx_idle_until) && b != 8'h00) begin
             fail($sformatf("host_tx_data 0x%02h launched at %0.1f ns, in the host link reset", b, t));
         end
-        cut_from = (tx_own_check && tx_own_until > tx_cut_from) ? tx_own_until : tx_cut_from;
+        cut_from = (tx_own_until > tx_cut_from) ? tx_own_until : tx_cut_from;
         if (!tx_on || !rst_n || in_band(t, cut_from, tx_idle_until)) begin
             if (tx_in_packet) begin
                 torn_packets++;
@@ -3067,7 +3066,6 @@ module biwa_cac_tb;
             wait_reads();
             resets = 0;
             tx_edge_check = 1'b1;
-            tx_own_check = 1'b1;
             // A second pass, at other phases of the core clock, fills the
             // byte positions that the first one skipped
             covered = 0;
@@ -3077,7 +3075,6 @@ module biwa_cac_tb;
                 foreach (response_positions[k]) covered += response_positions[k];
                 resets++;
             end
-            tx_own_check = 1'b0;
             $display("host link resets over responses: %0d, byte positions on edge A %0d of %0d, responses cut %0d",
                      resets, covered, RESPONSE_BYTES, cut_responses);
             if (covered < RESPONSE_BYTES) schedule_error("a response byte position was never on edge A");
