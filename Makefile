@@ -86,7 +86,7 @@ CTS_FILES   := $(addprefix flow/,cts.mk clock_tree.tcl test_offset.tcl modes.tcl
                constraints/shift.sdc constraints/capture.sdc
 GRT_FILES   := $(addprefix flow/,route.mk route_prepare.tcl)
 ROUTE_FILES := $(addprefix flow/,route_report.tcl rcx_scale.py route_hold.tcl test_offset.tcl views_spef.tcl \
-               corner_parasitics.tcl modes.tcl util.tcl) tools/route_repair.tcl
+               corner_parasitics.tcl modes.tcl util.tcl route_opens.tcl) tools/route_repair.tcl scripts/spef_opens.py
 FINAL_FILES := $(addprefix flow/,final.tcl util.tcl sram_straps.tcl def_to_odb.tcl stage_report.tcl \
                views_spef.tcl corner_parasitics.tcl)
 GDS_FILES   := $(addprefix flow/,gds_fill.py metal_fill.py gds_report.py)

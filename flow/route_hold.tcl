@@ -7,6 +7,15 @@
 source [file join [file dirname [info script]] .. tools route_repair.tcl]
 
 # ----------------------------------------------------------------------------
+# Open nets
+# ----------------------------------------------------------------------------
+
+# Each corner's extraction below must see every net whole
+source [file join [file dirname [info script]] route_opens.tcl]
+set opens_dir $::env(RESULTS_DIR)/route_opens
+reroute_open_nets $opens_dir
+
+# ----------------------------------------------------------------------------
 # Extraction at each corner
 # ----------------------------------------------------------------------------
 
@@ -67,3 +76,4 @@ close $hold_report
 
 detailed_placement
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt -or_seed $::env(OR_SEED)
+reroute_open_nets $opens_dir
