@@ -7,7 +7,7 @@
 # a junction between them. The layout is connected, but the extraction
 # builds no resistor path across that point and leaves part of the net
 # without parasitics. Such nets lose their wires and are routed again.
-set opens_script [file join [file dirname [file normalize [info script]]] .. scripts spef_opens.py]
+set ::opens_script [file join [file dirname [file normalize [info script]]] .. scripts spef_opens.py]
 
 proc open_nets {dir} {
     file mkdir $dir
