@@ -90,6 +90,7 @@ module biwa_cac_tb;
     // A pair sampled at an ADC edge is in the sample FIFO two edges later
     localparam int  SAMPLE_WRITE_EDGE = 2;
     localparam real RST_AFTER_WRITE   = 4.0;
+    localparam int  CUT_WINDOW_INDEX  = 10;
 
     // READs in flight, within the four-entry response buffer
     localparam int  READ_LIMIT       = 4;
@@ -2051,6 +2052,27 @@ module biwa_cac_tb;
             pulse_rst_n(0.0, RST_AFTER_WRITE, frame - 3.0 * ADC_PERIOD + 0.5, 1'b1);
             gen_realign_at = frame;
             restart_after_rst_n(frame, 1'b1);
+
+            // again just after round 0, index 10 has been sampled, so that
+            // round 0, index 0 and the pairs after it are still among the
+            // last 16 written to the sample FIFO. The reset must drop them
+            // all, so the window that locks on the frame of round 1 is the
+            // first and STATUS.discard stays clear.
+            wait_next_window();
+            wait_until(gen_window_start + real'(CUT_WINDOW_INDEX) * ADC_PERIOD - 1.0);
+            frame = gen_window_start + ROUND_NS;
+            pulse_rst_n(0.0, 0.5, frame - 3.0 * ADC_PERIOD + 0.5, 1'b1);
+            gen_realign_at = frame;
+            send_on_edge(make_write(TARGET_REGISTERS, REG_CONTROL, 64'h1), link_take_from);
+            wait_until(frame + 1.0);
+            wait_window_time(4500.0);
+            expect_status(3'b000, "first window after rst_n, with the cut window's pairs in the sample FIFO at the reset");
+            read_row(TARGET_REGISTERS, REG_WINDOWS);
+            wait_next_window();
+            wait_window_time(4500.0);
+            expect_status(3'b000, "second window after rst_n");
+            read_row(TARGET_REGISTERS, REG_WINDOWS);
+            read_row(TARGET_REGISTERS, REG_LOOP_STATE);
         endtask
 
         task automatic restart_after_rst_n(real lock, bit on_edge);
