@@ -1537,6 +1537,11 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
        host edge that the reset refuses, and round 0 of a window on the last
        ADC edge refused and on the first accepted. ``dac_clk`` rises on the
        edge given, and the readout does not change in the first window
+   * - ``reset_core_handover``
+     - eight core soft resets with core edge S from 5 core cycles before to
+       11 after a readback handover, with windows on both banks. Every
+       readback frame sent carries its own window's rows, and a frame that
+       the reset loses takes its sequence number and flags to the next one
    * - ``reset_adc``
      - ADC soft reset in mid-window with the stream running on, and a frame
        on the last ADC edge that the capture ignores and on the first on which
@@ -1555,11 +1560,18 @@ not the RTL. Its runs are selected by ``+test=NAME`` and are listed below.
        phases against ``host_rx_clk``, each cutting a readback frame or a
        response. ``host_tx_data`` changes only at rising edges of
        ``host_tx_clk``, and the bytes sent before each cut are correct
+   * - ``reset_host_response``
+     - host link soft resets after four READs of a parameter row with every
+       bit set, with 0 to 23 idle bytes before the reset WRITE, until core
+       edge S has fallen on each of the 14 bytes of a RESPONSE
    * - ``reset_chip``
      - ``rst_n`` in mid-traffic with the ADC stream running on, a frame and a
        packet on the last edges refused and on the first accepted. No heater
        frame leaves before ``loop_enable`` is set, tables are kept,
-       integrators and setpoints read as zero
+       integrators and setpoints read as zero. A third ``rst_n`` just after
+       round 0, index 10 of a window, while the sample FIFO still holds that
+       window's first pairs, leaves ``STATUS`` clear and ``WINDOWS`` counting
+       only the windows after the next lock
    * - ``frame_error``
      - each kind of frame error, among them a mismatched frame at round 15,
        index 40. Integrators, heater frames and readback frames follow the
