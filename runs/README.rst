@@ -69,6 +69,9 @@ R56   2026-12-25   87f2aca     sign-off, cross  +0.141    0.000      +0.063     
 R57   2026-12-25   d37eb1e     SIGNOFF PASS     +0.319    0.000      +0.063     2 edges   0      57.1% of core    ``r57_release.rst``
 R58   2026-12-25   81f3696     SIGNOFF PASS     +0.319    0.000      +0.063     2 edges   0      57.1% of core    ``r57_release.rst``
 R59   2026-12-25   d37eb1e     extra DRC, 3.1   n/a       n/a        n/a        n/a       312    n/a              ``r59_drc_extra_3p1.rst``
+R60   2026-12-25   bdbc9c8     sign-off, paras  +0.235    0.000      +0.066     1 edge    0      57.4% of core    ``r60_release.rst``
+R61   2026-12-25   d982292     SIGNOFF PASS     +0.235    0.000      +0.066     1 edge    0      57.4% of core    ``r60_release.rst``
+R62   2026-12-25   64d126d     SIGNOFF PASS     +0.235    0.000      +0.066     1 edge    0      57.4% of core    ``r60_release.rst``
 ====  ===========  ==========  ===============  ========  =========  =========  ========  =====  ===============  ===========================
 
 Runs R01 and R02 were synthesis only. R04, R05 and R13 ran the testbench,
@@ -166,8 +169,8 @@ reason.
 SIGNOFF PASS, and wrote the file. R09 had been stopped and R10 and R11
 were still in the DRC's extra rules, which R12 leaves out as the command's
 release bar does at this size (see ``r12_signoff.rst``). The file now holds
-the figures of both levels from R57, release 3.1, which R58 wrote again
-unchanged.
+the figures of both levels from R60, which R61 and R62 wrote again
+unchanged (release 3.2).
 
 Outside the numbered runs, the kit's extra front-end DRC rules were split
 into 13 groups that run side by side with ``scripts/drc_split.py``, and
